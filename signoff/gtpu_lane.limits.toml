@@ -1,0 +1,37 @@
+# Ammonite-GTPU session lane partition: targets from the partition hand-off sheet
+kind = "block"
+kit = "asap7"
+
+# planned size is 20,000 cells; this is a ceiling at twice that
+cells = 40000
+
+# 1% of the 3% per rail falls inside the partition
+[limits]
+ir_drop_pct = 1.0
+
+# partitions route up to M6
+[routing]
+top_layer = "M6"
+
+# SRAM power counted for the drop analysis
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeregfile_128x64 = 2.0
+
+# clocks
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.0417
+uncertainty_ns = [0.008, 0.0313]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+# one descriptor per cycle into each lane while it catches up
+[[goal]]
+figure = "bench_lane_cycles_per_descriptor"
+max = 1.0
