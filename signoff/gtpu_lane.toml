@@ -1,0 +1,30 @@
+include = "signoff/gtpu_lane.limits.toml"
+design = "designs/gtpu_lane.json"
+patience = 3
+
+[files]
+synth = "build/gtpu_lane/results/asap7/gtpu_lane/base/1_synth.v"
+odb = "build/gtpu_lane/results/asap7/gtpu_lane/base/6_final.odb"
+gds = "build/gtpu_lane/results/asap7/gtpu_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gtpu_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gtpu_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
