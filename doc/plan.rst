@@ -1,7 +1,290 @@
 Ammonite-GTPU implementation plan
 =================================
 
-.. This file is being written. The partition ports below are fixed.
+Ammonite-GTPU terminates GTP-U tunnels for one 400G port of the user-plane gateway, and
+the chip carries four of these engines. Header segments come in on the west edge as two
+512-bit beats per packet. The parser checks the outer IP and UDP headers, walks the
+GTP-U extension chain and hashes the TEID to one of four session lanes. The lane looks
+the session up, puts its packets back in sequence order and writes a record for each
+packet, or one record for a group of released packets. Records leave on the east edge as
+the descriptor stream to the QoS scheduler, and exceptions and misses leave beside them
+on the exception stream. Software installs sessions and reads counters over AXI4-Lite on
+the south edge. The ports, records and registers are specified in *Ammonite-GTPU
+interface*, and this plan describes how the block is built.
+
+The block is closed at 0.96 GHz (``core_clk`` 1.0417 ns) in ASAP7 and then brought to
+1.0 GHz by a timing ECO on the routed database. It takes one packet every two cycles,
+which is 480 Mpps at the base clock and 500 Mpps after the ECO. It is built as three
+hardened levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 16 30 22
+
+   * - Level
+     - Instances
+     - Planned cells
+     - Macros
+     - Outline
+   * - ``gtpu_parser``
+     - ``u_parser``
+     - 20,000
+     - none
+     - 81 x 81 um, 52%
+   * - ``gtpu_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 20,000 each
+     - 2 ``fakeram_256x64`` and 12 ``fakeregfile_128x64`` in each
+     - 150 x 100 um, 54%
+   * - ``gtpu_top``
+     - top
+     - 11,000 of its own
+     - the five partitions
+     - 440 x 220 um
+
+Utilization is standard-cell plus macro area over core area, measured on the placed
+database after scan insertion and before the clock tree. The outlines are derived under
+Floorplan from the planned cell counts. They will be set again from the figures of the
+first synthesis (see Cell counts) and become goals at RTL freeze.
+
+Parser
+------
+
+The parser (``gtpu_parser``) is a fixed pipeline of nine stages with a register after
+each and no multicycle paths. It never stalls. A packet enters as two beats and leaves P8
+as one descriptor on ``pd_*`` or one exception record on ``pe_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - P0
+     - Collects the two beats into the 1,024-bit header and takes ``hdr_tuser`` with the
+       first beat. A beat with ``hdr_tlast`` high in the first-beat position is the tail
+       of a packet cut by a core reset and is dropped without a record.
+   * - P1
+     - Checks the outer IPv4 header (version, IHL, total length, checksum, fragment
+       bits, protocol 17) or IPv6 header (next header 17) and the UDP length, and
+       computes the UDP offset.
+   * - P2
+     - Realigns the header once by one of twelve IP header lengths (IHL 5 to 15, or 40
+       bytes for IPv6) so that UDP starts at byte 0. It keeps only the 108 bytes that
+       later stages can reach, since a payload offset beyond 128 fails.
+   * - P3
+     - Checks UDP port 2152 and the GTP-U header (version, PT, message type, length, E,
+       S and PN) and takes the TEID and sequence number.
+   * - P4 to P7
+     - Each walks one extension header. It picks the 32-bit word at the current
+       offset, adds the length byte in 4-octet units and reads the next type from the
+       header's last byte. A PDU Session Container gives the QFI.
+   * - P8
+     - Hashes the TEID into a lane and a set and sends a descriptor, or an exception
+       record with its reason code.
+
+The extension walk is the parser's hard part, because each header's offset depends on
+the length of the one before it. Walking one header per stage keeps a stage to a select
+among at most 27 words and an 8-bit add, and the single wide shift is P2's. The checks,
+their order and the reason codes are given in the interface document (Packet checks).
+P8 uses the same hash module as the top's ``HASH`` register. An exception record leaves
+as two 64-bit halves in consecutive cycles, which keeps up because packets come at most
+every other cycle.
+
+Session lane
+------------
+
+A lane (``gtpu_lane``) holds 512 sessions, and session *s* is ``{way, set}``. Each way
+of the TEID table is one ``fakeram_256x64`` (single port) addressed by set and holding a
+valid bit and the TEID. The context is one 64-bit word per session (``context_t``) in
+four ``fakeregfile_128x64`` macros, where macro ``{way, set[7]}`` holds word
+``set[6:0]``. L1 reads both ways' context words in the same cycle as the TEID table,
+before the hit way is known.
+
+Held packet handles are 16 bits and sit in eight more ``fakeregfile_128x64``, one per
+reorder slot (slot = sequence number mod 8). Session *s* uses word ``s[8:2]`` and the
+16-bit field ``s[1:0]`` chosen by the write mask. One read of the eight macros then
+returns all handles that the session holds. The window covers the expected sequence
+number and the seven after it, which lets a session hold up to seven packets.
+
+``REORDER_SLOTS`` is 8. Four to eight slots are allowed once trial synthesis gives the
+area, but only 4 and 8 divide 65536 and keep the slot mapping right across the 16-bit
+sequence wrap. Going down to 4 would also remove four handle macros per lane, and we
+would rather keep 8 and correct the planned size if synthesis comes out large.
+
+The two ways share one set index and an install never moves an entry, which makes random
+TEIDs fill sets early (the first full set comes at about 200 of 2,048 sessions). The
+control plane allocates the TEIDs it receives, and it picks them through the published
+hash and gets ``SET_FULL`` when both ways are taken.
+
+The cycles below count from the cycle in which a request is on the lane's ``li_*``
+pins. An in-order packet's ``FORWARD`` record leaves at cycle 8 and the ``RELEASE``
+record for the packets it frees at cycle 9, against the limit of 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - input
+     - The request is taken into the input register, in front of the 8-entry input FIFO
+   * - 1
+     - L0
+     - Picks the head of the input FIFO (the input register when the FIFO is empty) or an
+       aging sweep token
+   * - 2
+     - L1
+     - Reads both TEID ways and both context candidates
+   * - 3
+     - L2
+     - Compares the TEIDs, selects the hit way's context and merges in newer context
+   * - 4
+     - L3
+     - Session update, the one-cycle loop
+   * - 5
+     - L4
+     - Writes the context word, and writes a held handle or reads the session's handles
+   * - 6
+     - L5
+     - Writes one release-queue entry with the token's own record and up to seven
+       released handles
+   * - 7
+     - egress
+     - Reads the entry into the output register
+   * - 8
+     - output
+     - ``le_valid`` with the token's own record
+   * - 9
+     - output
+     - ``le_valid`` with the ``RELEASE`` record, if the token freed any packets
+
+L3 holds the loop that sets the lane's clock: sequence compare, window test, bitmap set,
+advance past consecutive held slots and the forwarding mux, in one cycle, beside the
+context macros. The next token of the same session needs the result in the following
+cycle. The context is read at L1 and written at L4, and a read and a write of one address
+on the same edge return the old word. A token at L3 must therefore see the results of
+the three tokens ahead of it. L2 merges the older two into the context register with
+registered session matches. These are the token at L4 and the write that landed on the
+token's own read edge, which is captured with its address at L1. The token just ahead
+comes through a 2:1 mux between that register and L3's last result. A write and a read
+of one session's handles cannot meet in one cycle, because both happen at L4 and the
+session update orders them.
+
+The pipeline never stalls after L0. L0 admits a token only when the release queue has a
+free entry for each token in flight, and a token makes at most one entry. Egress
+empties the queue at one record per cycle while ``le_ready`` is high, and an entry gives
+one or two records.
+
+Maintenance requests arrive through the input FIFO in order with the descriptors.
+Context and counter reads pass through the pipeline like descriptors and are ordered with
+them. Install and remove wait at L0 until the pipeline is empty and hold L0 until they
+leave L4. An install reads both ways and writes the way that holds the TEID, else a free
+way, or reports ``SET_FULL``. A remove, or an install over a live context, writes one
+``DROP`` record with the session's held handles and lowers the lane's held count.
+
+The lane counts ticks of 1,024 cycles. While aging is enabled and any packet is held in
+the lane, L0 issues a sweep token in each cycle in which it admits nothing else, and the
+sweep visits the sessions in turn. A sweep token releases a session's held packets in
+sequence order once its hold time is ``TIMEOUT`` ticks old. Since a lane gets at most
+one descriptor every two cycles in steady traffic, a full sweep of 512 sessions takes at
+most about one tick.
+
+One ``RELEASE`` or ``DROP`` record carries up to seven handles in sequence order, so a
+burst of released packets costs one extra record. The scheduler keeps each held packet's
+metadata by handle from its ``HOLD`` record. Each lane keeps its eight 32-bit counters
+(``counter_t``) in flops, and a session's 16-bit packet count lives in its context word.
+
+The sequence rules and the lane pipeline with its bypasses are model-checked. What the
+two models cover and leave out, and what was decided in writing them, is described in
+*Ammonite-GTPU lane models*.
+
+Top
+---
+
+The top (``gtpu_top``) holds the logic between the block's ports and the partitions. At
+every level, clock gates, SRAMs and synchronizers are instantiated only through the
+wrappers in ``rtl/common``.
+
+Clock and reset wrappers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` and ``reg_rst_n`` each pass through a reset synchronizer on ``core_clk``
+that synchronizes both edges (see Resets). The synchronized core reset is distributed
+through one register stage per partition as ``core_rst``.
+
+reg_clk divider
+~~~~~~~~~~~~~~~
+
+``reg_clk`` is the output of a clock gate on ``core_clk`` whose enable register toggles
+every cycle. Its edges are ``core_clk`` edges and no clock mux is needed. The divider
+runs while either reset alone is asserted and stops only while both are, judged from the
+two synchronizers on ``core_clk``. The ``reg_clk_phase`` register sits beside it.
+
+Partition clock gates and idle detection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has one clock gate in the top, placed beside its clock pin on the clock
+trunk, with ``scan_en`` as its test enable. A partition reports ``busy`` while anything
+in it is not empty, its input register and registered output valids included. The top
+keeps a gate open while the partition is busy, while a request sent to it is not yet
+reflected in ``busy`` (a count of requests in flight), and for two cycles after.
+
+During a core reset and until all four lanes have cleared, the gates are held open. A
+partition that was asleep is then reset and cleared too. The parser sleeps with
+``hdr_tready`` low and wakes within two cycles of ``hdr_tvalid``. The gate enables come
+from registers near the clock root on full-rate paths, and the floorplan keeps them
+short.
+
+Distribution
+~~~~~~~~~~~~
+
+Parser descriptors wait in the distribution's FIFO and leave in order on one request bus
+(``li_op``, ``li_data``) to all four lanes, with a valid for each. A credit counter per
+lane starts at the lane's eight input FIFO entries, counts down for each request and up
+for each ``li_pop``. A head descriptor whose lane has no credit holds up those behind
+it. A pending register command goes ahead of the descriptors when its lane has a credit.
+
+The parser never stalls, and either stream can receive a packet's record. Each packet
+therefore claims a place in both the distribution FIFO and the exception FIFO when its
+last beat is taken, and a claim is freed when its entry leaves. ``hdr_tready`` (the
+parser's ``hdr_accept``) is high only while one more packet can claim both.
+
+Egress merge
+~~~~~~~~~~~~
+
+Each lane's records go into a small record FIFO in the top. ``le_ready`` is registered,
+and the FIFO keeps room for the two records already on their way. The FIFOs of lanes 0
+and 2 sit at the central crossing and share one record bus east along the mid channel,
+selected by the arbiter's registered grant. The FIFOs of lanes 1 and 3 sit in the east
+strip. One round-robin arbiter at the east edge takes one record per cycle from the four
+lanes for ``desc_*``, and records of one lane keep their order.
+
+Exception arbiter and FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Parser exception records cross the die as two 64-bit halves and are joined into the
+exception FIFO at the east edge, where their claims have kept a place for them. The
+output register of the exception stream takes either the head of that FIFO or a miss from
+the merge, and the two take turns when both are waiting. A miss that finds the register
+full leaves on the descriptor stream instead and ``MISS_DIVERTED`` counts it. A full
+control-plane path then cannot stop a lane. This matters because the install that ends
+a run of misses waits behind them in the same lane.
+
+Register file
+~~~~~~~~~~~~~
+
+The AXI4-Lite slave runs on ``reg_clk`` and holds the registers listed in the interface
+document. A write to ``CMD`` sends one maintenance request through the distribution, to
+the lane that the hash picks or, for a counter read, the lane that ``CMD_ARG`` names.
+Only one command is outstanding, and the lane's three-beat response on ``lr_*`` fills
+``CMD_STATUS``, ``RESULT_LO`` and ``RESULT_HI``. Since ``lr_data`` is zero while
+``lr_valid`` is low, the four responses are merged by OR gates, and those of lanes 1 and
+3 are merged first at the central crossing. The outstanding-command flag, ``CONTROL``,
+``TIMEOUT`` and the counters ``PARSED``, ``EXCEPTIONS`` and ``MISS_DIVERTED`` are kept
+in the core domain (see Resets).
 
 Partition ports
 ---------------
@@ -118,3 +401,329 @@ gtpu_lane
 
 The status beat of a maintenance response is ``[3:0]`` status, ``[4]`` way,
 ``[12:5]`` set, ``[14:13]`` lane, other bits zero.
+
+Clocks
+------
+
+``core_clk`` is the only clock that enters the block, 1.0417 ns (0.96 GHz) in the base
+and 1.000 ns after the ECO. ``reg_clk`` is ``core_clk`` with every other pulse removed by
+the divider gate. It rises on every second rising edge of ``core_clk`` and is high for
+half a core period, which is not a 50% divide by two, so the SDC defines it as a
+generated clock on the gate output with ``-edges {1 2 5}``.
+
+.. code-block:: text
+
+   edge            1     2     3     4     5     6     7     8     9
+   core_clk        /-----\_____/-----\_____/-----\_____/-----\_____/
+   reg_clk         /-----\_________________/-----\_________________/
+   reg_clk_phase   \___________/-----------\___________/-----------\
+
+``reg_clk_phase`` is a ``core_clk`` register that is high in the core cycle ending on a
+``reg_clk`` rising edge. An AXI4-Lite master on ``core_clk`` uses it as its enable, and
+so drives and samples the bus on ``reg_clk`` edges. Each ``reg_clk`` edge is also a
+``core_clk`` edge, and paths between the two clocks are ordinary synchronous paths of
+one core period with no synchronizer and no exception. There are no asynchronous clocks.
+
+Setup uncertainty is 3% of each period (31.3 ps on ``core_clk`` and 62.5 ps on
+``reg_clk`` in the base, 30 ps and 60 ps after the ECO), and hold uncertainty is 8 ps.
+Derates are 5% early and late on cells and nets, and 10% on the SRAM macros, whose views
+are typical only. Setup is checked at SS (0.63 V, 100 C), and hold at SS and at FF
+(0.77 V, 0 C). Figures that rest on the SRAM views are estimates.
+
+Resets
+------
+
+Each domain can be reset alone, and the interface document (Resets) gives what is seen at
+the ports in each case. Both resets are asynchronous at the pins. Each passes through a
+synchronizer on ``core_clk`` that synchronizes its assertion as well as its release, so
+all logic enters and leaves reset on clock edges and the ports can be closed before
+anything behind them is reset. ``test_mode`` bypasses the synchronizers and makes both
+resets come straight from their ports for scan. Flops have a synchronous reset or none,
+which lets all functional flops become scan flops.
+
+Core reset
+~~~~~~~~~~
+
+The synchronized core reset clears the registers that drive ``hdr_tready``,
+``desc_tvalid`` and ``exc_tvalid`` on the next edge, and the AXI4-Lite ready signals
+fall at the next ``reg_clk`` edge. The partitions and the top's core logic get the reset
+one edge later through the ``core_rst`` register stage, so the stream ports are closed
+for one cycle before the logic behind them is reset. Ready and valid signals at
+the ports come only from registers. A record that was on ``desc_tdata`` or
+``exc_tdata`` is withdrawn without a handshake.
+
+All partition clock gates are held open from the assertion until the lanes have cleared,
+so a lane that was idle is reset as well. After reset each lane clears the valid bits of
+both TEID ways and all context words before it accepts anything. This takes 256 cycles,
+with the two ways and the four context macros cleared in parallel. The handle store is
+not cleared, because a handle is read only where the context's bitmap marks it held. A
+lane reports ``busy`` and keeps ``ready`` low during the clear, and ``hdr_tready`` and
+the AXI4-Lite ready signals open when all four lanes are ready. A core reset therefore
+drops all sessions and held packets, and restores the counters, ``CONTROL`` and
+``TIMEOUT`` to their reset values.
+
+If the reset cut a packet between its beats, the tail beat reaches P0 in the first-beat
+position with ``hdr_tlast`` high and is dropped without a record. A register command
+that the reset cut off completes with ``ABORTED``.
+
+Reg reset
+~~~~~~~~~
+
+A reg reset alone resets the register file and the AXI4-Lite state. Traffic goes on as
+programmed, because ``CONTROL`` and ``TIMEOUT`` live in the core domain. The AXI4-Lite
+ready and valid signals are low during the reset. The outstanding-command flag is kept in
+the core domain and survives the reg reset. While it is still set after the reset, the
+ready signals stay low until the lane's response to the old command has arrived and has
+been discarded, since it would otherwise complete the next command.
+
+Both resets
+~~~~~~~~~~~
+
+The ``reg_clk`` divider stops only while both resets are asserted, judged from the
+``core_clk`` synchronizers. A synchronizer on ``reg_clk`` could not see the release of
+``reg_rst_n`` while ``reg_clk`` is stopped. The reg-domain reset is held asserted while
+the divider is stopped, and the first ``reg_clk`` edge after the restart resets the
+register file even when ``reg_rst_n`` was released first.
+
+Modes and scan
+--------------
+
+The block has two modes, each with an SDC for each level.
+
+- ``func``: ``test_mode`` and ``scan_en`` low, clocks as above.
+- ``shift``: scan shift at 100 MHz with both clocks at 10 ns, ``scan_en`` and
+  ``test_mode`` high. The test enable of the divider gate passes all pulses, which makes
+  ``reg_clk`` equal to ``core_clk``, and the partition gates pass them too.
+
+``scan_en`` is the test enable of the clock gates and the select of the scan flops.
+Each partition has two chains and the top has two, twelve in all, on ``scan_in[11:0]``
+and ``scan_out[11:0]`` as listed in the interface document (Ports). The flow stitches
+each level's chains inside that level after placement.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. The parser sits on the west edge
+at mid-height, 14 um in from the die edge to leave tapped rows for the ingress port
+buffers. Its ingress pins run along its whole west edge, and its outputs and clock pin
+sit at the middle of its east edge. The register file and reset logic sit below the
+parser, under the AXI4-Lite pins. The lanes form a 2 x 2 array east of the parser with
+12 um channels. Lanes 0 and 1 form the north row in R0 and lanes 2 and 3 the south row
+in MX, so that the clock pins of all four face the horizontal mid channel. A lane takes
+requests and sends maintenance responses on its west edge and sends records on its east
+edge. The merge, the FIFOs of lanes 1 and 3, the exception FIFO and the east port buffers
+fill the east strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - Edge
+   * - ``hdr_*``
+     - west
+   * - ``desc_*``, ``exc_*``
+     - east
+   * - ``axil_*``, ``reg_clk_phase``, ``scan_*``, ``test_mode``
+     - south
+   * - ``core_clk``, ``core_rst_n``, ``reg_rst_n``
+     - south, middle
+
+Sizes
+~~~~~
+
+We size the outlines from the planned cell counts at 0.17 um2 per cell, an ASAP7 mix of
+about a quarter scan flops (0.36 um2 for ``SDFHx1``) and simple gates near 0.1 um2. A
+lane's macros take 2 x 16.72 x 42.0 um plus 12 x 8.36 x 33.6 um, which is 1,404 plus
+3,371, or 4,775 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Level
+     - Cell area
+     - Macro area
+     - Utilization
+     - Core area
+     - Outline
+   * - ``gtpu_lane``
+     - 3,400 um2
+     - 4,775 um2
+     - 54%
+     - 15,140 um2
+     - about 150 x 100 um (3:2)
+   * - ``gtpu_parser``
+     - 3,400 um2
+     - none
+     - 52%
+     - 6,540 um2
+     - about 81 x 81 um
+   * - ``gtpu_top``
+     - 1,870 um2
+     - partitions
+     -
+     - 96,800 um2
+     - 440 x 220 um (2:1)
+
+The top is set by the partitions. Across the die, the 14 um inset, the parser (81 um), a
+12 um channel and two lanes (150 um each) with a 12 um channel between them make 419 um,
+and the east strip takes the other 21 um of 440 um. Down the die, two lanes (100 um
+each) and the 12 um mid channel make 212 um, which leaves 4 um at the north and south
+edges of 220 um. The partitions cover 66,600 um2, and the top's own cells (about
+1,870 um2) fit in the remaining 30,200 um2, mostly below the parser and in the east
+strip. The parser's west edge carries 546 ingress inputs in 81 um, a pitch of about
+0.15 um, spread over M4 and M6.
+
+Inside a lane the fourteen macros stand in two rows along the north and south edges in
+data-flow order, with the TEID table at the input end, the context in the middle beside
+the update logic and the handle store toward the output end. A row of seven macros (one
+TEID way, two context macros and four handle macros) is 66.9 um wide, which leaves about
+83 um of each row for pin channels and logic. The rows are 42.0 um deep at the TEID end
+and 33.6 um elsewhere, leaving 16 to 33 um between them for the pipeline. Macro pins are
+on one edge on M4 and face shared channels wide enough for about five hold buffers per
+input. The parser has no macros and is limited by wiring, which is why it is planned at
+52%.
+
+Mid channel
+~~~~~~~~~~~
+
+Horizontal top routing can use only the channels, because the partitions own M1 to M6
+and M7 is vertical. The mid channel is the top's only horizontal path east of the
+parser. Its 12 um hold 250 tracks on M4 (48 nm pitch) and 187 on M6 (64 nm pitch), and
+after the power grid and the router's reserve we count on about 300 long-haul tracks. The
+west half carries the request bus (about 92 signals), the merged response of lanes 1 and
+3 (33) and the exception halves (about 65), about 190 in all. The east half carries the
+shared record bus of lanes 0 and 2 (about 130) and the exception halves, about 195 in
+all. The first global route of the top must confirm this. If it does not hold, the next
+step is routing strips along the north and south die edges.
+
+Budgets
+-------
+
+Clock tree
+~~~~~~~~~~
+
+The top's trunk runs along the mid channel with the root near the central crossing, and
+the partition clock pins lie on that line. Insertion delay from the ``core_clk`` port is
+budgeted at 300 ps to a partition clock pin, the partition's clock gate included, and
+250 ps inside a partition, 550 ps in all. With the 5% late derate this is 578 ps against
+the limit of 595 ps. Skew is at most 100 ps over all registers of the flat design, so
+the top balances each partition's branch using that partition's latency and places
+its registers at the same depth. We keep the registers on port paths within 30 ps of
+their clock's mean arrival at each corner, since the port budgets count from that mean.
+
+At least 90% of flops sit behind clock gates at each level, and standard-cell power with
+no traffic and the clocks running stays at most 15% of the workload's.
+
+Power and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route and strap up to M6 and the top up to M7. M8 and M9 belong to the chip.
+The static IR-drop limit of 3% per rail is shared as 2% in the top and 1% inside each
+partition, because a partition's drop adds to the top's. The top's analysis takes its
+sources at the chip's M8 straps, every 20 um, where they cross our M7 straps. It counts
+3 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_128x64``, which is
+30 mW per lane and 120 mW for the block.
+
+SLVT cells make up at most 35% of the cells at every level, before and after the ECO.
+The base targets about 25% to leave the ECO room.
+
+Ports and partitions
+~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets are shares of the period taken outside the block, per interface
+and the same in both directions. They count from the mean clock arrival at the block's
+port registers, which the constraints set at each corner, and *Ammonite-GTPU
+integration notes* (Port timing) publishes the shares and those latencies. The partition
+budgets below follow from the top's. A partition's port budget counts from the mean
+clock arrival at the partition's port registers. The top takes what its longest path to
+a partition pin needs, and the partition gets the rest of the period. A partition input
+is launched by a register in the top (50 ps clock-to-output for ``SDFHx1`` at SS) and
+crosses up to about 330 ps of buffered wire, which with the 5% derate arrives 400 ps
+after the clock. A partition output crosses the same wire to a register in the top with
+30 ps of setup, and it must leave the partition pin 380 ps before the edge. These are times rather than
+shares, since the wires stay the same when the clock moves, and the partition's part
+shrinks by 41.7 ps in the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Budget
+     - Top
+     - Each partition
+   * - ``core_clk`` insertion delay
+     - 300 ps, port to partition clock pin
+     - 250 ps, clock pin to registers
+   * - Skew
+     - 100 ps over all registers, flat
+     - balanced around the partition's mean latency, which the top matches
+   * - Partition inputs
+     - 400 ps, register in the top to partition pin
+     - 642 ps in the base, 600 ps after the ECO
+   * - Partition outputs
+     - 380 ps, partition pin to register in the top
+     - 662 ps in the base, 620 ps after the ECO
+   * - Ingress ``hdr_*`` at the parser
+     - 500 ps, the 469 ps outside the block plus about 30 ps for the port buffer and the
+       14 um to the parser
+     - 542 ps in the base, 500 ps after the ECO
+   * - Static IR drop per rail
+     - 2%
+     - 1%
+   * - Routing layers
+     - M1 to M7
+     - M1 to M6
+   * - SLVT share of cells
+     - at most 35%, about 25% in the base
+     - at most 35%, about 25% in the base
+
+Cell counts
+-----------
+
+The planned counts are the estimates that the outlines above rest on. The first
+synthesis fills the last column, and the outlines are then recomputed from its cell area
+with the same utilizations and aspect ratios.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 22 34
+
+   * - level
+     - instances
+     - planned cells
+     - first synthesis (run)
+   * - ``gtpu_parser``
+     - 1
+     - 20,000
+     -
+   * - ``gtpu_lane``
+     - 4
+     - 20,000 each
+     -
+   * - ``gtpu_top``, own logic
+     - 1
+     - 11,000
+     -
+   * - Unique cells
+     -
+     - 51,000
+     -
+   * - All instances
+     -
+     - 111,000
+     -
+
+Each lane instance holds 14 SRAM macros, 56 in all.
+
+Timing ECO
+----------
+
+After netlist freeze ``core_clk`` rises to 1.0 GHz (``reg_clk`` 0.5 GHz) for the B0
+stepping, and A0 ships the base. The ECO works on the routed base databases, with RTL,
+floorplan, pins, macros, clock tree and power grid frozen. Each round is a script that
+sizes, buffers and swaps threshold voltage, is proved equivalent and is signed off at
+1.000 ns with every other target unchanged. Over all rounds at most 4% of a level's
+instances are added, resized or moved. The base keeps placement room and SLVT headroom
+for this.

@@ -1,0 +1,182 @@
+Ammonite-GTPU design review
+===========================
+
+The plan was worked through concrete cases before design work began (rows R1 to R15),
+and the later changes to resets, the register path and miss handling were checked the
+same way (rows S1 to S6). A serious row would have lost or duplicated packets, hung an
+interface or missed a limit. Every row is covered by a run of the top testbench
+(``+test=NAME``), a run of the lane testbench, one of the Murphi models (Lane message
+model, Lane pipeline model) or a flow run.
+
+Several budgets were recomputed and hold as planned: the lane macro area (4,775 um2 in a
+150 x 100 um lane at 54%), the macro rows, the top's width (about 419 um of partitions
+and channels in 440 um), the ingress pin pitch on the parser (about 0.15 um), the macro
+clock-to-output paths at L2 and L5, the insertion delay with derate (578 ps against
+595 ps), the slack of the partition gate enables (about 350 ps) and the longest top
+wire (about 475 um, 330 ps buffered).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Session S gets sequence 10 and, three tokens later, 11, with two other
+       sessions between them. The write for 10 and the read for 11 fall on one edge,
+       11 sees the old word and is held while 10 is expected, and S stalls until aging.
+     - serious
+     - L2 merges the token at L4 and the write that landed on the token's own read
+       edge, captured with its address at L1. L3 keeps a 2:1 mux for its own last
+       result.
+     - Lane pipeline model. ``+test=reorder`` with same-session spacings of one to four
+       tokens, ``+test=random``
+   * - R2
+     - A session holds 2 to 8 when 1 arrives. With a record for each released handle,
+       the release of 8 leaves at cycle 15, over the limit of 10. A stream with seven
+       holds for each in-order packet needs 15 egress records in 16 cycles.
+     - serious
+     - One ``RELEASE`` or ``DROP`` record carries up to seven handles. The last release
+       leaves at cycle 9, and the same pattern needs 9 records in 16 cycles.
+     - Latency run of the lane testbench. ``+test=workload`` with reordering at full
+       rate
+   * - R3
+     - A lane whose last record waits in its output register behind a full top FIFO is
+       gated, and the top takes the same record every cycle. A descriptor sent to a
+       sleeping lane is not yet in its busy flag when the gate closes, and it waits
+       there.
+     - serious
+     - Busy includes input registers and registered output valids. The top counts
+       requests in flight per partition and keeps the gate open two cycles longer.
+     - ``+test=idle``: one descriptor into an idle lane or parser, back-pressure at the
+       end of a burst
+   * - R4
+     - Random TEID valid bits at power-on make about a quarter of the sets look full.
+       After a core reset in traffic, context bitmaps still mark held slots while the
+       held count restarts at zero, and stale handles are released.
+     - serious
+     - After a core reset each lane clears both TEID ways and all context words
+       (256 cycles) before it accepts anything. A core reset drops all sessions and
+       held packets.
+     - ``+test=core_reset`` in mid-traffic, then installs and traffic. The four-state
+       reset simulation from unset memories
+   * - R5
+     - While only the core is in reset, the register file accepts a command that no
+       lane will answer. A read then waits for ``rvalid`` and the bus hangs.
+     - serious
+     - The AXI4-Lite ready signals stay low while either reset is asserted and until
+       the lanes have cleared. A command cut off by a core reset completes with
+       ``ABORTED``.
+     - ``+test=core_reset`` and ``+test=reg_reset``, with an access during and in the
+       first cycle after each reset
+   * - R6
+     - A session is removed while it holds a packet, and another TEID is installed in
+       its way. The held packet is never released, its buffer is lost, and the lane's
+       held count stays above zero, which keeps its clock running.
+     - serious
+     - A remove, or an install over a live context, sends one ``DROP`` record with the
+       held handles and lowers the held count.
+     - ``+test=maintenance``, remove and reinstall with packets held
+   * - R7
+     - The west half of the mid channel carried the request bus (91), exception records
+       (130) and four response buses (132), 353 signals against about 300 tracks.
+     - serious
+     - Responses leave on each lane's west edge, and those of lanes 1 and 3 merge at the
+       central crossing. Parser exceptions cross as two 64-bit halves. Lanes 0 and 2
+       share one record bus east. About 200 signals remain in each half.
+     - First top global route (flow run), with its congestion recorded in runs/
+   * - R8
+     - For up to two edges after ``core_rst_n`` fell, ``hdr_tready`` could still
+       accept a beat.
+     - minor
+     - Replaced by the fix of S3.
+     - ``+test=core_reset`` and ``+test=reg_reset`` check every ready in the first cycle
+       of reset
+   * - R9
+     - Both resets asserted, then ``reg_rst_n`` released. A divider hold judged on
+       ``reg_clk`` never sees the release, because ``reg_clk`` is stopped.
+     - minor
+     - Both resets are judged from synchronizers on ``core_clk``.
+     - ``+test=reg_reset``, power-on with both resets released in either order
+   * - R10
+     - Six slots with 65534 expected. The window reaches 3 after the wrap, and 65535
+       and 3 both map to slot 3.
+     - minor
+     - ``REORDER_SLOTS`` is 8. Only 4 and 8 divide 65536.
+     - ``+test=reorder`` across the 16-bit wrap. Lane message model
+   * - R11
+     - With random TEIDs the first set fills at about 200 of 2,048 sessions.
+     - minor
+     - No change to the table. The control plane picks TEIDs through the published
+       hash and gets ``SET_FULL``.
+     - ``+test=maintenance`` fills a set and checks the status
+   * - R12
+     - A packet more than seven ahead of the expected number had no defined outcome.
+     - minor
+     - It releases everything held in order, is forwarded and restarts the window after
+       itself.
+     - Lane message model. ``+test=reorder``
+   * - R13
+     - A reg reset alone changed the timeout of lanes still running.
+     - minor
+     - ``CONTROL`` and ``TIMEOUT`` live in the core domain.
+     - ``+test=reg_reset`` in mid-traffic with packets held
+   * - R14
+     - ``reg_clk`` is high for one core half-period in four, and a divide-by-two
+       definition times it wrongly.
+     - minor
+     - The SDC defines it with ``-edges {1 2 5}``.
+     - Early sign-off run. Flat timing script
+   * - R15
+     - Each counter read emptied the pipeline for about nine cycles, and software
+       polling the counters could cost a lane half its rate.
+     - minor
+     - Context and counter reads pass through as ordinary tokens. Only install and
+       remove drain the pipeline.
+     - ``+test=catchup`` with counter reads running
+   * - S1
+     - A partition whose clock is gated does not see the core reset and keeps its state
+       and tables.
+     - serious
+     - All partition gates are held open during a core reset and until the lanes have
+       cleared. A lane reports busy during the clear.
+     - ``+test=core_reset`` with an idle lane
+   * - S2
+     - After a reg reset alone, the response to the command it cut off arrives later and
+       completes the next register command.
+     - serious
+     - The outstanding-command flag is kept in the core domain. The AXI4-Lite ready
+       signals stay low until the old response has arrived and been discarded.
+     - ``+test=reg_reset``
+   * - S3
+     - An asynchronous reset assertion changed port handshakes in mid-cycle, seen by
+       logic and neighbours that were still running.
+     - serious
+     - Both reset edges are synchronized, ready and valid come only from registers, and
+       the ports close one cycle before the logic behind them is reset.
+     - ``+test=core_reset`` and ``+test=reg_reset`` check every ready in the first cycle
+       of reset
+   * - S4
+     - A core reset between the two beats of a header leaves the tail beat to be taken
+       as a first beat, and every later packet is misaligned.
+     - serious
+     - A beat with ``hdr_tlast`` high in the first-beat position is the tail of a cut
+       packet and is dropped without a record.
+     - ``+test=core_reset``
+   * - S5
+     - Misses fill a full exception stream and stop the lane, and the install that would
+       end them waits behind them in the same lane.
+     - serious
+     - A miss that finds no room on the exception stream leaves on the descriptor
+       stream and is counted in ``MISS_DIVERTED``.
+     - ``+test=miss_deadlock``
+   * - S6
+     - Port budgets were shares of the period with no clock reference, so a whole
+       insertion delay could fall on either side of the boundary.
+     - serious
+     - Budgets count from the mean clock arrival at the port registers, set in the
+       constraints, and the integration notes publish that latency.
+     - Port checks of the sign-off timing run
