@@ -169,13 +169,43 @@ packet from byte 0.
      - The second beat had ``hdr_tlast`` low
 
 The optional GTP-U fields (sequence number, N-PDU number, next extension type) are
-present when any of E, S or PN is set, and the sequence number is valid only when S is
-set. Each extension header is ``4*L`` bytes long, where L is its first byte, and its
-last byte is the next extension type. The walk stops at next type 0. In a PDU Session
-Container (type 0x85) the QFI is the low six bits of the header's third byte. The
-payload offset is the IP header length plus 16, plus 4 when E, S or PN is set, plus the
-length of each extension header, and a G-PDU whose payload offset exceeds 128 fails
-``BAD_EXT_CHAIN``.
+present when any of E, S or PN is set, and a GTP-U length below 4 then fails
+``BAD_EXT_CHAIN``. The sequence number is valid only when S is set, and the extension
+chain is walked only when E is set (the next-type byte is ignored otherwise). Each
+extension header is ``4*L`` bytes long, where L is its first byte, and its last byte is
+the next extension type. The walk stops at next type 0. It goes on past an unknown type
+with bit 7 set, so that a later chain fault still decides the reason, and types with
+bit 7 clear are walked without a check. In a PDU Session Container (type 0x85) the QFI
+is the low six bits of the header's third byte, and with several containers the first
+one counts. The payload offset is the IP header length plus 16, plus 4 when E, S or PN
+is set, plus the length of each extension header, and a G-PDU whose payload offset
+exceeds 128 fails ``BAD_EXT_CHAIN``.
+
+The fault offset in an exception record depends on the reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Reason
+     - ``fault_offset`` and ``next_type``
+   * - ``BAD_IP``
+     - 0, UDP length faults included; next type 0
+   * - ``NOT_GTPU``
+     - Offset of the UDP header; next type 0
+   * - ``BAD_GTPU``
+     - Offset of the GTP-U header; next type 0
+   * - ``BAD_EXT_CHAIN``
+     - Start of the failing extension header (the fifth one for a chain that is too
+       long, the optional word for a short GTP-U length); its type as next type
+   * - ``UNKNOWN_EXT``
+     - Start of the first unknown header; its type as next type
+   * - Message types, ``FRAMING``
+     - Payload offset; next type 0
+
+The GTP-U header counts as reached once a packet has passed the ``BAD_IP`` and
+``NOT_GTPU`` checks, so from ``BAD_GTPU`` on the record carries the message type, TEID,
+GTP-U length, S flag and sequence number.
 
 Every packet gives exactly one record. A G-PDU that passes every check becomes a
 descriptor for the lane that the TEID hash picks; anything else becomes an exception
@@ -479,7 +509,8 @@ a write to an unmapped or read-only address is ignored and answered with SLVERR.
 
 Command status codes are 0 ``INSTALLED``, 1 ``REPLACED`` (the TEID was already
 installed; its held packets were dropped and its context restarted), 2 ``SET_FULL``,
-3 ``NOT_FOUND``, 4 ``REMOVED``, 5 ``READ``, 6 ``ABORTED`` (cut off by a core reset).
+3 ``NOT_FOUND``, 4 ``REMOVED``, 5 ``READ``, 6 ``ABORTED`` (cut off by a core reset),
+7 ``REJECTED`` (a malformed command, such as operation 0).
 A read of a TEID that is not installed gives ``NOT_FOUND`` with zero results.
 
 The counter pairs of a lane are 0 (``FORWARD`` records, ``HOLD`` records), 1 (handles
