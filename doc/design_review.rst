@@ -99,7 +99,9 @@ wire (about 475 um, 330 ps buffered).
      - Both resets asserted, then ``reg_rst_n`` released. A divider hold judged on
        ``reg_clk`` never sees the release, because ``reg_clk`` is stopped.
      - minor
-     - Both resets are judged from synchronizers on ``core_clk``.
+     - Both resets are judged from synchronizers on ``core_clk``, and the divider is no
+       longer held at all: while both resets are asserted its enable is held high, so
+       the register file is clocked and reset from power-on.
      - ``+test=reg_reset``, power-on with both resets released in either order
    * - R10
      - Six slots with 65534 expected. The window reaches 3 after the wrap, and 65535

@@ -583,8 +583,8 @@ core reset is asserted and until that clear has finished, so a lane that was idl
 reset and cleared too. Records already presented on ``desc_tdata`` or ``exc_tdata``
 when a core reset asserts are withdrawn: the valid falls without a handshake.
 
-The reg_clk divider runs while either reset alone is asserted and stops only while
-both are.
+``reg_clk`` keeps running through either reset. While both resets are asserted it
+follows every ``core_clk`` pulse and ``reg_clk_phase`` is high.
 
 Requests that meet
 ------------------

@@ -219,9 +219,10 @@ reg_clk divider
 ~~~~~~~~~~~~~~~
 
 ``reg_clk`` is the output of a clock gate on ``core_clk`` whose enable register toggles
-every cycle. Its edges are ``core_clk`` edges and no clock mux is needed. The divider
-runs while either reset alone is asserted and stops only while both are, judged from the
-two synchronizers on ``core_clk``. The ``reg_clk_phase`` register sits beside it.
+every cycle. Its edges are ``core_clk`` edges and no clock mux is needed. While both
+resets are asserted, judged from the two synchronizers on ``core_clk``, the enable is
+held high and ``reg_clk`` follows every ``core_clk`` pulse. The ``reg_clk_phase``
+register sits beside it.
 
 Partition clock gates and idle detection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,11 +480,13 @@ been discarded, since it would otherwise complete the next command.
 Both resets
 ~~~~~~~~~~~
 
-The ``reg_clk`` divider stops only while both resets are asserted, judged from the
-``core_clk`` synchronizers. A synchronizer on ``reg_clk`` could not see the release of
-``reg_rst_n`` while ``reg_clk`` is stopped. The reg-domain reset is held asserted while
-the divider is stopped, and the first ``reg_clk`` edge after the restart resets the
-register file even when ``reg_rst_n`` was released first.
+The plan stopped the ``reg_clk`` divider while both resets were asserted. We keep it
+running instead and hold its enable high, so ``reg_clk`` follows ``core_clk`` for that
+time. A stopped ``reg_clk`` would leave the register file's ready and valid registers
+unknown from power-on until a reset was released, while the interface requires them
+low during reset. Both resets are judged from the ``core_clk`` synchronizers, and the
+reg-domain reset is held asserted while both are, so the register file leaves reset on
+a ``reg_clk`` edge in whichever order the pins are released.
 
 Modes and scan
 --------------

@@ -3,7 +3,7 @@ design = "designs/gtpu_lane.json"
 patience = 3
 
 [files]
-synth = "build/gtpu_lane/results/asap7/gtpu_lane/base/1_synth.v"
+synth = "build/gtpu_lane/results/asap7/gtpu_lane/base/1_2_yosys.v"
 odb = "build/gtpu_lane/results/asap7/gtpu_lane/base/6_final.odb"
 gds = "build/gtpu_lane/results/asap7/gtpu_lane/base/6_final.gds"
 

@@ -1,0 +1,22 @@
+include = "signoff/gtpu_parser.limits.toml"
+design = "designs/gtpu_parser.json"
+patience = 3
+
+[files]
+synth = "build/gtpu_parser/results/asap7/gtpu_parser/base/1_2_yosys.v"
+odb = "build/gtpu_parser/results/asap7/gtpu_parser/base/6_final.odb"
+gds = "build/gtpu_parser/results/asap7/gtpu_parser/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gtpu_parser_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gtpu_parser_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
