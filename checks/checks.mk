@@ -1,0 +1,83 @@
+# Project checks of the targets that the sign-off command does not measure. Each target prints
+# PASS or FAIL lines with its figures and fails when a figure misses or cannot be measured.
+
+CHECKS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+CHECK_OUT ?= build/checks
+CHECK_TARGETS := check-xprop check-gating check-slvt check-utilization check-flat-timing \
+  check-idle-power check-scan
+
+# flow results of each level
+CHECK_TOP_RESULTS ?= build/gtpu_top/results/asap7/gtpu_top/base
+CHECK_PARSER_RESULTS ?= build/gtpu_parser/results/asap7/gtpu_parser/base
+CHECK_LANE_RESULTS ?= build/gtpu_lane/results/asap7/gtpu_lane/base
+CHECK_NETLISTS ?= $(CHECK_TOP_RESULTS)/6_final.v $(CHECK_PARSER_RESULTS)/6_final.v $(CHECK_LANE_RESULTS)/6_final.v
+CHECK_SPEFS ?= $(CHECK_TOP_RESULTS)/6_final.spef $(CHECK_PARSER_RESULTS)/6_final.spef \
+  $(CHECK_LANE_RESULTS)/6_final.spef
+CHECK_MODELS ?= tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
+
+# no control output unknown after reset, on RTL by default; for netlists set XPROP_LEVEL=gates
+# and list them with the memory models in XPROP_SOURCES
+XPROP_LEVEL ?= rtl
+XPROP_SOURCES ?= rtl/gtpu_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/parser/*.sv)) \
+  $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(CHECK_MODELS)
+.PHONY: check-xprop
+check-xprop:
+	$(CHECKS)/xprop.sh $(if $(filter gates,$(XPROP_LEVEL)),-g) -o $(CHECK_OUT)/xprop $(XPROP_SOURCES)
+
+# flops behind clock gates at each level, at least 90%
+GATING_NETLISTS ?= $(CHECK_NETLISTS)
+.PHONY: check-gating
+check-gating:
+	mkdir -p $(CHECK_OUT)
+	python3 $(CHECKS)/gating.py --limit 90 --workdir $(CHECK_OUT) $(GATING_NETLISTS)
+
+# SLVT share of standard cells at each level, at most 35%; netlists or databases
+SLVT_DESIGNS ?= $(CHECK_NETLISTS)
+.PHONY: check-slvt
+check-slvt:
+	mkdir -p $(CHECK_OUT)
+	python3 $(CHECKS)/slvt.py --limit 35 --workdir $(CHECK_OUT) $(SLVT_DESIGNS)
+
+# utilization of the placed partitions against their outlines, and the top's channels
+UTILIZATION_LANE_ODB ?= $(CHECK_LANE_RESULTS)/3_place.odb
+UTILIZATION_PARSER_ODB ?= $(CHECK_PARSER_RESULTS)/3_place.odb
+UTILIZATION_TOP_ODB ?= $(CHECK_TOP_RESULTS)/3_place.odb
+UTILIZATION_TOLERANCE ?= 2
+CHANNEL_MAX_UM ?= 12
+.PHONY: check-utilization
+check-utilization:
+	status=0; \
+	CHECK_ODB=$(UTILIZATION_LANE_ODB) CHECK_TARGET=54 CHECK_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+	  $(CHECKS)/utilization.sh || status=1; \
+	CHECK_ODB=$(UTILIZATION_PARSER_ODB) CHECK_TARGET=52 CHECK_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+	  $(CHECKS)/utilization.sh || status=1; \
+	CHECK_ODB=$(UTILIZATION_TOP_ODB) CHECK_PARTITIONS="gtpu_lane gtpu_parser" CHECK_LANE_MASTER=gtpu_lane \
+	  CHECK_CHANNEL_MAX=$(CHANNEL_MAX_UM) $(CHECKS)/utilization.sh || status=1; \
+	exit $$status
+
+# flat setup, hold, skew and insertion delay over the hierarchy, every mode at SS and FF
+FLAT_NETLISTS ?= $(CHECK_NETLISTS)
+FLAT_SPEFS ?= $(CHECK_SPEFS)
+FLAT_SDC_PREFIX ?= constraints/gtpu_top_
+.PHONY: check-flat-timing
+check-flat-timing:
+	$(CHECKS)/flat_timing.sh -o $(CHECK_OUT)/flat -n "$(FLAT_NETLISTS)" -p "$(FLAT_SPEFS)" -c $(FLAT_SDC_PREFIX)
+
+# idle standard-cell power against the workload's, at most 15%
+POWER_NETLISTS ?= $(CHECK_NETLISTS)
+POWER_SPEFS ?= $(CHECK_SPEFS)
+POWER_SDC ?= constraints/gtpu_top_func.sdc
+POWER_WORKLOAD_VCD ?= build/gtpu_top/power/workload.vcd
+POWER_IDLE_VCD ?= build/gtpu_top/power/idle.vcd
+POWER_SCOPE ?= gtpu_tb/dut
+.PHONY: check-idle-power
+check-idle-power:
+	$(CHECKS)/idle_power.sh -o $(CHECK_OUT)/power -n "$(POWER_NETLISTS)" -p "$(POWER_SPEFS)" -c $(POWER_SDC) \
+	  -w $(POWER_WORKLOAD_VCD) -i $(POWER_IDLE_VCD) -s $(POWER_SCOPE)
+
+# a pattern through each of the twelve scan chains of the final netlists
+SCAN_NETLISTS ?= $(CHECK_NETLISTS)
+SCAN_MODELS ?= $(CHECK_MODELS)
+.PHONY: check-scan
+check-scan:
+	$(CHECKS)/scan_shift.sh -o $(CHECK_OUT)/scan $(addprefix -m ,$(SCAN_MODELS)) $(SCAN_NETLISTS)

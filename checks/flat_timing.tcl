@@ -1,0 +1,118 @@
+# Flat timing of gtpu_top with its partitions, one mode at one corner
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set label "$mode $corner"
+
+proc fail { message } {
+  puts "FAIL flat $::label: $message"
+  exit 1
+}
+
+# design
+source [file join [file dirname [info script]] flat_design.tcl]
+set remaining [read_flat_design $corner $::env(FLAT_NETLISTS) $::env(FLAT_TOP) $::env(FLAT_SPEFS)]
+puts "INFO flat $label: $remaining drivers without parasitics"
+
+# constraints
+if { ![file exists $::env(FLAT_SDC)] } {
+  fail "missing constraints $::env(FLAT_SDC)"
+}
+set clock_tree_built 1
+if { [catch { read_sdc -echo $::env(FLAT_SDC) } message] } {
+  fail "cannot read $::env(FLAT_SDC): $message"
+}
+set_propagated_clock [all_clocks]
+
+# slack
+set failed 0
+foreach {check side} {setup max hold min} {
+  set slack [sta::worst_slack_cmd $side]
+  if { $slack > 1e20 || $slack < -1e20 } {
+    fail "no constrained $check path"
+  }
+  set verdict [expr { $slack >= 0 ? "PASS" : "FAIL" }]
+  puts [format "%s flat %s %s: worst slack %.1f ps" $verdict $check $label [expr { $slack * 1e12 }]]
+  if { $verdict == "FAIL" } {
+    set failed 1
+    report_checks -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+  }
+}
+
+# clock arrival at every register
+# The late arrival of the active edge at each register's clock pin, measured from that
+# clock's edge at its source, so that reg_clk registers count from the core_clk port too.
+# SRAM clock pins count as registers, so a tree that clocks the macros early shows here.
+set latest 0.0
+set earliest 1.0
+set latest_pin ""
+set earliest_pin ""
+set registers 0
+set memories 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set cell [[$pin instance] cell]
+  if { [string match ICG* [$cell name]] } {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set arrival ""
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { ![regexp {\S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark] } {
+      continue
+    }
+    set edge [expr { $mark == "^" ? "rise" : "fall" }]
+    set time [expr { [$path arrival] - [[sta::find_clock $clock] time $edge] }]
+    if { $arrival == "" || $time > $arrival } {
+      set arrival $time
+    }
+  }
+  $paths finish
+  if { $arrival == "" } {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  incr registers
+  if { [string match fake* [$cell name]] } {
+    incr memories
+  }
+  if { $arrival > $latest } {
+    set latest $arrival
+    set latest_pin [get_full_name $pin]
+  }
+  if { $arrival < $earliest } {
+    set earliest $arrival
+    set earliest_pin [get_full_name $pin]
+  }
+}
+if { [llength $unclocked] } {
+  puts "FAIL flat clocks $label: no propagated clock reaches [llength $unclocked] register clock pins, [lindex $unclocked 0] among them"
+  set failed 1
+}
+if { $registers == 0 } {
+  fail "no clocked registers"
+}
+if { $::env(FLAT_CLOCK_TREE) == "0" } {
+  exit $failed
+}
+
+set skew [expr { ($latest - $earliest) * 1e12 }]
+set skew_limit $::env(FLAT_SKEW_MAX)
+set verdict [expr { $skew <= $skew_limit ? "PASS" : "FAIL" }]
+puts [format "%s flat skew %s: %.1f ps over %d register clock pins, %d of them SRAMs, %s to %s (limit at most %g ps)" \
+  $verdict $label $skew $registers $memories $earliest_pin $latest_pin $skew_limit]
+if { $verdict == "FAIL" } {
+  set failed 1
+}
+
+set insertion [expr { $latest * 1e12 }]
+set insertion_limit $::env(FLAT_LATENCY_MAX)
+set verdict [expr { $insertion <= $insertion_limit ? "PASS" : "FAIL" }]
+puts [format "%s flat insertion delay %s: %.1f ps at %s (limit at most %g ps)" \
+  $verdict $label $insertion $latest_pin $insertion_limit]
+if { $verdict == "FAIL" } {
+  set failed 1
+}
+exit $failed
