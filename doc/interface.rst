@@ -546,9 +546,13 @@ ports are on ``core_clk``. There are no asynchronous clocks.
 Resets
 ------
 
-Both resets are asynchronous at the pins and act inside the block on synchronized
-edges: assertion and release each take effect two ``core_clk`` edges after the pin
-changes (``test_mode`` bypasses this). Each can be asserted alone.
+Both resets are asynchronous at the pins and pass two synchronizer stages on
+``core_clk`` (``test_mode`` bypasses them). After a pin falls, the stream handshakes
+(``hdr_tready``, ``desc_tvalid``, ``exc_tvalid``) are low from the third ``core_clk``
+rising edge, and the AXI4-Lite handshakes from the first ``reg_clk`` edge after that, at
+the latest the fourth ``core_clk`` edge. The logic behind each port enters reset one
+edge after its port has closed, so a transfer on the closing edge completes on both
+sides. Each reset can be asserted alone.
 
 .. list-table::
    :header-rows: 1

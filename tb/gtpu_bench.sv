@@ -1,0 +1,2168 @@
+// Testbench of gtpu_top: stimulus, port checks and tests, scored by the reference model
+package gtpu_bench_pkg;
+  import gtpu_pkg::*;
+  import gtpu_model_pkg::*;
+  import gtpu_stimulus_pkg::*;
+
+  class gtpu_bench;
+
+    // run control
+    string      test_name;
+    int         seed;
+    longint     cycle;
+    longint     cycle_limit;
+    event       sampled;
+    gtpu_model  model;
+    generator   gen;
+    int         next_handle;
+    bit         trace;
+    bit         judging;
+
+    // port values: inputs as driven, outputs as sampled
+    logic         core_rst_n;
+    logic         reg_rst_n;
+    logic         core_pin;
+    logic         reg_pin;
+    logic [511:0] hdr_tdata;
+    logic [31:0]  hdr_tuser;
+    logic         hdr_tlast;
+    logic         hdr_tvalid;
+    logic         hdr_tready;
+    logic [127:0] desc_tdata;
+    logic         desc_tvalid;
+    logic         desc_tready;
+    logic [127:0] exc_tdata;
+    logic         exc_tvalid;
+    logic         exc_tready;
+    logic [11:0]  axil_awaddr;
+    logic         axil_awvalid;
+    logic         axil_awready;
+    logic [31:0]  axil_wdata;
+    logic [3:0]   axil_wstrb;
+    logic         axil_wvalid;
+    logic         axil_wready;
+    logic [1:0]   axil_bresp;
+    logic         axil_bvalid;
+    logic         axil_bready;
+    logic [11:0]  axil_araddr;
+    logic         axil_arvalid;
+    logic         axil_arready;
+    logic [31:0]  axil_rdata;
+    logic [1:0]   axil_rresp;
+    logic         axil_rvalid;
+    logic         axil_rready;
+    logic         reg_clk_phase;
+
+    // header source: beats wait in a queue, each after its own idle gap
+    typedef struct packed {
+      logic [511:0] data;
+      logic [31:0]  user;
+      logic         last;
+      logic [15:0]  gap;
+      logic         counted;
+      logic [31:0]  teid;
+    } beat_t;
+
+    beat_t  source[$];
+    bit     source_taken;
+    int     queued[logic [31:0]];
+    bit     locked[logic [31:0]];
+    longint first_accept_cycle;
+    longint last_accept_cycle;
+    int     beats_accepted;
+    int     packets_accepted;
+
+    // egress sinks
+    int     desc_ready_percent;
+    int     exc_ready_percent;
+    bit     desc_log_enable;
+    logic [127:0] desc_log_record[$];
+    longint desc_log_cycle[$];
+    int     desc_records;
+    int     exc_records;
+    int     kinds_seen[8];
+    int     reasons_seen[16];
+    int     aged_seen;
+    int     full_bursts_seen;
+    bit     desc_waiting;
+    logic [127:0] desc_waiting_data;
+    bit     exc_waiting;
+    logic [127:0] exc_waiting_data;
+
+    // wake-up check of the header port
+    bit     check_wake;
+    int     wake_wait;
+    int     worst_wake;
+
+    // resets as the pins see them
+    longint core_fall_cycle;
+    longint core_rise_cycle;
+    longint reg_fall_cycle;
+    longint reg_rise_cycle;
+    bit     core_model_reset_done;
+    bit     reg_model_reset_done;
+    bit     phase_previous;
+    longint phase_checked_from;
+
+    // AXI4-Lite master on reg_clk edges
+    typedef struct packed {
+      logic        write;
+      logic [11:0] addr;
+      logic [31:0] data;
+      logic [3:0]  strb;
+    } axi_request_t;
+
+    axi_request_t axi_queue[$];
+    bit           axi_busy;
+    axi_request_t axi_current;
+    bit           axi_edge;
+    bit           aw_done;
+    bit           w_done;
+    bit           ar_done;
+    int           axi_started;
+    int           axi_finished;
+    logic [31:0]  axi_data;
+    logic [1:0]   axi_resp;
+    bit           axi_aborted;
+    longint       axi_write_cycle;
+    int           bready_percent;
+    int           rready_percent;
+    bit           b_waiting;
+    logic [1:0]   b_waiting_resp;
+    bit           r_waiting;
+    logic [33:0]  r_waiting_data;
+
+    // sessions that traffic may use
+    logic [31:0] sessions[$];
+    logic [15:0] next_seq[logic [31:0]];
+
+    //------------------------------------------------------------------
+    // driving at the falling edge
+
+    task automatic drive();
+      drive_resets();
+      drive_source();
+      drive_sinks();
+      drive_axi();
+    endtask
+
+    // the pins follow the requests here, so two edges count from this falling edge
+    task automatic drive_resets();
+      if (core_rst_n !== core_pin) begin
+        core_pin = core_rst_n;
+        if (!core_pin) begin
+          core_fall_cycle = cycle;
+          core_model_reset_done = 1'b0;
+        end else begin
+          core_rise_cycle = cycle;
+        end
+      end
+      if (reg_rst_n !== reg_pin) begin
+        reg_pin = reg_rst_n;
+        if (!reg_pin) begin
+          reg_fall_cycle = cycle;
+          reg_model_reset_done = 1'b0;
+        end else begin
+          reg_rise_cycle = cycle;
+        end
+      end
+    endtask
+
+    task automatic drive_source();
+      if (source_taken) begin
+        hdr_tvalid = 1'b0;
+        source_taken = 1'b0;
+      end
+      if (!hdr_tvalid && source.size() > 0) begin
+        if (source[0].gap > 0) begin
+          source[0].gap = source[0].gap - 16'd1;
+        end else begin
+          hdr_tvalid = 1'b1;
+          hdr_tdata = source[0].data;
+          hdr_tuser = source[0].user;
+          hdr_tlast = source[0].last;
+        end
+      end
+    endtask
+
+    task automatic drive_sinks();
+      if (!judging) begin
+        desc_tready = 1'b0;
+        exc_tready = 1'b0;
+        return;
+      end
+      desc_tready = (desc_ready_percent >= 100) ? 1'b1 : gen.chance(desc_ready_percent);
+      exc_tready = (exc_ready_percent >= 100) ? 1'b1 : gen.chance(exc_ready_percent);
+    endtask
+
+    task automatic drive_axi();
+      if (!reg_pin) begin
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_arvalid = 1'b0;
+        axil_bready = 1'b0;
+        axil_rready = 1'b0;
+        axi_edge = 1'b0;
+        if (axi_busy) begin
+          axi_busy = 1'b0;
+          axi_aborted = 1'b1;
+          axi_finished++;
+        end
+        return;
+      end
+      if (!axi_edge)
+        return;
+      axi_edge = 1'b0;
+      if (axi_busy) begin
+        if (aw_done)
+          axil_awvalid = 1'b0;
+        if (w_done)
+          axil_wvalid = 1'b0;
+        if (ar_done)
+          axil_arvalid = 1'b0;
+      end else if (axi_queue.size() > 0) begin
+        axi_current = axi_queue.pop_front();
+        axi_busy = 1'b1;
+        aw_done = 1'b0;
+        w_done = 1'b0;
+        ar_done = 1'b0;
+        axi_aborted = 1'b0;
+        axi_started++;
+        if (axi_current.write) begin
+          axil_awaddr = axi_current.addr;
+          axil_awvalid = 1'b1;
+          axil_wdata = axi_current.data;
+          axil_wstrb = axi_current.strb;
+          axil_wvalid = 1'b1;
+        end else begin
+          axil_araddr = axi_current.addr;
+          axil_arvalid = 1'b1;
+        end
+      end
+      axil_bready = (bready_percent >= 100) ? 1'b1 : gen.chance(bready_percent);
+      axil_rready = (rready_percent >= 100) ? 1'b1 : gen.chance(rready_percent);
+    endtask
+
+    //------------------------------------------------------------------
+    // sampling: handshakes that the coming rising edge completes
+
+    task automatic sample();
+      string message;
+      longint edge_cycle;
+      edge_cycle = cycle + 1;
+
+      if (cycle > cycle_limit) begin
+        $display("BENCH FAIL watchdog at cycle %0d", cycle);
+        $error("watchdog: test %s ran past %0d cycles", test_name, cycle_limit);
+        $finish;
+      end
+
+      // outputs mean nothing until the power-on reset has acted
+      if (!judging) begin
+        phase_previous = reg_clk_phase;
+        return;
+      end
+
+      check_resets();
+
+      // header port
+      if (hdr_tvalid && hdr_tready) begin
+        beat_t b;
+        b = source.pop_front();
+        source_taken = 1'b1;
+        if (beats_accepted == 0)
+          first_accept_cycle = edge_cycle;
+        last_accept_cycle = edge_cycle;
+        beats_accepted++;
+        if (b.counted) begin
+          packets_accepted++;
+          if (queued.exists(b.teid) && queued[b.teid] > 0)
+            queued[b.teid]--;
+        end
+        model.header_beat(hdr_tdata, hdr_tuser, hdr_tlast, edge_cycle);
+        if (trace)
+          $display("trace %0d: beat last %0d user %h", edge_cycle, hdr_tlast, hdr_tuser);
+        if (check_wake && wake_wait > worst_wake)
+          worst_wake = wake_wait;
+        wake_wait = 0;
+      end else if (hdr_tvalid) begin
+        wake_wait++;
+        if (check_wake && wake_wait > 2)
+          $error("cycle %0d: hdr_tready still low %0d cycles after hdr_tvalid rose", cycle, wake_wait);
+      end
+
+      // descriptor stream
+      if (desc_waiting && !in_core_reset())
+        if (!desc_tvalid || desc_tdata !== desc_waiting_data)
+          $error("cycle %0d: desc_tdata changed or desc_tvalid fell before the handshake", cycle);
+      desc_waiting = desc_tvalid && !desc_tready;
+      desc_waiting_data = desc_tdata;
+      if (desc_tvalid && desc_tready) begin
+        desc_records++;
+        tally(desc_tdata);
+        if (desc_log_enable) begin
+          desc_log_record.push_back(desc_tdata);
+          desc_log_cycle.push_back(edge_cycle);
+        end
+        if (trace)
+          $display("trace %0d: descriptor %s", edge_cycle, record_text(desc_tdata));
+        message = model.check_record(desc_tdata, 1'b0, edge_cycle);
+        if (message != "")
+          $error("cycle %0d: descriptor %s: %s", cycle, record_text(desc_tdata), message);
+      end
+
+      // exception stream
+      if (exc_waiting && !in_core_reset())
+        if (!exc_tvalid || exc_tdata !== exc_waiting_data)
+          $error("cycle %0d: exc_tdata changed or exc_tvalid fell before the handshake", cycle);
+      exc_waiting = exc_tvalid && !exc_tready;
+      exc_waiting_data = exc_tdata;
+      if (exc_tvalid && exc_tready) begin
+        exc_records++;
+        tally(exc_tdata);
+        if (trace)
+          $display("trace %0d: exception stream %s", edge_cycle, record_text(exc_tdata));
+        message = model.check_record(exc_tdata, 1'b1, edge_cycle);
+        if (message != "")
+          $error("cycle %0d: exception stream %s: %s", cycle, record_text(exc_tdata), message);
+      end
+
+      // reg_clk phase alternates while the divider runs
+      if (core_pin || reg_pin) begin
+        if (cycle >= phase_checked_from && reg_clk_phase == phase_previous)
+          $error("cycle %0d: reg_clk_phase did not alternate", cycle);
+      end else begin
+        phase_checked_from = cycle + 6;
+      end
+      phase_previous = reg_clk_phase;
+
+      sample_axi();
+
+      // the model forgets whatever the rising edge after the reset took effect still let in
+      if (!core_pin && cycle >= core_fall_cycle + 2 && !core_model_reset_done) begin
+        model.core_reset(cycle);
+        desc_waiting = 1'b0;
+        exc_waiting = 1'b0;
+        core_model_reset_done = 1'b1;
+      end
+      if (!reg_pin && cycle >= reg_fall_cycle + 2 && !reg_model_reset_done) begin
+        model.reg_reset();
+        b_waiting = 1'b0;
+        r_waiting = 1'b0;
+        reg_model_reset_done = 1'b1;
+      end
+    endtask
+
+    function automatic void tally(input logic [127:0] rec);
+      kinds_seen[rec[127:125]]++;
+      if (rec[127:125] == KIND_EXCEPTION)
+        reasons_seen[rec[124:121]]++;
+      if (rec[127:125] == KIND_RELEASE && rec[112])
+        aged_seen++;
+      if ((rec[127:125] == KIND_RELEASE || rec[127:125] == KIND_DROP) && rec[115:113] == 3'd7)
+        full_bursts_seen++;
+    endfunction
+
+    // a run that never produced what it was written for proves nothing
+    task automatic expect_seen(input bit condition, input string what);
+      if (!condition)
+        $error("test %s never produced %s", test_name, what);
+    endtask
+
+    task automatic sample_axi();
+      if (!reg_pin || !reg_clk_phase)
+        return;
+      axi_edge = 1'b1;
+
+      // responses stay until taken
+      if (b_waiting && !in_reg_reset() && (!axil_bvalid || axil_bresp !== b_waiting_resp))
+        $error("cycle %0d: axil_bvalid fell or axil_bresp changed before the handshake", cycle);
+      if (r_waiting && !in_reg_reset() && (!axil_rvalid || {axil_rresp, axil_rdata} !== r_waiting_data))
+        $error("cycle %0d: axil_rvalid fell or read data changed before the handshake", cycle);
+      b_waiting = axil_bvalid && !axil_bready;
+      b_waiting_resp = axil_bresp;
+      r_waiting = axil_rvalid && !axil_rready;
+      r_waiting_data = {axil_rresp, axil_rdata};
+
+      if (!axi_busy) begin
+        if (axil_bvalid && axil_bready)
+          $error("cycle %0d: write response with no write outstanding", cycle);
+        if (axil_rvalid && axil_rready)
+          $error("cycle %0d: read response with no read outstanding", cycle);
+        return;
+      end
+      if (axi_current.write) begin
+        if (axil_awvalid && axil_awready)
+          aw_done = 1'b1;
+        if (axil_wvalid && axil_wready)
+          w_done = 1'b1;
+        if (aw_done && w_done && axi_write_cycle < 0)
+          axi_write_cycle = cycle + 1;
+        if (axil_rvalid && axil_rready)
+          $error("cycle %0d: read response during a write", cycle);
+        if (axil_bvalid && axil_bready) begin
+          if (!(aw_done && w_done))
+            $error("cycle %0d: write response before the address and data were taken", cycle);
+          axi_resp = axil_bresp;
+          axi_busy = 1'b0;
+          axi_finished++;
+        end
+      end else begin
+        if (axil_arvalid && axil_arready)
+          ar_done = 1'b1;
+        if (axil_bvalid && axil_bready)
+          $error("cycle %0d: write response during a read", cycle);
+        if (axil_rvalid && axil_rready) begin
+          if (!ar_done)
+            $error("cycle %0d: read data before the address was taken", cycle);
+          axi_data = axil_rdata;
+          axi_resp = axil_rresp;
+          axi_busy = 1'b0;
+          axi_finished++;
+        end
+      end
+    endtask
+
+    //------------------------------------------------------------------
+    // reset checks: every port closes two edges after its pin falls
+
+    function automatic bit in_core_reset();
+      return !core_pin || cycle < core_rise_cycle + 4;
+    endfunction
+
+    function automatic bit in_reg_reset();
+      return !reg_pin || cycle < reg_rise_cycle + 4;
+    endfunction
+
+    task automatic check_resets();
+      if (!core_pin && cycle >= core_fall_cycle + 3) begin
+        if (hdr_tready || desc_tvalid || exc_tvalid)
+          $error("cycle %0d: core reset asserted but hdr_tready %0d desc_tvalid %0d exc_tvalid %0d",
+                 cycle, hdr_tready, desc_tvalid, exc_tvalid);
+        if (cycle >= core_fall_cycle + 4 && (axil_awready || axil_wready || axil_arready))
+          $error("cycle %0d: core reset asserted but an AXI4-Lite ready is high", cycle);
+      end
+      if (core_pin && cycle < core_rise_cycle + 256) begin
+        if (hdr_tready)
+          $error("cycle %0d: hdr_tready rose %0d cycles after the core reset, before the lanes can have cleared",
+                 cycle, cycle - core_rise_cycle);
+        if (axil_awready || axil_wready || axil_arready)
+          $error("cycle %0d: AXI4-Lite ready %0d cycles after the core reset, before the lanes can have cleared",
+                 cycle, cycle - core_rise_cycle);
+      end
+      if ((!reg_pin && cycle >= reg_fall_cycle + 4) || (reg_pin && cycle < reg_rise_cycle + 2)) begin
+        if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)
+          $error("cycle %0d: reg reset asserted but awready %0d wready %0d arready %0d bvalid %0d rvalid %0d", cycle,
+                 axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid);
+      end
+    endtask
+
+    // a request reaches its pin at the next falling edge
+    task automatic core_reset_assert();
+      core_rst_n = 1'b0;
+    endtask
+
+    task automatic core_reset_release();
+      core_rst_n = 1'b1;
+    endtask
+
+    task automatic reg_reset_assert();
+      reg_rst_n = 1'b0;
+    endtask
+
+    task automatic reg_reset_release();
+      reg_rst_n = 1'b1;
+    endtask
+
+    //------------------------------------------------------------------
+    // waiting
+
+    task automatic wait_cycles(input int n);
+      repeat (n) @(sampled);
+    endtask
+
+    task automatic wait_source_empty(input int limit);
+      longint start;
+      start = cycle;
+      while (source.size() > 0 || hdr_tvalid) begin
+        @(sampled);
+        if (cycle - start > limit) begin
+          $error("cycle %0d: header source still has %0d beats after %0d cycles", cycle, source.size(), limit);
+          break;
+        end
+      end
+    endtask
+
+    // everything sent has given its records
+    task automatic drain(input int limit);
+      longint start;
+      desc_ready_percent = 100;
+      exc_ready_percent = 100;
+      start = cycle;
+      wait_source_empty(limit);
+      forever begin
+        if (model.outstanding() == 0)
+          break;
+        if (cycle - start > limit) begin
+          $error("cycle %0d: %0d records still missing after %0d cycles:%s", cycle, model.outstanding(), limit,
+                 model.describe_outstanding());
+          break;
+        end
+        wait_cycles(4);
+      end
+      wait_cycles(8);
+    endtask
+
+    //------------------------------------------------------------------
+    // register access
+
+    task automatic axi_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                              input logic [3:0] strb, output logic [31:0] rdata, output logic [1:0] resp,
+                              output bit aborted);
+      axi_request_t request;
+      int id;
+      request.write = write;
+      request.addr = addr;
+      request.data = data;
+      request.strb = strb;
+      if (axi_busy || axi_queue.size() > 0)
+        $error("cycle %0d: two register accesses at once", cycle);
+      id = axi_finished;
+      axi_queue.push_back(request);
+      while (axi_finished <= id)
+        @(sampled);
+      rdata = axi_data;
+      resp = axi_resp;
+      aborted = axi_aborted;
+    endtask
+
+    task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
+      logic [1:0] expected_resp;
+      logic [31:0] rdata;
+      logic [1:0] resp;
+      bit aborted;
+      model.reg_write(addr, data, strb, cycle, expected_resp);
+      axi_access(1'b1, addr, data, strb, rdata, resp, aborted);
+      if (aborted)
+        $error("cycle %0d: write of %h aborted", cycle, addr);
+      else if (resp !== expected_resp)
+        $error("cycle %0d: write of %h to %h answered %0d, expected %0d", cycle, data, addr, resp, expected_resp);
+    endtask
+
+    task automatic reg_read_raw(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+      bit aborted;
+      axi_access(1'b0, addr, 32'd0, 4'h0, data, resp, aborted);
+      if (aborted)
+        $error("cycle %0d: read of %h aborted", cycle, addr);
+    endtask
+
+    task automatic reg_read_check(input logic [11:0] addr, output logic [31:0] data);
+      logic [31:0] value;
+      logic [31:0] mask;
+      logic [1:0] expected_resp;
+      logic [1:0] resp;
+      int low;
+      int high;
+      int unused_low;
+      model.reg_read(addr, value, mask, expected_resp, low, high);
+      reg_read_raw(addr, data, resp);
+      model.reg_read(addr, value, mask, expected_resp, unused_low, high);
+      if (resp !== expected_resp)
+        $error("cycle %0d: read of %h answered %0d, expected %0d", cycle, addr, resp, expected_resp);
+      if (low >= 0) begin
+        if (int'(data) < low || int'(data) > high)
+          $error("cycle %0d: register %h reads %0d, expected %0d to %0d", cycle, addr, data, low, high);
+      end else if (((data ^ value) & mask) != 0) begin
+        $error("cycle %0d: register %h reads %h, expected %h under mask %h", cycle, addr, data, value, mask);
+      end
+    endtask
+
+    task automatic reg_check(input logic [11:0] addr);
+      logic [31:0] data;
+      reg_read_check(addr, data);
+    endtask
+
+    //------------------------------------------------------------------
+    // commands
+
+    function automatic bit teid_busy(input logic [31:0] teid);
+      return (queued.exists(teid) && queued[teid] > 0) || !model.teid_quiet(teid);
+    endfunction
+
+    // the command's TEID carries no packet while the command is in flight
+    task automatic lock_teid(input logic [31:0] teid);
+      longint start;
+      locked[teid] = 1'b1;
+      start = cycle;
+      while (teid_busy(teid)) begin
+        @(sampled);
+        if (cycle - start > 6000) begin
+          $error("cycle %0d: TEID %h never went quiet", cycle, teid);
+          break;
+        end
+      end
+    endtask
+
+    task automatic unlock_teid(input logic [31:0] teid);
+      if (locked.exists(teid))
+        locked.delete(teid);
+    endtask
+
+    task automatic wait_command(input int limit, output logic [31:0] status);
+      logic [1:0] resp;
+      longint start;
+      start = cycle;
+      forever begin
+        reg_read_raw(REG_CMD_STATUS, status, resp);
+        if (resp !== RESP_OKAY)
+          $error("cycle %0d: CMD_STATUS read answered %0d", cycle, resp);
+        if (status[31])
+          break;
+        if (cycle - start > limit) begin
+          $error("cycle %0d: command not done after %0d cycles", cycle, limit);
+          break;
+        end
+      end
+      if (((status ^ model.cmd_status) & model.cmd_status_mask) != 0)
+        $error("cycle %0d: CMD_STATUS %h, expected %h under mask %h", cycle, status, model.cmd_status,
+               model.cmd_status_mask);
+      model.command_done();
+    endtask
+
+    task automatic command(input logic [31:0] teid, input logic [31:0] arg, input logic [2:0] op,
+                           output logic [31:0] status, input int limit = 4000);
+      int read_id;
+      logic [31:0] lo;
+      logic [31:0] hi;
+      logic [1:0] resp;
+      string message;
+      bit counters;
+      counters = op[2] && op[1:0] == 2'd3;
+      if (!counters)
+        lock_teid(teid);
+      reg_write(REG_CMD_TEID, teid);
+      reg_write(REG_CMD_ARG, arg);
+      reg_write(REG_CMD, {29'd0, op});
+      read_id = model.command_read_id;
+      wait_command(limit, status);
+      if (op[1:0] == 2'd3) begin
+        if (read_id >= 0) begin
+          reg_read_raw(REG_RESULT_LO, lo, resp);
+          reg_read_raw(REG_RESULT_HI, hi, resp);
+          message = model.check_read(read_id, lo, hi);
+          if (message != "")
+            $error("cycle %0d: read of TEID %h: %s", cycle, teid, message);
+        end else begin
+          reg_check(REG_RESULT_LO);
+          reg_check(REG_RESULT_HI);
+        end
+      end
+      if (!counters)
+        unlock_teid(teid);
+    endtask
+
+    task automatic install(input logic [31:0] teid, input logic [3:0] qos = 4'd1, input logic [5:0] qfi = 6'd5);
+      logic [31:0] status;
+      command(teid, {22'd0, qfi, qos}, 3'd1, status);
+      if (status[3:0] == STATUS_INSTALLED || status[3:0] == STATUS_REPLACED) begin
+        if (!next_seq.exists(teid))
+          sessions.push_back(teid);
+        next_seq[teid] = 16'(gen.word());
+      end
+    endtask
+
+    task automatic remove(input logic [31:0] teid);
+      logic [31:0] status;
+      command(teid, 32'd0, 3'd2, status);
+      forget(teid);
+    endtask
+
+    task automatic read_context(input logic [31:0] teid);
+      logic [31:0] status;
+      command(teid, 32'd0, 3'd3, status);
+    endtask
+
+    task automatic read_counters(input int lane, input int pair);
+      logic [31:0] status;
+      command(32'd0, {17'd0, 2'(lane), 3'(pair), 10'd0}, 3'd7, status);
+    endtask
+
+    task automatic read_all_counters();
+      for (int lane = 0; lane < 4; lane++)
+        for (int pair = 0; pair < 4; pair++)
+          read_counters(lane, pair);
+    endtask
+
+    function automatic void forget(input logic [31:0] teid);
+      foreach (sessions[i])
+        if (sessions[i] == teid) begin
+          sessions.delete(i);
+          break;
+        end
+      if (next_seq.exists(teid))
+        next_seq.delete(teid);
+    endfunction
+
+    // a TEID that the published hash sends to this lane and set
+    function automatic logic [31:0] teid_for(input int lane, input int set);
+      logic [31:0] t;
+      logic [9:0] want;
+      t = gen.word();
+      want = {8'(set), 2'(lane)};
+      t[9:0] = want ^ t[19:10] ^ t[29:20] ^ {8'd0, t[31:30]};
+      return t;
+    endfunction
+
+    // a TEID of this lane whose set still has a free way
+    function automatic logic [31:0] fresh_teid(input int lane);
+      logic [31:0] t;
+      for (int tries = 0; tries < 64; tries++) begin
+        t = teid_for(lane, gen.range(0, 255));
+        if (!model.installed(t) && model.set_free_ways(t) > 0 && !next_seq.exists(t))
+          return t;
+      end
+      return t;
+    endfunction
+
+    task automatic install_sessions(input int per_lane);
+      for (int lane = 0; lane < 4; lane++)
+        for (int i = 0; i < per_lane; i++)
+          install(fresh_teid(lane), 4'(gen.range(0, 15)), 6'(gen.range(0, 63)));
+    endtask
+
+    //------------------------------------------------------------------
+    // packets
+
+    function automatic logic [15:0] new_handle();
+      logic [15:0] h;
+      h = 16'(next_handle);
+      next_handle++;
+      return h;
+    endfunction
+
+    function automatic logic [15:0] push_packet(input packet_spec_t spec, input int gap = 0);
+      packet_t pkt;
+      beat_t first;
+      beat_t second;
+      spec.handle = new_handle();
+      pkt = gen.build(spec);
+      first = '0;
+      first.data = pkt.seg[511:0];
+      first.user = pkt.user;
+      first.last = 1'b0;
+      first.gap = 16'(gap);
+      second = '0;
+      second.data = pkt.seg[1023:512];
+      second.user = gen.word();
+      second.last = !pkt.framing;
+      second.counted = 1'b1;
+      second.teid = spec.teid;
+      source.push_back(first);
+      source.push_back(second);
+      if (queued.exists(spec.teid))
+        queued[spec.teid]++;
+      else
+        queued[spec.teid] = 1;
+      return spec.handle;
+    endfunction
+
+    // a G-PDU with a realistic spread of outer headers and extensions
+    function automatic packet_spec_t varied_gpdu(input logic [31:0] teid, input logic [15:0] seq);
+      packet_spec_t spec;
+      spec = gpdu(teid, seq, 16'd0);
+      spec.ipv6 = gen.chance(25);
+      spec.ihl = gen.chance(80) ? 4'd5 : 4'(gen.range(6, 9));
+      spec.payload = 16'(gen.range(0, 1400));
+      spec.padding = gen.chance(10) ? 16'(gen.range(1, 20)) : 16'd0;
+      spec.pn_flag = gen.chance(5);
+      if (gen.chance(40)) begin
+        add_extension(spec, 8'h85, 1);
+        spec.qfi = 6'(gen.word());
+      end
+      if (gen.chance(10))
+        add_extension(spec, gen.chance(50) ? 8'h40 : 8'h82, 1);
+      return spec;
+    endfunction
+
+    function automatic logic [15:0] send_seq(input logic [31:0] teid, input logic [15:0] seq, input int gap = 0);
+      return push_packet(varied_gpdu(teid, seq), gap);
+    endfunction
+
+    function automatic logic [15:0] send_next(input logic [31:0] teid, input int gap = 0);
+      logic [15:0] seq;
+      seq = next_seq[teid];
+      next_seq[teid] = seq + 16'd1;
+      return send_seq(teid, seq, gap);
+    endfunction
+
+    function automatic logic [15:0] send_unsequenced(input logic [31:0] teid, input int gap = 0);
+      packet_spec_t spec;
+      spec = varied_gpdu(teid, 16'd0);
+      spec.s_flag = 1'b0;
+      return push_packet(spec, gap);
+    endfunction
+
+    // a TEID that no lane holds
+    function automatic logic [15:0] send_miss(input int gap = 0);
+      logic [31:0] t;
+      t = gen.word();
+      while (model.installed(t) || locked.exists(t))
+        t = gen.word();
+      return push_packet(varied_gpdu(t, 16'(gen.word())), gap);
+    endfunction
+
+    function automatic logic [15:0] send_exception(input int gap = 0);
+      packet_spec_t spec;
+      spec = varied_gpdu(gen.word(), 16'(gen.word()));
+      case (gen.range(0, 5))
+        0: spec.message = 8'd1;
+        1: spec.message = 8'd2;
+        2: spec.message = 8'd26;
+        3: spec.message = 8'd254;
+        4: spec.message = 8'(gen.range(3, 25));
+        default: spec = gen.with_fault(spec, fault_t'(gen.range(1, 22)));
+      endcase
+      return push_packet(spec, gap);
+    endfunction
+
+    // keep the source a few packets ahead, so tests can pace themselves
+    task automatic wait_source_below(input int beats);
+      while (source.size() > beats)
+        @(sampled);
+    endtask
+
+    //------------------------------------------------------------------
+    // power-on and the end of a run
+
+    task automatic power_on();
+      core_reset_assert();
+      reg_reset_assert();
+      wait_cycles(1);
+      judging = 1'b1;
+      wait_cycles(7);
+      core_reset_release();
+      reg_reset_release();
+      reg_check(REG_ID);
+    endtask
+
+    task automatic final_checks(input bit counters);
+      drain(4000);
+      reg_check(REG_PARSED);
+      reg_check(REG_EXCEPTIONS);
+      reg_check(REG_MISS_DIVERTED);
+      if (counters)
+        read_all_counters();
+      reg_check(REG_STATUS);
+    endtask
+
+    //------------------------------------------------------------------
+    // run 1: sustained workload at one packet every two cycles
+
+    task automatic test_workload();
+      int packets;
+      int sent;
+      real per_packet;
+      logic [31:0] teid;
+      longint start_ns;
+      install_sessions(10);
+      wait_cycles(20);
+      packets = 1200;
+      sent = 0;
+      beats_accepted = 0;
+      packets_accepted = 0;
+      start_ns = longint'($realtime);
+      while (sent < packets) begin
+        int pick;
+        wait_source_below(8);
+        pick = gen.range(0, 99);
+        teid = sessions[gen.range(0, sessions.size() - 1)];
+        if (pick < 86) begin
+          void'(send_next(teid));
+          sent++;
+        end else if (pick < 92) begin
+          logic [15:0] seq;
+          seq = next_seq[teid];
+          void'(send_seq(teid, seq + 16'd1));
+          void'(send_seq(teid, seq));
+          next_seq[teid] = seq + 16'd2;
+          sent += 2;
+        end else if (pick < 94) begin
+          void'(send_unsequenced(teid));
+          sent++;
+        end else if (pick < 97) begin
+          void'(send_exception());
+          sent++;
+        end else begin
+          void'(send_miss());
+          sent++;
+        end
+      end
+      wait_source_empty(4000);
+      per_packet = real'(last_accept_cycle - first_accept_cycle + 1) / (real'(beats_accepted) / 2.0);
+      $display("FIGURE cycles_per_packet %0.3f", per_packet);
+      $display("FIGURE workload_start_ns %0d", start_ns);
+      $display("FIGURE workload_end_ns %0d", longint'($realtime));
+      $display("workload: %0d packets accepted in %0d cycles", beats_accepted / 2, last_accept_cycle - first_accept_cycle + 1);
+      final_checks(1);
+    endtask
+
+    //------------------------------------------------------------------
+    // run 2: one lane catches up after egress back-pressure
+
+    // rate of one lane's records for packets that were inside the block when back-pressure ended
+    function automatic real lane_rate(input int lane, input longint released, output int n);
+      longint first;
+      longint last;
+      n = 0;
+      first = -1;
+      last = -1;
+      foreach (desc_log_record[i]) begin
+        logic [127:0] r;
+        int record_lane;
+        int h;
+        r = desc_log_record[i];
+        h = int'(r[111:96]);
+        if (!model.handle_cycle.exists(h) || model.handle_cycle[h] > released)
+          continue;
+        record_lane = (r[127:125] == KIND_RELEASE || r[127:125] == KIND_DROP) ? model.handle_lane[h] : int'(r[115:114]);
+        if (record_lane != lane)
+          continue;
+        if (first < 0)
+          first = desc_log_cycle[i];
+        last = desc_log_cycle[i];
+        n++;
+      end
+      if (n == 0)
+        return 0.0;
+      return real'(last - first + 1) / real'(n);
+    endfunction
+
+    task automatic fill_until_stalled(input int lane_sessions_first, input int count);
+      int idle;
+      idle = 0;
+      while (idle < 40) begin
+        if (source.size() == 0)
+          void'(send_next(sessions[lane_sessions_first + gen.range(0, count - 1)]));
+        @(sampled);
+        if (hdr_tvalid && !hdr_tready)
+          idle++;
+        else
+          idle = 0;
+      end
+    endtask
+
+    // traffic to one lane only, until egress back-pressure stops the header port
+    task automatic fill_lane_until_stalled(input int lane);
+      logic [31:0] pool[$];
+      int idle;
+      foreach (sessions[i])
+        if (model.lane_of(sessions[i]) == lane && !locked.exists(sessions[i]))
+          pool.push_back(sessions[i]);
+      idle = 0;
+      while (idle < 40) begin
+        if (source.size() == 0)
+          void'(send_next(pool[gen.range(0, pool.size() - 1)]));
+        @(sampled);
+        if (hdr_tvalid && !hdr_tready)
+          idle++;
+        else
+          idle = 0;
+      end
+    endtask
+
+    task automatic test_catchup();
+      int lane;
+      int n;
+      real rate;
+      longint released;
+      int first;
+      logic [31:0] status;
+      lane = 1;
+      for (int i = 0; i < 16; i++)
+        install(fresh_teid(lane));
+      first = 0;
+
+      // plain catch-up
+      desc_ready_percent = 0;
+      fill_until_stalled(first, 16);
+      desc_log_record.delete();
+      desc_log_cycle.delete();
+      desc_log_enable = 1'b1;
+      released = cycle;
+      desc_ready_percent = 100;
+      drain(2000);
+      rate = lane_rate(lane, released, n);
+      $display("catch-up: %0d records of lane %0d", n, lane);
+      $display("FIGURE lane_cycles_per_descriptor %0.3f", rate);
+      if (n < 16)
+        $error("catch-up backlog was only %0d records", n);
+
+      // again with a counter read of the same lane queued behind the backlog
+      desc_ready_percent = 0;
+      fill_until_stalled(first, 16);
+      desc_log_record.delete();
+      desc_log_cycle.delete();
+      reg_write(REG_CMD_TEID, 32'd0);
+      reg_write(REG_CMD_ARG, {17'd0, 2'(lane), 3'd0, 10'd0});
+      reg_write(REG_CMD, 32'd7);
+      released = cycle;
+      desc_ready_percent = 100;
+      begin
+        int read_id;
+        logic [31:0] lo;
+        logic [31:0] hi;
+        logic [1:0] resp;
+        string message;
+        read_id = model.command_read_id;
+        wait_command(4000, status);
+        reg_read_raw(REG_RESULT_LO, lo, resp);
+        reg_read_raw(REG_RESULT_HI, hi, resp);
+        message = model.check_read(read_id, lo, hi);
+        if (message != "")
+          $error("cycle %0d: counter read during catch-up: %s", cycle, message);
+      end
+      drain(2000);
+      rate = lane_rate(lane, released, n);
+      $display("FIGURE lane_cycles_per_descriptor_with_read %0.3f", rate);
+      desc_log_enable = 1'b0;
+      final_checks(0);
+      read_counters(lane, 0);
+    endtask
+
+    //------------------------------------------------------------------
+    // run 3: reordering
+
+    // same-session tokens 1 to 4 apart, with holds that the next token of the session releases
+    task automatic spacing_block(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c, input logic [31:0] d,
+                                 input logic [31:0] f0, input logic [31:0] f1, input logic [31:0] f2);
+      logic [15:0] s;
+      s = next_seq[a];
+      void'(send_seq(a, s + 16'd1));
+      void'(send_seq(a, s));
+      void'(send_seq(a, s + 16'd3));
+      void'(send_seq(a, s + 16'd3));
+      void'(send_seq(a, s + 16'd2));
+      next_seq[a] = s + 16'd4;
+      s = next_seq[b];
+      void'(send_seq(b, s + 16'd1));
+      void'(send_next(f0));
+      void'(send_seq(b, s));
+      void'(send_next(f1));
+      void'(send_seq(b, s - 16'd1));
+      next_seq[b] = s + 16'd2;
+      s = next_seq[c];
+      void'(send_seq(c, s + 16'd2));
+      void'(send_next(f0));
+      void'(send_next(f1));
+      void'(send_seq(c, s + 16'd1));
+      void'(send_next(f2));
+      void'(send_next(f0));
+      void'(send_seq(c, s));
+      next_seq[c] = s + 16'd3;
+      s = next_seq[d];
+      void'(send_seq(d, s + 16'd1));
+      void'(send_next(f0));
+      void'(send_next(f1));
+      void'(send_next(f2));
+      void'(send_seq(d, s));
+      void'(send_next(f1));
+      void'(send_next(f2));
+      void'(send_next(f0));
+      void'(send_seq(d, s + 16'd20));
+      next_seq[d] = s + 16'd21;
+    endtask
+
+    task automatic test_reorder();
+      logic [31:0] t[0:9];
+      logic [15:0] s;
+      logic [31:0] status;
+      for (int i = 0; i < 10; i++) begin
+        t[i] = fresh_teid(2);
+        install(t[i], 4'(i), 6'(i + 10));
+      end
+
+      // every session starts with one in-order packet
+      for (int i = 0; i < 10; i++)
+        void'(send_next(t[i]));
+
+      // full burst: seven held, then the missing one
+      s = next_seq[t[0]];
+      for (int k = 7; k >= 1; k--)
+        void'(send_seq(t[0], s + 16'(k)));
+      void'(send_seq(t[0], s));
+      next_seq[t[0]] = s + 16'd8;
+
+      // window edges: distance 7 is held, 8 is far ahead
+      s = next_seq[t[1]];
+      void'(send_seq(t[1], s + 16'd7));
+      void'(send_seq(t[1], s + 16'd3));
+      void'(send_seq(t[1], s + 16'd8));
+      void'(send_seq(t[1], s + 16'd3));
+      void'(send_seq(t[1], s + 16'd9));
+      next_seq[t[1]] = s + 16'd10;
+
+      // late and duplicate, then the far edges of the half range
+      s = next_seq[t[2]];
+      void'(send_seq(t[2], s + 16'd2));
+      void'(send_seq(t[2], s + 16'd2));
+      void'(send_seq(t[2], s - 16'd1));
+      void'(send_seq(t[2], s - 16'd200));
+      void'(send_seq(t[2], s));
+      void'(send_seq(t[2], s + 16'd1));
+      void'(send_seq(t[2], s + 16'd3 + 16'd32767));
+      s = s + 16'd3 + 16'd32768;
+      void'(send_seq(t[2], s + 16'd32768));
+      void'(send_seq(t[2], s));
+      next_seq[t[2]] = s + 16'd1;
+
+      // sequence wrap at 65535
+      install(t[3], 4'd3, 6'd13);
+      void'(send_seq(t[3], 16'd65530));
+      void'(send_seq(t[3], 16'd65533));
+      void'(send_seq(t[3], 16'd65535));
+      void'(send_seq(t[3], 16'd0));
+      void'(send_seq(t[3], 16'd2));
+      void'(send_seq(t[3], 16'd65532));
+      void'(send_seq(t[3], 16'd65531));
+      void'(send_seq(t[3], 16'd65534));
+      void'(send_seq(t[3], 16'd1));
+      void'(send_seq(t[3], 16'd3));
+      next_seq[t[3]] = 16'd4;
+
+      // a full burst across the wrap
+      install(t[4], 4'd4, 6'd14);
+      void'(send_seq(t[4], 16'd65533));
+      for (int k = 7; k >= 1; k--)
+        void'(send_seq(t[4], 16'd65534 + 16'(k)));
+      void'(send_seq(t[4], 16'd65534));
+      next_seq[t[4]] = 16'd6;
+
+      // far ahead with holds and without
+      s = next_seq[t[5]];
+      void'(send_seq(t[5], s + 16'd2));
+      void'(send_seq(t[5], s + 16'd5));
+      void'(send_seq(t[5], s + 16'd6));
+      void'(send_seq(t[5], s + 16'd100));
+      void'(send_seq(t[5], s + 16'd3));
+      void'(send_seq(t[5], s + 16'd1000));
+      next_seq[t[5]] = s + 16'd1001;
+      drain(3000);
+
+      // spacings at the header rate
+      spacing_block(t[0], t[1], t[2], t[3], t[6], t[7], t[8]);
+      drain(3000);
+
+      // spacings at the lane's own rate: the lane works off a stalled backlog one token per cycle
+      for (int round = 0; round < 3; round++) begin
+        desc_ready_percent = 0;
+        spacing_block(t[4], t[5], t[0], t[1], t[6], t[7], t[8]);
+        spacing_block(t[2], t[3], t[4], t[5], t[9], t[6], t[7]);
+        wait_cycles(60);
+        desc_ready_percent = 100;
+        drain(3000);
+      end
+
+      // the same with random back-pressure
+      desc_ready_percent = 50;
+      spacing_block(t[0], t[1], t[2], t[3], t[6], t[7], t[8]);
+      spacing_block(t[4], t[5], t[9], t[0], t[1], t[2], t[3]);
+      drain(3000);
+      for (int i = 0; i < 6; i++)
+        read_context(t[i]);
+      final_checks(0);
+      expect_seen(kinds_seen[KIND_HOLD] > 0 && kinds_seen[KIND_RELEASE] > 0 && kinds_seen[KIND_LATE] > 0 &&
+                  kinds_seen[KIND_DUPLICATE] > 0 && full_bursts_seen >= 2, "every sequence outcome and two full bursts");
+      read_counters(2, 0);
+      read_counters(2, 1);
+      read_counters(2, 2);
+      read_counters(2, 3);
+    endtask
+
+    //------------------------------------------------------------------
+    // run 4: aging
+
+    task automatic wait_released(input int limit);
+      longint start;
+      start = cycle;
+      while (model.held_packets() != 0 || model.outstanding() != 0) begin
+        wait_cycles(8);
+        if (cycle - start > limit) begin
+          $error("cycle %0d: %0d packets still held %0d cycles after the timeout should have released them", cycle,
+                 model.held_packets(), limit);
+          break;
+        end
+      end
+    endtask
+
+    task automatic test_aging();
+      logic [31:0] t[0:5];
+      logic [15:0] s;
+      longint hold_start;
+      for (int i = 0; i < 6; i++) begin
+        t[i] = fresh_teid(i % 4);
+        install(t[i], 4'(i), 6'(i));
+        void'(send_next(t[i]));
+      end
+      drain(500);
+
+      // aging disabled: held packets stay held
+      reg_write(REG_TIMEOUT, 32'd1);
+      reg_check(REG_TIMEOUT);
+      s = next_seq[t[0]];
+      void'(send_seq(t[0], s + 16'd1));
+      void'(send_seq(t[0], s + 16'd3));
+      drain(500);
+      wait_cycles(2300);
+      if (model.held_packets() != 2)
+        $error("cycle %0d: held packets left without aging", cycle);
+
+      // timeout of one tick; the sweep starts with the enable
+      reg_write(REG_CONTROL, 32'd1);
+      reg_check(REG_CONTROL);
+      hold_start = cycle;
+      s = next_seq[t[1]];
+      void'(send_seq(t[1], s + 16'd2));
+      void'(send_seq(t[1], s + 16'd4));
+      // partial release renews the hold time of what stays held
+      s = next_seq[t[2]];
+      void'(send_seq(t[2], s + 16'd1));
+      void'(send_seq(t[2], s + 16'd4));
+      wait_cycles(600);
+      void'(send_seq(t[2], s));
+      next_seq[t[2]] = s + 16'd8;
+      wait_released(3 * 1024 + 1024);
+      $display("aging: timeout 1 released everything after %0d cycles", cycle - hold_start);
+      next_seq[t[0]] = next_seq[t[0]] + 16'd8;
+      next_seq[t[1]] = next_seq[t[1]] + 16'd8;
+
+      // timeout of two ticks, and an arrival that races the sweep
+      reg_write(REG_TIMEOUT, 32'h0000_0002, 4'h1);
+      reg_check(REG_TIMEOUT);
+      hold_start = cycle;
+      s = next_seq[t[3]];
+      void'(send_seq(t[3], s + 16'd1));
+      void'(send_seq(t[3], s + 16'd2));
+      s = next_seq[t[4]];
+      void'(send_seq(t[4], s + 16'd3));
+      wait_cycles(1024 + 900);
+      for (int k = 0; k < 24; k++) begin
+        void'(send_seq(t[3], next_seq[t[3]] + 16'(k % 3)));
+        void'(send_next(t[5]));
+        wait_cycles(gen.range(4, 20));
+      end
+      wait_released(4 * 1024);
+      $display("aging: timeout 2 released everything after %0d cycles", cycle - hold_start);
+      expect_seen(aged_seen >= 3, "three aged releases");
+      reg_write(REG_CONTROL, 32'd0);
+      for (int lane = 0; lane < 4; lane++)
+        read_counters(lane, 3);
+      for (int lane = 0; lane < 4; lane++)
+        read_counters(lane, 1);
+      final_checks(0);
+    endtask
+
+    //------------------------------------------------------------------
+    // run 5: exceptions and malformed headers
+
+    task automatic test_exceptions();
+      logic [31:0] t[0:7];
+      packet_spec_t spec;
+      int good_before;
+      for (int i = 0; i < 8; i++) begin
+        t[i] = fresh_teid(i % 4);
+        install(t[i], 4'(i), 6'(2 * i));
+        void'(send_next(t[i]));
+      end
+
+      // every fault, on IPv4 and IPv6
+      for (int f = 1; f <= 22; f++)
+        for (int v = 0; v < 2; v++) begin
+          spec = varied_gpdu(t[f % 8], next_seq[t[f % 8]]);
+          spec.ipv6 = v[0];
+          void'(push_packet(gen.with_fault(spec, fault_t'(f))));
+        end
+
+      // message types, with and without a sequence number
+      for (int m = 0; m < 8; m++) begin
+        logic [7:0] message;
+        case (m)
+          0: message = 8'd1;
+          1: message = 8'd2;
+          2: message = 8'd26;
+          3: message = 8'd254;
+          4: message = 8'd0;
+          5: message = 8'd3;
+          6: message = 8'd100;
+          default: message = 8'd253;
+        endcase
+        spec = varied_gpdu(t[m], 16'(gen.word()));
+        spec.message = message;
+        spec.s_flag = m[0];
+        void'(push_packet(spec));
+      end
+
+      // framing: alone, behind an IP fault, and a stray tail beat
+      spec = varied_gpdu(t[1], next_seq[t[1]]);
+      spec.framing = 1'b1;
+      void'(push_packet(spec));
+      spec = gen.with_fault(varied_gpdu(t[2], 16'd5), FAULT_CHECKSUM);
+      spec.framing = 1'b1;
+      void'(push_packet(spec));
+      begin
+        beat_t tail;
+        tail = '0;
+        tail.data = gen.noise();
+        tail.user = gen.word();
+        tail.last = 1'b1;
+        source.push_back(tail);
+      end
+      spec = varied_gpdu(t[2], 16'd7);
+      spec.message = 8'd1;
+      spec.framing = 1'b1;
+      void'(push_packet(spec));
+
+      // good G-PDUs: 0 to 4 extension headers, QFI, IHL 5 to 15, IPv6, short and padded packets
+      drain(1000);
+      good_before = model.parsed_total;
+      for (int n = 0; n <= 4; n++)
+        for (int v = 0; v < 3; v++) begin
+          logic [31:0] teid;
+          teid = t[(n + v) % 8];
+          spec = gpdu(teid, next_seq[teid], 16'd0);
+          next_seq[teid] = next_seq[teid] + 16'd1;
+          spec.ipv6 = (v == 1);
+          spec.ihl = (v == 2) ? 4'(5 + 2 * n) : 4'd5;
+          spec.payload = 16'(gen.range(0, 40));
+          spec.padding = 16'(gen.range(0, 3));
+          spec.s_flag = (n != 3);
+          spec.pn_flag = (n == 1);
+          spec.qfi = 6'(gen.word());
+          for (int k = 0; k < n; k++) begin
+            case ((k + v) % 5)
+              0: add_extension(spec, 8'h85, 1);
+              1: add_extension(spec, 8'h40 + 8'(k), 1);
+              2: add_extension(spec, 8'hC0, 2);
+              3: add_extension(spec, 8'h81 + 8'(k), 1);
+              default: add_extension(spec, 8'h05, 2);
+            endcase
+          end
+          void'(push_packet(spec));
+        end
+      for (int ihl = 5; ihl <= 15; ihl++) begin
+        spec = varied_gpdu(t[ihl % 8], next_seq[t[ihl % 8]]);
+        next_seq[t[ihl % 8]] = next_seq[t[ihl % 8]] + 16'd1;
+        spec.ipv6 = 1'b0;
+        spec.ihl = 4'(ihl);
+        spec.ext_count = 0;
+        spec.e_flag = 1'b0;
+        add_extension(spec, 8'h85, 1);
+        void'(push_packet(spec));
+      end
+
+      drain(1000);
+      expect_seen(model.parsed_total - good_before == 26, $sformatf("26 good G-PDUs (got %0d)", model.parsed_total - good_before));
+
+      // extension chains that end past 128 bytes only because of a long IP header
+      spec = varied_gpdu(t[5], next_seq[t[5]]);
+      spec.ipv6 = 1'b0;
+      spec.ihl = 4'd15;
+      spec.ext_count = 0;
+      add_extension(spec, 8'h85, 1);
+      add_extension(spec, 8'hC0, 12);
+      void'(push_packet(spec));
+
+      // misses with and without a PDU Session Container
+      for (int i = 0; i < 6; i++)
+        void'(send_miss());
+
+      // random faults at full rate
+      for (int i = 0; i < 120; i++) begin
+        wait_source_below(8);
+        if (gen.chance(50))
+          void'(send_exception());
+        else
+          void'(send_next(t[gen.range(0, 7)]));
+      end
+      final_checks(0);
+      for (int reason = 1; reason <= 11; reason++)
+        expect_seen(reasons_seen[reason] > 0, $sformatf("exception reason %0d", reason));
+      expect_seen(kinds_seen[KIND_MISS] > 0, "a miss");
+      read_counters(0, 0);
+      read_counters(1, 2);
+    endtask
+
+    //------------------------------------------------------------------
+    // run 6: maintenance
+
+    task automatic background_traffic(input int packets, input logic [31:0] first_teid, input int count);
+      for (int i = 0; i < packets; i++) begin
+        logic [31:0] teid;
+        wait_source_below(6);
+        teid = sessions[gen.range(0, count - 1)];
+        if (!locked.exists(teid))
+          void'(send_next(teid));
+      end
+    endtask
+
+    task automatic test_maintenance();
+      logic [31:0] t[0:7];
+      logic [31:0] full[0:2];
+      logic [31:0] status;
+      logic [31:0] data;
+      logic [15:0] s;
+      logic [1:0] resp;
+
+      // reset values, identity, strobes, unmapped and read-only addresses
+      reg_check(REG_CONTROL);
+      reg_check(REG_TIMEOUT);
+      reg_check(REG_CMD_TEID);
+      reg_check(REG_CMD_ARG);
+      reg_check(REG_CMD_STATUS);
+      reg_check(REG_RESULT_LO);
+      reg_check(REG_RESULT_HI);
+      reg_check(REG_HASH);
+      reg_check(REG_STATUS);
+      reg_write(REG_CMD_TEID, 32'hA5A5_1234);
+      reg_check(REG_HASH);
+      reg_write(REG_CMD_TEID, 32'h0000_0401, 4'h3);
+      reg_check(REG_CMD_TEID);
+      reg_check(REG_HASH);
+      reg_write(REG_TIMEOUT, 32'h0000_0ABC, 4'h2);
+      reg_check(REG_TIMEOUT);
+      reg_write(REG_TIMEOUT, 32'hFFFF_F123, 4'hF);
+      reg_check(REG_TIMEOUT);
+      reg_write(REG_CMD_ARG, 32'h0000_7FFF, 4'h1);
+      reg_check(REG_CMD_ARG);
+      reg_write(REG_CONTROL, 32'h0000_0000);
+      reg_check(REG_CONTROL);
+      reg_check(12'h02C);
+      reg_check(12'h03C);
+      reg_check(12'h100);
+      reg_check(12'hFFC);
+      reg_write(12'h02C, 32'h1234_5678);
+      reg_write(12'h800, 32'h1234_5678);
+      reg_write(REG_ID, 32'h0);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_write(REG_CMD_STATUS, 32'hFFFF_FFFF);
+      reg_write(REG_RESULT_LO, 32'hFFFF_FFFF);
+      reg_write(REG_HASH, 32'hFFFF_FFFF);
+      reg_write(REG_PARSED, 32'hFFFF_FFFF);
+      reg_check(REG_ID);
+      reg_check(REG_CMD_STATUS);
+      reg_check(REG_PARSED);
+      reg_write(REG_TIMEOUT, 32'h0000_0FFF);
+
+      // install, read back, and commands on TEIDs that are not there
+      for (int i = 0; i < 8; i++) begin
+        t[i] = fresh_teid(i % 4);
+        install(t[i], 4'(i), 6'(3 * i));
+        void'(send_next(t[i]));
+      end
+      drain(500);
+      read_context(t[0]);
+      read_context(fresh_teid(1));
+      command(fresh_teid(2), 32'd0, 3'd2, status);
+
+      // reinstall with packets held gives REPLACED and a drop record
+      s = next_seq[t[1]];
+      void'(send_seq(t[1], s + 16'd2));
+      void'(send_seq(t[1], s + 16'd1));
+      void'(send_seq(t[1], s + 16'd5));
+      drain(500);
+      read_context(t[1]);
+      install(t[1], 4'd9, 6'd33);
+      read_context(t[1]);
+      void'(send_next(t[1]));
+      void'(send_next(t[1]));
+
+      // remove with packets held gives a drop record, and later packets miss
+      s = next_seq[t[2]];
+      void'(send_seq(t[2], s + 16'd7));
+      void'(send_seq(t[2], s + 16'd6));
+      remove(t[2]);
+      void'(send_seq(t[2], s));
+      drain(500);
+
+      // a full set, then the freed way is reused
+      begin
+        int set;
+        set = gen.range(0, 255);
+        while (model.set_free_ways(teid_for(3, set)) != 2)
+          set = (set + 1) % 256;
+        full[0] = teid_for(3, set);
+        full[1] = teid_for(3, set);
+        full[2] = teid_for(3, set);
+      end
+      install(full[0]);
+      install(full[1]);
+      command(full[2], 32'd0, 3'd1, status);
+      void'(send_next(full[0]));
+      void'(send_next(full[1]));
+      void'(send_miss());
+      drain(500);
+      remove(full[0]);
+      install(full[2]);
+      read_context(full[2]);
+      read_context(full[1]);
+      void'(send_next(full[2]));
+
+      // context and counter reads while traffic runs in every lane
+      fork
+        background_traffic(400, 0, sessions.size());
+        begin
+          for (int i = 0; i < 6; i++) begin
+            read_context(sessions[gen.range(0, sessions.size() - 1)]);
+            read_counters(gen.range(0, 3), gen.range(0, 3));
+          end
+        end
+      join
+      drain(2000);
+
+      // CMD while an install waits behind a stalled lane
+      desc_ready_percent = 0;
+      fill_lane_until_stalled(0);
+      begin
+        logic [31:0] waiting_teid;
+        waiting_teid = fresh_teid(0);
+        reg_write(REG_CMD_TEID, waiting_teid);
+        reg_write(REG_CMD_ARG, 32'd3);
+        reg_write(REG_CMD, 32'd1);
+        model.command_stuck = 1'b1;
+        wait_cycles(40);
+        reg_check(REG_STATUS);
+        reg_write(REG_CMD, 32'd2);
+        reg_check(REG_CMD_STATUS);
+        desc_ready_percent = 100;
+        wait_command(4000, status);
+        sessions.push_back(waiting_teid);
+        next_seq[waiting_teid] = 16'd1;
+        void'(send_next(waiting_teid));
+      end
+      reg_check(REG_STATUS);
+      final_checks(1);
+      expect_seen(kinds_seen[KIND_DROP] >= 2, "two drop records");
+    endtask
+
+    //------------------------------------------------------------------
+    // run 7: core reset alone in mid-traffic
+
+    task automatic flowing_traffic(input int packets, input int first, input int count);
+      for (int i = 0; i < packets; i++) begin
+        wait_source_below(4);
+        void'(send_next(sessions[first + gen.range(0, count - 1)]));
+      end
+    endtask
+
+    // drops the pin while the source offers a first or a second beat; returns whether a packet was cut
+    task automatic core_reset_in_traffic(input bit on_second_beat, input int low_cycles, output bit cut);
+      int guard;
+      guard = 0;
+      while (!(hdr_tvalid && hdr_tready && source.size() >= 4 && (source[1].last == on_second_beat))) begin
+        if (source.size() < 6)
+          void'(send_next(sessions[gen.range(0, sessions.size() - 1)]));
+        @(sampled);
+        guard++;
+        if (guard > 2000) begin
+          $error("cycle %0d: no beat to reset against", cycle);
+          break;
+        end
+      end
+      // records held back at the reset must be withdrawn
+      desc_ready_percent = 0;
+      exc_ready_percent = 0;
+      core_reset_assert();
+      wait_cycles(3);
+      desc_ready_percent = 100;
+      exc_ready_percent = 100;
+      // the splitter keeps offering the second beat of a packet whose first beat went in
+      cut = hdr_tvalid && source.size() > 0 && source[0].last;
+      wait_cycles(low_cycles);
+      core_reset_release();
+    endtask
+
+    task automatic test_core_reset();
+      logic [31:0] idle_teid;
+      logic [31:0] t[0:5];
+      logic [31:0] status;
+      logic [31:0] data;
+      logic [1:0] resp;
+      bit cut;
+      int cuts;
+      cuts = 0;
+
+      // lane 3 gets sessions and then nothing, so its clock is gated at the reset
+      idle_teid = fresh_teid(3);
+      install(idle_teid);
+      void'(send_next(idle_teid));
+      for (int i = 0; i < 6; i++) begin
+        t[i] = fresh_teid(i % 3);
+        install(t[i]);
+      end
+      reg_write(REG_CONTROL, 32'd1);
+      reg_write(REG_TIMEOUT, 32'd5);
+      forget(idle_teid);
+      flowing_traffic(40, 0, sessions.size());
+      void'(send_seq(t[0], next_seq[t[0]] + 16'd2));
+      void'(send_seq(t[0], next_seq[t[0]] + 16'd3));
+      desc_ready_percent = 70;
+      flowing_traffic(40, 0, sessions.size());
+      wait_cycles(100);
+
+      // reset on a second beat; a read waits in the first cycle after
+      core_reset_in_traffic(1'b1, 12, cut);
+      cuts += cut;
+      desc_ready_percent = 100;
+      reg_read_raw(REG_ID, data, resp);
+      if (data !== ID_VALUE || resp !== RESP_OKAY)
+        $error("cycle %0d: ID read right after the core reset gave %h, %0d", cycle, data, resp);
+      $display("core reset 1: the register read completed %0d cycles after release, packet cut: %0d",
+               cycle - core_rise_cycle, cut);
+      reg_check(REG_CONTROL);
+      reg_check(REG_TIMEOUT);
+      reg_check(REG_PARSED);
+      read_context(idle_teid);
+      read_context(t[0]);
+      void'(push_packet(varied_gpdu(idle_teid, 16'd9)));
+      void'(push_packet(varied_gpdu(t[1], 16'd9)));
+      drain(1000);
+
+      // sessions again, then a reset on a first beat
+      sessions.delete();
+      next_seq.delete();
+      for (int i = 0; i < 6; i++)
+        install(t[i]);
+      install(idle_teid);
+      flowing_traffic(30, 0, sessions.size());
+      fork
+        core_reset_in_traffic(1'b0, 20, cut);
+        begin
+          while (core_pin)
+            @(sampled);
+          wait_cycles(5);
+          reg_read_raw(REG_TIMEOUT, data, resp);
+          if (data[11:0] !== 12'hFFF)
+            $error("cycle %0d: TIMEOUT read across a core reset gave %h", cycle, data);
+          $display("core reset 2: a read issued during the reset completed %0d cycles after release",
+                   cycle - core_rise_cycle);
+        end
+      join
+      cuts += cut;
+      wait_cycles(300);
+      reg_check(REG_EXCEPTIONS);
+      sessions.delete();
+      next_seq.delete();
+      for (int i = 0; i < 6; i++)
+        install(t[i]);
+      flowing_traffic(30, 0, sessions.size());
+      drain(1000);
+
+      // a command cut off by the reset completes ABORTED
+      reg_write(REG_CMD_TEID, t[2]);
+      reg_write(REG_CMD_ARG, 32'd0);
+      axi_write_cycle = -1;
+      fork
+        begin
+          logic [1:0] expected_resp;
+          logic [31:0] rdata;
+          bit aborted;
+          model.reg_write(REG_CMD, 32'd2, 4'hF, cycle, expected_resp);
+          model.command_stuck = 1'b1;
+          axi_access(1'b1, REG_CMD, 32'd2, 4'hF, rdata, resp, aborted);
+        end
+        begin
+          flowing_traffic(4, 0, sessions.size());
+          while (axi_write_cycle < 0)
+            @(sampled);
+          core_reset_assert();
+          wait_cycles(6);
+          core_reset_release();
+        end
+      join
+      reg_read_raw(REG_CMD_STATUS, status, resp);
+      if (!status[31] || status[3:0] != STATUS_ABORTED)
+        $error("cycle %0d: command cut off by the core reset reads CMD_STATUS %h", cycle, status);
+      reg_check(REG_CMD_STATUS);
+      reg_check(REG_STATUS);
+      wait_source_empty(1000);
+      sessions.delete();
+      next_seq.delete();
+      for (int i = 0; i < 3; i++)
+        install(t[i]);
+      flowing_traffic(30, 0, sessions.size());
+      if (cuts == 0)
+        $error("neither core reset cut a packet between its beats");
+      final_checks(1);
+    endtask
+
+    //------------------------------------------------------------------
+    // run 8: reg reset alone in mid-traffic
+
+    task automatic test_reg_reset();
+      logic [31:0] t[0:5];
+      logic [31:0] late_teid;
+      logic [31:0] status;
+      logic [31:0] data;
+      logic [1:0] resp;
+      logic [15:0] s;
+      longint start;
+      for (int i = 0; i < 6; i++) begin
+        t[i] = fresh_teid(i % 4);
+        install(t[i], 4'(i), 6'(i));
+        void'(send_next(t[i]));
+      end
+      reg_write(REG_CONTROL, 32'd1);
+      reg_write(REG_TIMEOUT, 32'd1);
+      drain(500);
+
+      // packets held, then egress stalls with an install waiting behind the stall
+      s = next_seq[t[0]];
+      void'(send_seq(t[0], s + 16'd1));
+      void'(send_seq(t[0], s + 16'd2));
+      next_seq[t[0]] = s + 16'd3;
+      late_teid = fresh_teid(1);
+      desc_ready_percent = 0;
+      fill_lane_until_stalled(1);
+      lock_teid(late_teid);
+      reg_write(REG_CMD_TEID, late_teid);
+      reg_write(REG_CMD_ARG, 32'h0000_0027);
+      reg_write(REG_CMD, 32'd1);
+      model.command_stuck = 1'b1;
+      wait_cycles(30);
+      reg_check(REG_STATUS);
+
+      // reg reset while the command waits, then an access in the first cycle after
+      reg_reset_assert();
+      wait_cycles(10);
+      reg_reset_release();
+      start = cycle;
+      fork
+        reg_read_raw(REG_CMD_STATUS, data, resp);
+        begin
+          wait_cycles(300);
+          if (axi_busy == 1'b0)
+            $error("cycle %0d: register access completed while the discarded command still waited", cycle);
+          desc_ready_percent = 100;
+        end
+      join
+      if (data !== 32'd0)
+        $error("cycle %0d: CMD_STATUS after the reg reset reads %h", cycle, data);
+      $display("reg reset: first access completed %0d cycles after release", cycle - start);
+      unlock_teid(late_teid);
+      sessions.push_back(late_teid);
+      next_seq[late_teid] = 16'd100;
+      reg_check(REG_CONTROL);
+      reg_check(REG_TIMEOUT);
+      reg_check(REG_CMD_TEID);
+      reg_check(REG_RESULT_LO);
+      reg_check(REG_STATUS);
+
+      // traffic carries on, the held packets age out as programmed, and the late install took effect
+      flowing_traffic(60, 0, sessions.size());
+      read_context(late_teid);
+      wait_released(3 * 1024);
+      install(fresh_teid(2));
+      reg_write(REG_CONTROL, 32'd0);
+
+      // a second reg reset with the bus idle, and a command right after it
+      wait_cycles(20);
+      reg_reset_assert();
+      wait_cycles(4);
+      reg_reset_release();
+      read_context(t[3]);
+      flowing_traffic(40, 0, sessions.size());
+      final_checks(1);
+    endtask
+
+    //------------------------------------------------------------------
+    // run 9: idle partitions wake up
+
+    task automatic test_idle();
+      logic [31:0] t[0:3];
+      for (int lane = 0; lane < 4; lane++) begin
+        t[lane] = fresh_teid(lane);
+        install(t[lane]);
+      end
+      check_wake = 1'b1;
+
+      // one packet into each idle lane
+      for (int lane = 0; lane < 4; lane++) begin
+        wait_cycles(200);
+        wake_wait = 0;
+        void'(send_next(t[lane]));
+        drain(200);
+      end
+
+      // an exception alone, and a command alone, into an idle block
+      wait_cycles(200);
+      void'(send_exception());
+      drain(200);
+      wait_cycles(200);
+      read_context(t[2]);
+      wait_cycles(200);
+      read_counters(3, 0);
+
+      // back-pressure at the end of a burst: each lane's last record leaves exactly once
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 12; i++)
+          void'(send_next(t[(i + round) % 4]));
+        void'(send_exception());
+        while (source.size() > 2)
+          @(sampled);
+        desc_ready_percent = 0;
+        exc_ready_percent = 0;
+        check_wake = 1'b0;
+        wait_source_empty(200);
+        wait_cycles(300);
+        desc_ready_percent = 100;
+        exc_ready_percent = 100;
+        drain(300);
+        check_wake = 1'b1;
+      end
+      wait_cycles(200);
+      void'(send_next(t[1]));
+      void'(send_next(t[1]));
+      drain(200);
+      $display("idle: longest wait for hdr_tready after idle was %0d cycles", worst_wake);
+      final_checks(0);
+    endtask
+
+    //------------------------------------------------------------------
+    // run 10: misses with the exception stream stalled
+
+    task automatic test_miss_deadlock();
+      logic [31:0] t[0:3];
+      logic [31:0] missed[$];
+      logic [31:0] chosen;
+      bit sending;
+      for (int lane = 0; lane < 4; lane++) begin
+        t[lane] = fresh_teid(lane);
+        install(t[lane]);
+      end
+      exc_ready_percent = 0;
+      sending = 1'b1;
+      fork
+        begin
+          for (int i = 0; i < 90; i++) begin
+            logic [31:0] teid;
+            wait_source_below(6);
+            if (i % 3 == 0) begin
+              void'(send_next(t[i % 4]));
+            end else begin
+              teid = teid_for(i % 4, gen.range(0, 255));
+              if (!model.installed(teid) && !locked.exists(teid)) begin
+                missed.push_back(teid);
+                void'(send_seq(teid, 16'(i)));
+              end
+            end
+          end
+          wait_source_empty(2000);
+          sending = 1'b0;
+        end
+        begin
+          // a missed TEID whose miss went out on the descriptor stream is installed while misses flow
+          chosen = 32'd0;
+          while (chosen == 32'd0 && sending) begin
+            @(sampled);
+            foreach (missed[i])
+              if (!teid_busy(missed[i]) && model.diverted_seen > 0) begin
+                chosen = missed[i];
+                break;
+              end
+          end
+          if (chosen == 32'd0)
+            $error("cycle %0d: no missed TEID left the exception path while it was stalled", cycle);
+          else
+            install(chosen);
+        end
+      join
+      if (chosen != 32'd0) begin
+        void'(send_next(chosen));
+        void'(send_next(chosen));
+      end
+      void'(send_next(t[0]));
+      wait_source_empty(1000);
+      wait_cycles(100);
+      exc_ready_percent = 100;
+      final_checks(1);
+      if (model.diverted_seen == 0)
+        $error("no miss was diverted to the descriptor stream");
+      $display("misses diverted to the descriptor stream: %0d", model.diverted_seen);
+    endtask
+
+    //------------------------------------------------------------------
+    // run 11: seeded random mix
+
+    typedef struct packed {
+      logic [31:0] teid;
+      logic [15:0] seq;
+      logic [7:0]  countdown;
+    } deferred_t;
+
+    deferred_t deferred[$];
+    bit random_traffic_done;
+
+    task automatic random_traffic(input int packets);
+      int sent;
+      sent = 0;
+      while (sent < packets) begin
+        int pick;
+        logic [31:0] teid;
+        wait_source_below(gen.range(2, 8));
+        if (gen.chance(3))
+          wait_cycles(gen.range(1, 30));
+
+        // deferred packets go out when their countdown ends
+        foreach (deferred[i])
+          if (deferred[i].countdown > 0)
+            deferred[i].countdown = deferred[i].countdown - 8'd1;
+        if (deferred.size() > 0 && deferred[0].countdown == 0 && !locked.exists(deferred[0].teid)) begin
+          deferred_t d;
+          d = deferred.pop_front();
+          if (next_seq.exists(d.teid)) begin
+            void'(send_seq(d.teid, d.seq));
+            sent++;
+          end
+          continue;
+        end
+
+        if (sessions.size() == 0) begin
+          void'(send_miss());
+          sent++;
+          continue;
+        end
+        teid = sessions[gen.range(0, sessions.size() - 1)];
+        if (locked.exists(teid)) begin
+          @(sampled);
+          continue;
+        end
+        pick = gen.range(0, 99);
+        if (pick < 70) begin
+          void'(send_next(teid));
+        end else if (pick < 80) begin
+          deferred_t d;
+          logic [15:0] s;
+          int span;
+          span = gen.range(1, 3);
+          s = next_seq[teid];
+          for (int k = span; k >= 1; k--)
+            void'(send_seq(teid, s + 16'(k)));
+          d.teid = teid;
+          d.seq = s;
+          d.countdown = 8'(gen.range(0, 6));
+          deferred.push_back(d);
+          next_seq[teid] = s + 16'(span + 1);
+        end else if (pick < 83) begin
+          void'(send_seq(teid, next_seq[teid] - 16'(gen.range(1, 6))));
+        end else if (pick < 86) begin
+          logic [15:0] s;
+          s = next_seq[teid];
+          void'(send_seq(teid, s + 16'd1));
+          void'(send_seq(teid, s + 16'd1));
+          void'(send_seq(teid, s));
+          next_seq[teid] = s + 16'd2;
+        end else if (pick < 88) begin
+          next_seq[teid] = next_seq[teid] + 16'(gen.range(8, 60));
+          void'(send_next(teid));
+        end else if (pick < 91) begin
+          void'(send_unsequenced(teid));
+        end else if (pick < 95) begin
+          void'(send_miss());
+        end else begin
+          void'(send_exception());
+        end
+        sent++;
+      end
+      random_traffic_done = 1'b1;
+    endtask
+
+    task automatic random_registers();
+      logic [31:0] status;
+      while (!random_traffic_done) begin
+        int pick;
+        bready_percent = gen.chance(50) ? 100 : 60;
+        rready_percent = gen.chance(50) ? 100 : 60;
+        pick = gen.range(0, 99);
+        if (pick < 20) begin
+          case (gen.range(0, 6))
+            0: reg_check(REG_ID);
+            1: reg_check(REG_PARSED);
+            2: reg_check(REG_EXCEPTIONS);
+            3: reg_check(REG_MISS_DIVERTED);
+            4: reg_check(REG_TIMEOUT);
+            5: reg_check(REG_HASH);
+            default: reg_check(12'h040 + 12'(4 * gen.range(0, 100)));
+          endcase
+        end else if (pick < 40 && sessions.size() > 0) begin
+          read_context(sessions[gen.range(0, sessions.size() - 1)]);
+        end else if (pick < 60) begin
+          read_counters(gen.range(0, 3), gen.range(0, 3));
+        end else if (pick < 72) begin
+          install(fresh_teid(gen.range(0, 3)), 4'(gen.word()), 6'(gen.word()));
+        end else if (pick < 80 && sessions.size() > 4) begin
+          remove(sessions[gen.range(0, sessions.size() - 1)]);
+        end else if (pick < 88 && sessions.size() > 0) begin
+          install(sessions[gen.range(0, sessions.size() - 1)], 4'(gen.word()), 6'(gen.word()));
+        end else begin
+          wait_cycles(gen.range(10, 80));
+        end
+        // back-pressure comes in phases
+        case (gen.range(0, 4))
+          0: desc_ready_percent = 100;
+          1: desc_ready_percent = 70;
+          2: desc_ready_percent = 30;
+          3: begin
+            desc_ready_percent = 0;
+            wait_cycles(gen.range(10, 100));
+            desc_ready_percent = 100;
+          end
+          default: desc_ready_percent = 90;
+        endcase
+        exc_ready_percent = gen.chance(70) ? 100 : gen.range(20, 80);
+      end
+      bready_percent = 100;
+      rready_percent = 100;
+    endtask
+
+    task automatic test_random();
+      install_sessions(5);
+      if (seed % 2 == 0) begin
+        reg_write(REG_TIMEOUT, 32'd1);
+        reg_write(REG_CONTROL, 32'd1);
+      end
+      random_traffic_done = 1'b0;
+      fork
+        random_traffic(1200);
+        random_registers();
+      join
+      // what is still deferred goes out, so sessions end without gaps where possible
+      while (deferred.size() > 0) begin
+        deferred_t d;
+        d = deferred.pop_front();
+        if (next_seq.exists(d.teid))
+          void'(send_seq(d.teid, d.seq));
+      end
+      if (seed % 2 == 0)
+        wait_released(4 * 1024);
+      final_checks(1);
+    endtask
+
+    //------------------------------------------------------------------
+    // run selection
+
+    function new(input string name, input int run_seed);
+      hdr_tvalid = 1'b0;
+      hdr_tdata = '0;
+      hdr_tuser = '0;
+      hdr_tlast = 1'b0;
+      desc_tready = 1'b0;
+      exc_tready = 1'b0;
+      axil_awaddr = '0;
+      axil_awvalid = 1'b0;
+      axil_wdata = '0;
+      axil_wstrb = '0;
+      axil_wvalid = 1'b0;
+      axil_bready = 1'b0;
+      axil_araddr = '0;
+      axil_arvalid = 1'b0;
+      axil_rready = 1'b0;
+      core_rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      source_taken = 1'b0;
+      first_accept_cycle = 0;
+      last_accept_cycle = 0;
+      beats_accepted = 0;
+      packets_accepted = 0;
+      desc_ready_percent = 100;
+      exc_ready_percent = 100;
+      desc_log_enable = 1'b0;
+      desc_records = 0;
+      exc_records = 0;
+      foreach (kinds_seen[i])
+        kinds_seen[i] = 0;
+      foreach (reasons_seen[i])
+        reasons_seen[i] = 0;
+      aged_seen = 0;
+      full_bursts_seen = 0;
+      desc_waiting = 1'b0;
+      exc_waiting = 1'b0;
+      check_wake = 1'b0;
+      wake_wait = 0;
+      worst_wake = 0;
+      core_fall_cycle = 0;
+      core_rise_cycle = -1000;
+      reg_fall_cycle = 0;
+      reg_rise_cycle = -1000;
+      core_model_reset_done = 1'b0;
+      reg_model_reset_done = 1'b0;
+      phase_previous = 1'b0;
+      phase_checked_from = 1000000;
+      axi_busy = 1'b0;
+      axi_edge = 1'b0;
+      aw_done = 1'b0;
+      w_done = 1'b0;
+      ar_done = 1'b0;
+      axi_started = 0;
+      axi_finished = 0;
+      axi_data = '0;
+      axi_resp = '0;
+      axi_aborted = 1'b0;
+      axi_write_cycle = -1;
+      bready_percent = 100;
+      rready_percent = 100;
+      b_waiting = 1'b0;
+      r_waiting = 1'b0;
+      random_traffic_done = 1'b0;
+      next_handle = 1;
+      judging = 1'b0;
+      trace = 1'b0;
+
+      core_pin = 1'b0;
+      reg_pin = 1'b0;
+      hdr_tready = 1'b0;
+      desc_tdata = '0;
+      desc_tvalid = 1'b0;
+      exc_tdata = '0;
+      exc_tvalid = 1'b0;
+      axil_awready = 1'b0;
+      axil_wready = 1'b0;
+      axil_bresp = '0;
+      axil_bvalid = 1'b0;
+      axil_arready = 1'b0;
+      axil_rdata = '0;
+      axil_rresp = '0;
+      axil_rvalid = 1'b0;
+      reg_clk_phase = 1'b0;
+      cycle = 0;
+      test_name = name;
+      seed = run_seed;
+      gen = new(seed);
+      model = new();
+      cycle_limit = 30000;
+    endfunction
+
+    task automatic run();
+      power_on();
+      case (test_name)
+        "workload": test_workload();
+        "catchup": test_catchup();
+        "reorder": test_reorder();
+        "aging": test_aging();
+        "exceptions": test_exceptions();
+        "maintenance": test_maintenance();
+        "core_reset": test_core_reset();
+        "reg_reset": test_reg_reset();
+        "idle": test_idle();
+        "miss_deadlock": test_miss_deadlock();
+        "random": test_random();
+        default: $error("unknown test %s", test_name);
+      endcase
+      $display("test %s: %0d packets accepted, %0d descriptor and %0d exception records, %0d cycles", test_name,
+               packets_accepted, desc_records, exc_records, cycle);
+      $display("records by kind: forward %0d hold %0d release %0d drop %0d late %0d duplicate %0d miss %0d exception %0d; aged %0d, full bursts %0d",
+               kinds_seen[0], kinds_seen[1], kinds_seen[2], kinds_seen[3], kinds_seen[4], kinds_seen[5], kinds_seen[6],
+               kinds_seen[7], aged_seen, full_bursts_seen);
+    endtask
+
+  endclass
+
+endpackage
