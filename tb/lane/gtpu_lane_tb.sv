@@ -1,0 +1,718 @@
+// Session lane testbench: latency of a full burst and the same-session spacing cases
+`timescale 1ns / 1ps
+
+module gtpu_lane_tb;
+  import gtpu_pkg::*;
+
+  localparam logic [1:0] LANE = 2'd2;
+  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int LATENCY_LIMIT = 10;
+
+  // clock and reset
+  real period_ns;
+  logic core_clk = 1'b0;
+  logic core_rst = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0417;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // lane ports
+  logic         cfg_aging_en = 1'b0;
+  logic [11:0]  cfg_timeout = 12'hFFF;
+  logic         li_valid = 1'b0;
+  op_t          li_op = OP_PACKET;
+  request_t     li_data = '0;
+  logic         li_pop;
+  logic         le_valid;
+  logic [127:0] le_data;
+  logic         le_ready = 1'b0;
+  logic         lr_valid;
+  logic [31:0]  lr_data;
+  logic         busy;
+  logic         ready;
+  logic [1:0]   scan_out;
+
+  gtpu_lane dut (
+    .core_clk     (core_clk),
+    .core_rst     (core_rst),
+    .lane_id      (LANE),
+    .cfg_aging_en (cfg_aging_en),
+    .cfg_timeout  (cfg_timeout),
+    .li_valid     (li_valid),
+    .li_op        (li_op),
+    .li_data      (li_data),
+    .li_pop       (li_pop),
+    .le_valid     (le_valid),
+    .le_data      (le_data),
+    .le_ready     (le_ready),
+    .lr_valid     (lr_valid),
+    .lr_data      (lr_data),
+    .busy         (busy),
+    .ready        (ready),
+    .scan_en      (1'b0),
+    .scan_in      (2'b00),
+    .scan_out     (scan_out)
+  );
+
+  // failure and cycle count, and +trace to print every request and record
+  int cycle = 0;
+  int records_checked = 0;
+  bit trace = 1'b0;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    $finish;
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (cycle > WATCHDOG_CYCLES)
+      fail("watchdog");
+  end
+
+  // Reference lane. It follows the sequence rules of the interface in request order,
+  // which is the order of the lane's records while no aging sweep can act.
+  logic        session_valid [512];
+  logic [31:0] session_teid [512];
+  logic        started [512];
+  logic [15:0] expected [512];
+  logic [7:0]  held [512];
+  logic [15:0] held_handle [512][8];
+  logic [15:0] packet_count [512];
+  logic [5:0]  default_qfi [512];
+  logic [3:0]  qos_class [512];
+
+  logic [127:0] expected_records [$];
+  int           expected_tags [$];
+  logic [31:0]  expected_status [$];
+  logic [31:0]  status_masks [$];
+
+  // records of the packet whose latency is measured
+  localparam int TAG_NONE = 0;
+  localparam int TAG_PROBE_FORWARD = 1;
+  localparam int TAG_PROBE_RELEASE = 2;
+  bit probe = 1'b0;
+
+  function automatic logic [8:0] session_number(input logic way, input logic [7:0] set);
+    return {way, set};
+  endfunction
+
+  function automatic int find_session(input logic [31:0] teid, input logic [7:0] set);
+    for (int way = 0; way < 2; way++)
+      if (session_valid[session_number(way[0], set)] && session_teid[session_number(way[0], set)] == teid)
+        return int'(session_number(way[0], set));
+    return -1;
+  endfunction
+
+  task automatic expect_record(input logic [127:0] record, input int tag);
+    expected_records.push_back(record);
+    expected_tags.push_back(tag);
+  endtask
+
+  task automatic expect_packet(input kind_t kind, input int session, input request_t request);
+    packet_record_t record;
+    record = '0;
+    record.kind = kind;
+    record.lane = LANE;
+    record.qfi_valid = request.qfi_valid;
+    record.seq_valid = request.seq_valid;
+    record.handle = request.handle;
+    record.teid = request.teid;
+    record.seq = request.seq_valid ? request.seq : 16'd0;
+    record.offset = request.offset;
+    if (kind == KIND_MISS) begin
+      record.session = {1'b0, request.set};
+      record.qfi = request.qfi_valid ? request.qfi : 6'd0;
+    end else begin
+      record.session = session[8:0];
+      record.qfi = request.qfi_valid ? request.qfi : default_qfi[session];
+      record.qos = qos_class[session];
+      record.count = packet_count[session];
+    end
+    expect_record(record, probe && kind == KIND_FORWARD ? TAG_PROBE_FORWARD : TAG_NONE);
+  endtask
+
+  // held handles from the slot after expected, oldest first
+  task automatic expect_handles(input kind_t kind, input int session, input logic aged,
+                                input logic [15:0] first_seq, input logic [7:0] slots);
+    release_record_t record;
+    int count;
+    logic [2:0] slot;
+    record = '0;
+    record.kind = kind;
+    record.session = session[8:0];
+    record.aged = aged;
+    count = 0;
+    for (int i = 0; i < REORDER_SLOTS; i++) begin
+      slot = 3'(first_seq + 16'(i));
+      if (slots[slot]) begin
+        record.handles[count] = held_handle[session][slot];
+        count++;
+      end
+    end
+    record.count = 3'(count);
+    if (count > 0)
+      expect_record(record, probe && kind == KIND_RELEASE ? TAG_PROBE_RELEASE : TAG_NONE);
+  endtask
+
+  task automatic model_packet(input request_t request);
+    int session;
+    logic [15:0] distance;
+    logic [7:0] run;
+    logic [2:0] slot;
+
+    session = find_session(request.teid, request.set);
+    if (session < 0) begin
+      expect_packet(KIND_MISS, 0, request);
+      return;
+    end
+    packet_count[session]++;
+
+    if (!request.seq_valid) begin
+      expect_packet(KIND_FORWARD, session, request);
+      return;
+    end
+
+    if (!started[session]) begin
+      started[session] = 1'b1;
+      expected[session] = request.seq + 16'd1;
+      expect_packet(KIND_FORWARD, session, request);
+      return;
+    end
+
+    distance = request.seq - expected[session];
+    if (distance == 16'd0) begin
+      expect_packet(KIND_FORWARD, session, request);
+      expected[session] = request.seq + 16'd1;
+      run = '0;
+      while (held[session][3'(expected[session])]) begin
+        run[3'(expected[session])] = 1'b1;
+        held[session][3'(expected[session])] = 1'b0;
+        expected[session]++;
+      end
+      expect_handles(KIND_RELEASE, session, 1'b0, request.seq + 16'd1, run);
+    end else if (distance < 16'(REORDER_SLOTS)) begin
+      slot = 3'(request.seq);
+      if (held[session][slot]) begin
+        expect_packet(KIND_DUPLICATE, session, request);
+      end else begin
+        held[session][slot] = 1'b1;
+        held_handle[session][slot] = request.handle;
+        expect_packet(KIND_HOLD, session, request);
+      end
+    end else if (distance < 16'd32768) begin
+      expect_handles(KIND_RELEASE, session, 1'b0, expected[session] + 16'd1, held[session]);
+      held[session] = '0;
+      expect_packet(KIND_FORWARD, session, request);
+      expected[session] = request.seq + 16'd1;
+    end else begin
+      expect_packet(KIND_LATE, session, request);
+    end
+  endtask
+
+  // an aging sweep that finds the session aged
+  task automatic model_aged_release(input int session);
+    logic [15:0] last;
+    last = expected[session];
+    for (int i = 1; i < REORDER_SLOTS; i++)
+      if (held[session][3'(expected[session] + 16'(i))])
+        last = expected[session] + 16'(i);
+    expect_handles(KIND_RELEASE, session, 1'b1, expected[session] + 16'd1, held[session]);
+    held[session] = '0;
+    expected[session] = last + 16'd1;
+  endtask
+
+  function automatic logic [31:0] status_beat(input status_t status, input int session);
+    return {17'd0, LANE, session[7:0], session[8], status};
+  endfunction
+
+  task automatic restart_session(input int session, input request_t request);
+    started[session] = 1'b0;
+    held[session] = '0;
+    packet_count[session] = '0;
+    default_qfi[session] = request.qfi;
+    qos_class[session] = request.offset[3:0];
+  endtask
+
+  task automatic model_install(input request_t request);
+    int session;
+    session = find_session(request.teid, request.set);
+    if (session >= 0) begin
+      expect_handles(KIND_DROP, session, 1'b0, expected[session] + 16'd1, held[session]);
+      restart_session(session, request);
+      expected_status.push_back(status_beat(STATUS_REPLACED, session));
+      status_masks.push_back(32'h7FFF);
+      return;
+    end
+    for (int way = 0; way < 2; way++) begin
+      session = int'(session_number(way[0], request.set));
+      if (!session_valid[session]) begin
+        session_valid[session] = 1'b1;
+        session_teid[session] = request.teid;
+        restart_session(session, request);
+        expected_status.push_back(status_beat(STATUS_INSTALLED, session));
+        status_masks.push_back(32'h7FFF);
+        return;
+      end
+    end
+    expected_status.push_back(status_beat(STATUS_SET_FULL, int'(request.set)));
+    status_masks.push_back(32'h7FEF);
+  endtask
+
+  task automatic model_remove(input request_t request);
+    int session;
+    session = find_session(request.teid, request.set);
+    if (session < 0) begin
+      expected_status.push_back(status_beat(STATUS_NOT_FOUND, int'(request.set)));
+      status_masks.push_back(32'h7FEF);
+      return;
+    end
+    expect_handles(KIND_DROP, session, 1'b0, expected[session] + 16'd1, held[session]);
+    held[session] = '0;
+    started[session] = 1'b0;
+    session_valid[session] = 1'b0;
+    expected_status.push_back(status_beat(STATUS_REMOVED, session));
+    status_masks.push_back(32'h7FFF);
+  endtask
+
+  // egress and response monitor
+  logic le_ready_before = 1'b0;
+  int   popped = 0;
+  int   sent = 0;
+  int   response_beat = 0;
+  int   forward_seen_cycle = -1;
+  int   release_seen_cycle = -1;
+
+  always @(posedge core_clk) begin
+    le_ready_before <= le_ready;
+    if (core_rst) begin
+      response_beat <= 0;
+    end else begin
+      if (li_pop)
+        popped <= popped + 1;
+      if (popped > sent)
+        fail("li_pop without a request");
+
+      if (le_valid) begin
+        if (!le_ready_before)
+          fail("record sent although le_ready was low in the cycle before");
+        if (expected_records.size() == 0) begin
+          fail($sformatf("unexpected record %h", le_data));
+        end else begin
+          if (trace)
+            $display("%0d record %h (le_ready before %0b)", cycle, le_data, le_ready_before);
+          records_checked++;
+          if (le_data !== expected_records[0])
+            fail($sformatf("record %h, expected %h", le_data, expected_records[0]));
+          if (expected_tags[0] == TAG_PROBE_FORWARD)
+            forward_seen_cycle <= cycle;
+          if (expected_tags[0] == TAG_PROBE_RELEASE)
+            release_seen_cycle <= cycle;
+          void'(expected_records.pop_front());
+          void'(expected_tags.pop_front());
+        end
+      end
+
+      if (lr_valid) begin
+        if (response_beat == 0) begin
+          if (expected_status.size() == 0)
+            fail($sformatf("unexpected response %h", lr_data));
+          else if ((lr_data & status_masks[0]) !== (expected_status[0] & status_masks[0]) || lr_data[31:15] !== '0)
+            fail($sformatf("response status %h, expected %h", lr_data, expected_status[0]));
+          else begin
+            void'(expected_status.pop_front());
+            void'(status_masks.pop_front());
+          end
+        end
+        response_beat <= response_beat == 2 ? 0 : response_beat + 1;
+      end else begin
+        if (lr_data !== '0)
+          fail("lr_data not zero while lr_valid is low");
+        if (response_beat != 0)
+          fail("response beats not in consecutive cycles");
+      end
+    end
+  end
+
+  // Requests go through a schedule of one slot per cycle, so that patterns keep
+  // their spacing. A slot with a request waits for a credit, and an empty slot is a
+  // cycle without a request.
+  typedef struct {
+    bit       request;
+    op_t      op;
+    request_t data;
+    bit       probe;
+  } slot_t;
+
+  slot_t       schedule [$];
+  logic [15:0] next_handle = 16'h0100;
+  int          request_cycle = 0;
+
+  initial begin
+    slot_t slot;
+    forever begin
+      @(posedge core_clk);
+      li_valid <= 1'b0;
+      if (schedule.size() != 0 && (!schedule[0].request || sent - popped < LANE_FIFO_DEPTH)) begin
+        slot = schedule.pop_front();
+        if (slot.request) begin
+          li_valid <= 1'b1;
+          li_op <= slot.op;
+          li_data <= slot.data;
+          sent++;
+          request_cycle = cycle;
+          if (trace)
+            $display("%0d request %0d %h", cycle, slot.op, slot.data);
+          probe = slot.probe;
+          case (slot.op)
+            OP_PACKET:  model_packet(slot.data);
+            OP_INSTALL: model_install(slot.data);
+            OP_REMOVE:  model_remove(slot.data);
+            default:    fail("read requests are not used here");
+          endcase
+          probe = 1'b0;
+        end
+      end
+    end
+  end
+
+  task automatic send(input op_t op, input request_t request, input bit probe_this = 1'b0);
+    slot_t slot;
+    slot.request = 1'b1;
+    slot.op = op;
+    slot.data = request;
+    slot.probe = probe_this;
+    schedule.push_back(slot);
+  endtask
+
+  task automatic empty_slot();
+    slot_t slot;
+    slot.request = 1'b0;
+    slot.op = OP_PACKET;
+    slot.data = '0;
+    slot.probe = 1'b0;
+    schedule.push_back(slot);
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // wait until every expected record and response has come out
+  task automatic drain();
+    int quiet;
+    quiet = 0;
+    while (quiet < 16) begin
+      @(posedge core_clk);
+      if (schedule.size() == 0 && expected_records.size() == 0 && expected_status.size() == 0
+          && !le_valid && !lr_valid)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  // a TEID that hashes to this lane and the given set, where the salt gives others of that set
+  function automatic logic [31:0] make_teid(input logic [7:0] set, input logic [9:0] salt);
+    logic [9:0] hash;
+    hash = {set, LANE};
+    return {12'd0, salt, hash ^ salt};
+  endfunction
+
+  function automatic logic [7:0] set_of(input logic [31:0] teid);
+    logic [9:0] hash;
+    hash = teid_hash(teid);
+    return hash[9:2];
+  endfunction
+
+  function automatic request_t packet(input logic [31:0] teid, input logic [15:0] seq);
+    request_t request;
+    request = '0;
+    request.set = set_of(teid);
+    request.teid = teid;
+    request.seq = seq;
+    request.seq_valid = 1'b1;
+    request.offset = 8'd44;
+    request.handle = next_handle;
+    next_handle++;
+    return request;
+  endfunction
+
+  task automatic send_packet(input logic [31:0] teid, input logic [15:0] seq);
+    send(OP_PACKET, packet(teid, seq));
+  endtask
+
+  // one command at a time, as the top sends them
+  task automatic command(input op_t op, input logic [31:0] teid, input logic [5:0] qfi, input logic [3:0] qos);
+    request_t request;
+    request = '0;
+    request.set = set_of(teid);
+    request.teid = teid;
+    request.qfi = qfi;
+    request.offset = {4'd0, qos};
+    send(op, request);
+    do
+      @(posedge core_clk);
+    while (schedule.size() != 0 || expected_status.size() != 0);
+  endtask
+
+  // sessions: S and O1 share set 5 (ways 0 and 1), O2 is alone in set 9
+  logic [31:0] teid_s;
+  logic [31:0] teid_o1;
+  logic [31:0] teid_o2;
+  logic [15:0] next_s;
+  logic [15:0] next_o1;
+  logic [15:0] next_o2;
+
+  task automatic install_sessions();
+    teid_s = make_teid(8'd5, 10'd0);
+    teid_o1 = make_teid(8'd5, 10'd1);
+    teid_o2 = make_teid(8'd9, 10'd0);
+    command(OP_INSTALL, teid_s, 6'd9, 4'd3);
+    command(OP_INSTALL, teid_o1, 6'd10, 4'd4);
+    command(OP_INSTALL, teid_o2, 6'd11, 4'd5);
+    next_s = 16'd100;
+    next_o1 = 16'd7;
+    next_o2 = 16'd65534;
+    send_packet(teid_s, next_s - 16'd1);
+    send_packet(teid_o1, next_o1 - 16'd1);
+    send_packet(teid_o2, next_o2 - 16'd1);
+    drain();
+  endtask
+
+  // the gap between two requests of S: idle cycles, or packets of the other sessions
+  task automatic gap(input int spacing, input bit others);
+    for (int i = 1; i < spacing; i++) begin
+      if (!others) begin
+        empty_slot();
+      end else if (i % 2 == 1) begin
+        send_packet(teid_o1, next_o1);
+        next_o1++;
+      end else begin
+        send_packet(teid_o2, next_o2);
+        next_o2++;
+      end
+    end
+  endtask
+
+  // Same-session spacing of one to four tokens: the token at L3 must see the result
+  // of the one, two or three ahead of it (loop, L4 merge, write captured at L1), or
+  // the memory.
+  task automatic run_spacing(input int spacing);
+    logic [31:0] teid_fresh;
+
+    // first packet after an install, then the next one
+    teid_fresh = make_teid(8'd7, 10'd3);
+    command(OP_INSTALL, teid_fresh, 6'd1, 4'd1);
+    send_packet(teid_fresh, 16'd40);
+    gap(spacing, 1'b0);
+    send_packet(teid_fresh, 16'd41);
+    drain();
+
+    for (int others = 0; others < 2; others++) begin
+      // in order, in order
+      send_packet(teid_s, next_s);
+      gap(spacing, others[0]);
+      send_packet(teid_s, next_s + 16'd1);
+      next_s += 16'd2;
+      drain();
+
+      // held, then the one that releases it
+      send_packet(teid_s, next_s + 16'd1);
+      gap(spacing, others[0]);
+      send_packet(teid_s, next_s);
+      next_s += 16'd2;
+      drain();
+
+      // three in order, each the same spacing from the last
+      send_packet(teid_s, next_s);
+      gap(spacing, others[0]);
+      send_packet(teid_s, next_s + 16'd1);
+      gap(spacing, others[0]);
+      send_packet(teid_s, next_s + 16'd2);
+      next_s += 16'd3;
+      drain();
+
+      // held, its duplicate, then the one that releases the first
+      send_packet(teid_s, next_s + 16'd1);
+      gap(spacing, others[0]);
+      send_packet(teid_s, next_s + 16'd1);
+      gap(spacing, others[0]);
+      send_packet(teid_s, next_s);
+      next_s += 16'd2;
+      drain();
+
+      // two held, then a far-ahead packet that flushes them
+      send_packet(teid_s, next_s + 16'd2);
+      gap(spacing, others[0]);
+      send_packet(teid_s, next_s + 16'd3);
+      gap(spacing, others[0]);
+      send_packet(teid_s, next_s + 16'd20);
+      next_s += 16'd21;
+      drain();
+    end
+  endtask
+
+  // Full burst: seven held packets across the 16-bit wrap, then the missing one.
+  task automatic run_latency();
+    int forward_latency;
+    int release_latency;
+    logic [15:0] base;
+
+    // far-ahead steps bring S to the wrap
+    base = 16'd65530;
+    send_packet(teid_s, 16'd30000);
+    send_packet(teid_s, 16'd60000);
+    send_packet(teid_s, base - 16'd1);
+    drain();
+    for (int i = 2; i <= 8; i++)
+      send_packet(teid_s, base + 16'(i) - 16'd1);
+    drain();
+
+    send(OP_PACKET, packet(teid_s, base), 1'b1);
+    drain();
+
+    // the lane takes the request on the edge after request_cycle, and the monitor
+    // reads the cycle of a record one edge after le_valid rises
+    forward_latency = forward_seen_cycle - request_cycle - 1;
+    release_latency = release_seen_cycle - request_cycle - 1;
+    if (forward_seen_cycle < 0 || release_seen_cycle < 0)
+      fail("burst records not seen");
+    $display("FIGURE lane_forward_latency %0d", forward_latency);
+    $display("FIGURE lane_release_latency %0d", release_latency);
+    if (forward_latency > LATENCY_LIMIT)
+      fail($sformatf("forward record after %0d cycles", forward_latency));
+    if (release_latency > LATENCY_LIMIT)
+      fail($sformatf("release record after %0d cycles", release_latency));
+  endtask
+
+  // le_ready is low while a burst with holds and releases fills the release queue.
+  // The lane must stop taking requests rather than lose a record.
+  task automatic run_backpressure();
+    le_ready <= 1'b0;
+    fork
+      begin
+        idle(40);
+        for (int i = 0; i < 60; i++) begin
+          le_ready <= i % 3 != 0;
+          @(posedge core_clk);
+        end
+        le_ready <= 1'b1;
+      end
+    join_none
+    for (int round = 0; round < 4; round++) begin
+      send_packet(teid_s, next_s + 16'd1);
+      send_packet(teid_o1, next_o1);
+      send_packet(teid_s, next_s);
+      send_packet(teid_o2, next_o2);
+      send_packet(teid_s, next_s + 16'd3);
+      send_packet(teid_s, next_s + 16'd2);
+      next_s += 16'd4;
+      next_o1++;
+      next_o2++;
+    end
+    idle(100);
+    drain();
+  endtask
+
+  // Remove and reinstall with packets held, then an install over a live session.
+  task automatic run_remove();
+    send_packet(teid_s, next_s + 16'd1);
+    send_packet(teid_s, next_s + 16'd3);
+    drain();
+    command(OP_REMOVE, teid_s, 6'd0, 4'd0);
+    send_packet(teid_s, next_s);
+    drain();
+    command(OP_INSTALL, teid_s, 6'd12, 4'd6);
+    send_packet(teid_s, 16'd500);
+    send_packet(teid_s, 16'd502);
+    send_packet(teid_s, 16'd503);
+    drain();
+    command(OP_INSTALL, teid_s, 6'd13, 4'd7);
+    send_packet(teid_s, 16'd9);
+    send_packet(teid_s, 16'd10);
+    drain();
+  endtask
+
+  // Aging across the slot wrap, then a single held packet.
+  // A timeout of two ticks keeps the sweep away for at least 1,024 cycles after the
+  // first hold, so the held packets are all in place before it can act.
+  task automatic run_aging();
+    int session;
+    session = find_session(teid_s, set_of(teid_s));
+    cfg_timeout <= 12'd2;
+    cfg_aging_en <= 1'b1;
+
+    // S expects 102 after these, 6 mod 8, so the held slots are 7, 0 and 2
+    send_packet(teid_s, 16'd100);
+    send_packet(teid_s, 16'd101);
+    drain();
+    send_packet(teid_s, 16'd103);
+    send_packet(teid_s, 16'd104);
+    send_packet(teid_s, 16'd106);
+    drain();
+    model_aged_release(session);
+    drain();
+    send_packet(teid_s, 16'd105);
+    send_packet(teid_s, 16'd107);
+    drain();
+
+    send_packet(teid_s, 16'd109);
+    drain();
+    model_aged_release(session);
+    drain();
+    send_packet(teid_s, 16'd110);
+    drain();
+  endtask
+
+  // runs
+  string test;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "latency";
+    trace = $test$plusargs("trace");
+    for (int s = 0; s < 512; s++) begin
+      session_valid[s] = 1'b0;
+      held[s] = '0;
+      started[s] = 1'b0;
+    end
+
+    repeat (8) @(posedge core_clk);
+    core_rst <= 1'b0;
+    le_ready <= 1'b1;
+    while (!ready) begin
+      @(posedge core_clk);
+      if (cycle > CLEAR_CYCLES + 64)
+        fail("lane not ready after the clear");
+    end
+    @(posedge core_clk);
+
+    install_sessions();
+    case (test)
+      "latency":  run_latency();
+      "spacing1": run_spacing(1);
+      "spacing2": run_spacing(2);
+      "spacing3": run_spacing(3);
+      "spacing4": run_spacing(4);
+      "backpressure": run_backpressure();
+      "remove":   run_remove();
+      "aging":    run_aging();
+      default:    fail({"unknown test ", test});
+    endcase
+
+    idle(8);
+    if (busy)
+      fail("busy with nothing held and nothing in flight");
+    if (expected_records.size() != 0 || expected_status.size() != 0)
+      fail("records or responses missing");
+    $display("%0d records and %0d requests checked", records_checked, sent);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
