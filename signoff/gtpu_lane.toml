@@ -28,3 +28,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+[[extra_bench]]
+top = "gtpu_lane_tb"
+files = ["tb/lane/gtpu_lane_tb.sv"]
+plusargs = ["+test=latency", "+test=spacing1", "+test=spacing2", "+test=spacing3", "+test=spacing4",
+            "+test=backpressure", "+test=remove", "+test=aging"]

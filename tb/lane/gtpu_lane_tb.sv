@@ -597,10 +597,14 @@ module gtpu_lane_tb;
     fork
       begin
         idle(40);
+
+        // le_ready changes at the falling edge, as the top's register would settle well
+        // before the rising edge; a change right at the rising edge races the monitor
         for (int i = 0; i < 60; i++) begin
+          @(negedge core_clk);
           le_ready <= i % 3 != 0;
-          @(posedge core_clk);
         end
+        @(negedge core_clk);
         le_ready <= 1'b1;
       end
     join_none
