@@ -352,10 +352,11 @@ module gtpu_lane_tb;
   logic [15:0] next_handle = 16'h0100;
   int          request_cycle = 0;
 
+  // inputs change at the falling edge, well away from the edge the lane samples on
   initial begin
     slot_t slot;
     forever begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       li_valid <= 1'b0;
       if (schedule.size() != 0 && (!schedule[0].request || sent - popped < LANE_FIFO_DEPTH)) begin
         slot = schedule.pop_front();
@@ -593,6 +594,7 @@ module gtpu_lane_tb;
   // le_ready is low while a burst with holds and releases fills the release queue.
   // The lane must stop taking requests rather than lose a record.
   task automatic run_backpressure();
+    @(negedge core_clk);
     le_ready <= 1'b0;
     fork
       begin
@@ -648,6 +650,7 @@ module gtpu_lane_tb;
   task automatic run_aging();
     int session;
     session = find_session(teid_s, set_of(teid_s));
+    @(negedge core_clk);
     cfg_timeout <= 12'd2;
     cfg_aging_en <= 1'b1;
 
@@ -687,6 +690,7 @@ module gtpu_lane_tb;
     end
 
     repeat (8) @(posedge core_clk);
+    @(negedge core_clk);
     core_rst <= 1'b0;
     le_ready <= 1'b1;
     while (!ready) begin
