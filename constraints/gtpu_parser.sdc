@@ -1,0 +1,3 @@
+# Parser, flow constraints: functional timing with scan_en left free
+set ::gtpu_scan_free 1
+source constraints/gtpu_parser_func.sdc

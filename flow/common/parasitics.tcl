@@ -1,0 +1,5 @@
+# Wire parasitics before extraction
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um, where the tree runs on M5 at 19.
+set_wire_rc -clock -layer M5

@@ -1,0 +1,21 @@
+# ORFS settings of the session lane
+export DESIGN_NAME = gtpu_lane
+LEVEL = lane
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
+
+# design
+LANE_RTL ?= $(sort $(wildcard $(GTPU_ROOT)/rtl/lane/*.sv))
+export VERILOG_FILES = $(GTPU_ROOT)/rtl/gtpu_pkg.sv $(sort $(wildcard $(GTPU_ROOT)/rtl/common/*.sv)) $(LANE_RTL)
+export SDC_FILE = $(GTPU_ROOT)/constraints/gtpu_lane.sdc
+export ADDITIONAL_LEFS = $(MACRO_LEF)/fakeram_256x64.lef $(MACRO_LEF)/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB)/fakeram_256x64.lib $(MACRO_LIB)/fakeregfile_128x64.lib
+
+# floorplan: 3:2 outline at 54% after scan and placement
+export OUTLINE_UTILIZATION = 54
+export OUTLINE_ASPECT = 1.5
+export OUTLINE_GROWTH = 1.051
+export MACRO_PLACEMENT_TCL = $(GTPU_ROOT)/flow/lane/macros.tcl
+export LANE_CONTEXT_PATTERN = *context*
+
+# placement
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,2 @@
+# session lane level
+$(eval $(call orfs_level,lane))

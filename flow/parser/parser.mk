@@ -1,0 +1,2 @@
+# parser level
+$(eval $(call orfs_level,parser))
