@@ -34,3 +34,12 @@ top = "gtpu_lane_tb"
 files = ["tb/lane/gtpu_lane_tb.sv"]
 plusargs = ["+test=latency", "+test=spacing1", "+test=spacing2", "+test=spacing3", "+test=spacing4",
             "+test=backpressure", "+test=remove", "+test=aging"]
+
+# Partition budgets, derived from the top in the budgets SDC: a top register and up to
+# about 450 um of buffered top wiring on each side of the partition's ports
+[[timing.port]]
+name = ["*"]
+input_ns = [0.02, 0.4]
+output_ns = [-0.003, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

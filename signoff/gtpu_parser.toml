@@ -29,3 +29,17 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+
+# Partition budgets, derived from the top in the budgets SDC: a top register and up to
+# about 450 um of buffered top wiring on each side of the partition's ports
+[[timing.port]]
+name = ["*"]
+input_ns = [0.02, 0.4]
+output_ns = [-0.003, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# the header stream comes straight from the top's ports, which take 45% outside
+[[timing.port]]
+name = ["hdr_tdata*", "hdr_tuser*", "hdr_tlast", "hdr_tvalid"]
+input_ns = [0.02, 0.5]
