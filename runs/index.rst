@@ -1,0 +1,37 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at SS (setup)
+and FF (hold) unless a record says otherwise, in ps; overflow is global-route overflow;
+area is placed standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `lane-place-1 <lane-place-1.rst>`_
+     - gtpu_lane
+     - placement
+     - +183.5
+     - 0
+     - +3.5 (ideal clock)
+     - 0 (estimate)
+     - not run
+     - 2,942
+   * - `parser-place-1 <parser-place-1.rst>`_
+     - gtpu_parser
+     - placement (clock tree failed)
+     - +255.7
+     - 0
+     - +20.0 (ideal clock)
+     - 0 (estimate)
+     - not run
+     - 3,183
