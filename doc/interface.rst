@@ -129,9 +129,10 @@ next beat starts a packet. A second beat with ``hdr_tlast`` low still ends the p
 which then leaves as a framing exception.
 
 ``hdr_tready`` is low while the core is in reset, while the lanes clear their tables
-after a core reset, while the parser's clock is being started after idle (at most two
-cycles after ``hdr_tvalid`` rises), and when the block has no room for the records of
-the packets already inside it. It is driven from a register.
+after a core reset, while the parser is asleep, and when the block has no room for the
+records of the packets already inside it. It is driven from a register. The parser's
+clock is stopped once it has been idle for a few cycles, and it wakes when
+``hdr_tvalid`` rises: ``hdr_tready`` is high again at most two cycles later.
 
 Packet checks
 -------------
@@ -178,8 +179,8 @@ with bit 7 set, so that a later chain fault still decides the reason, and types 
 bit 7 clear are walked without a check. In a PDU Session Container (type 0x85) the QFI
 is the low six bits of the header's third byte, and with several containers the first
 one counts. The payload offset is the IP header length plus 16, plus 4 when E, S or PN
-is set, plus the length of each extension header, and a G-PDU whose payload offset
-exceeds 128 fails ``BAD_EXT_CHAIN``.
+is set, plus the length of each extension header. It never exceeds 128, because a
+header that ends beyond the segment fails ``BAD_EXT_CHAIN`` first.
 
 The fault offset in an exception record depends on the reason:
 
@@ -197,7 +198,8 @@ The fault offset in an exception record depends on the reason:
      - Offset of the GTP-U header; next type 0
    * - ``BAD_EXT_CHAIN``
      - Start of the failing extension header (the fifth one for a chain that is too
-       long, the optional word for a short GTP-U length); its type as next type
+       long) and its type as next type; for a short GTP-U length, the offset of the
+       optional word and next type 0
    * - ``UNKNOWN_EXT``
      - Start of the first unknown header; its type as next type
    * - Message types, ``FRAMING``
@@ -316,7 +318,8 @@ packet:
      - Sequence number, zero when not valid
    * - 47:42
      - qfi
-     - The packet's QFI, else the session's default QFI (zero for a miss)
+     - The packet's QFI if it carried one, else the session's default QFI (zero for
+       a miss without one)
    * - 41:38
      - qos
      - The session's QoS class (zero for a miss)

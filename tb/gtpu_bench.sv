@@ -15,6 +15,7 @@ package gtpu_bench_pkg;
     gtpu_model  model;
     generator   gen;
     int         next_handle;
+    bit         handle_used[int];
     bit         trace;
     bit         judging;
 
@@ -724,6 +725,37 @@ package gtpu_bench_pkg;
       return t;
     endfunction
 
+    // a TEID of this lane and set that no session holds yet
+    function automatic logic [31:0] new_teid_for(input int lane, input int set);
+      logic [31:0] t;
+      t = teid_for(lane, set);
+      while (model.installed(t) || next_seq.exists(t) || locked.exists(t) || t == 32'd0)
+        t = teid_for(lane, set);
+      return t;
+    endfunction
+
+    // first of count consecutive sets of this lane, the first one equal to phase mod 4, with
+    // both ways free in all of them
+    function automatic int free_sets(input int lane, input int phase, input int count = 4);
+      int start;
+      int first;
+      int places;
+      places = (256 - phase - count) / 4 + 1;
+      start = gen.range(0, places - 1);
+      for (int i = 0; i < places; i++) begin
+        bit free;
+        first = 4 * ((start + i) % places) + phase;
+        free = 1'b1;
+        for (int j = 0; j < count; j++)
+          if (model.set_free_ways(teid_for(lane, first + j)) != 2)
+            free = 1'b0;
+        if (free)
+          return first;
+      end
+      $error("lane %0d has no %0d consecutive free sets", lane, count);
+      return phase;
+    endfunction
+
     task automatic install_sessions(input int per_lane);
       for (int lane = 0; lane < 4; lane++)
         for (int i = 0; i < per_lane; i++)
@@ -733,18 +765,33 @@ package gtpu_bench_pkg;
     //------------------------------------------------------------------
     // packets
 
+    // handles stay unique over a run, because the scoreboard finds packets by handle
     function automatic logic [15:0] new_handle();
       logic [15:0] h;
+      while (handle_used.exists(next_handle % 65536))
+        next_handle++;
       h = 16'(next_handle);
+      handle_used[int'(h)] = 1'b1;
       next_handle++;
       return h;
     endfunction
 
-    function automatic logic [15:0] push_packet(input packet_spec_t spec, input int gap = 0);
+    // the wanted handle if it is still free, else a random free one
+    function automatic logic [15:0] claim_handle(input logic [15:0] want);
+      logic [15:0] h;
+      h = want;
+      while (h == 16'd0 || handle_used.exists(int'(h)))
+        h = 16'(gen.word());
+      handle_used[int'(h)] = 1'b1;
+      return h;
+    endfunction
+
+    function automatic logic [15:0] push_packet(input packet_spec_t spec, input int gap = 0,
+                                                input logic [15:0] handle = 16'd0);
       packet_t pkt;
       beat_t first;
       beat_t second;
-      spec.handle = new_handle();
+      spec.handle = (handle == 16'd0) ? new_handle() : handle;
       pkt = gen.build(spec);
       first = '0;
       first.data = pkt.seg[511:0];
@@ -784,8 +831,9 @@ package gtpu_bench_pkg;
       return spec;
     endfunction
 
-    function automatic logic [15:0] send_seq(input logic [31:0] teid, input logic [15:0] seq, input int gap = 0);
-      return push_packet(varied_gpdu(teid, seq), gap);
+    function automatic logic [15:0] send_seq(input logic [31:0] teid, input logic [15:0] seq, input int gap = 0,
+                                             input logic [15:0] handle = 16'd0);
+      return push_packet(varied_gpdu(teid, seq), gap, handle);
     endfunction
 
     function automatic logic [15:0] send_next(input logic [31:0] teid, input int gap = 0);
@@ -820,7 +868,7 @@ package gtpu_bench_pkg;
         2: spec.message = 8'd26;
         3: spec.message = 8'd254;
         4: spec.message = 8'(gen.range(3, 25));
-        default: spec = gen.with_fault(spec, fault_t'(gen.range(1, 22)));
+        default: spec = gen.with_fault(spec, fault_t'(gen.range(1, FAULT_LAST)));
       endcase
       return push_packet(spec, gap);
     endfunction
@@ -1072,6 +1120,58 @@ package gtpu_bench_pkg;
       next_seq[d] = s + 16'd21;
     endtask
 
+    // The four sessions of one way whose sets differ only in the two low bits keep their held
+    // handles in one word of each slot's store. Each in turn holds a full window, the other three
+    // then hold packets in the same slots (the first of them with the complement of its handles),
+    // and it is released first, so a masked write that reaches a neighbour's field shows.
+    task automatic neighbour_rounds(input logic [31:0] group[4]);
+      for (int target = 0; target < 4; target++) begin
+        logic [15:0] held_handle[8];
+        logic [15:0] e;
+        foreach (held_handle[k])
+          held_handle[k] = 16'(gen.word());
+        e = next_seq[group[target]];
+        for (int k = 1; k <= 7; k++) begin
+          logic [15:0] seq;
+          seq = e + 16'(k);
+          held_handle[seq[2:0]] = claim_handle(16'(gen.word()));
+          void'(send_seq(group[target], seq, 0, held_handle[seq[2:0]]));
+        end
+        for (int n = 1; n < 4; n++) begin
+          logic [31:0] other;
+          logic [15:0] f;
+          other = group[(target + n) % 4];
+          f = next_seq[other];
+          for (int k = 1; k <= 7; k++) begin
+            logic [15:0] seq;
+            seq = f + 16'(k);
+            void'(send_seq(other, seq, 0, claim_handle((n == 1) ? ~held_handle[seq[2:0]] : 16'(gen.word()))));
+          end
+        end
+        for (int n = 0; n < 4; n++) begin
+          logic [31:0] teid;
+          teid = group[(target + n) % 4];
+          void'(send_seq(teid, next_seq[teid]));
+          next_seq[teid] = next_seq[teid] + 16'd8;
+        end
+      end
+    endtask
+
+    // one group in way 0 and one in way 1 of the same four sets
+    task automatic neighbour_block(input int lane);
+      logic [31:0] group[4];
+      int first;
+      first = free_sets(lane, 0);
+      for (int way = 0; way < 2; way++) begin
+        for (int j = 0; j < 4; j++) begin
+          group[j] = new_teid_for(lane, first + j);
+          install(group[j], 4'(j), 6'(8 * way + j));
+          void'(send_next(group[j]));
+        end
+        neighbour_rounds(group);
+      end
+    endtask
+
     task automatic test_reorder();
       logic [31:0] t[0:9];
       logic [15:0] s;
@@ -1167,6 +1267,11 @@ package gtpu_bench_pkg;
       spacing_block(t[0], t[1], t[2], t[3], t[6], t[7], t[8]);
       spacing_block(t[4], t[5], t[9], t[0], t[1], t[2], t[3]);
       drain(3000);
+
+      // neighbouring sessions in one handle word, in every lane
+      for (int lane = 0; lane < 4; lane++)
+        neighbour_block(lane);
+      drain(4000);
       for (int i = 0; i < 6; i++)
         read_context(t[i]);
       final_checks(0);
@@ -1191,6 +1296,41 @@ package gtpu_bench_pkg;
                  model.held_packets(), limit);
           break;
         end
+      end
+    endtask
+
+    // Eight consecutive sessions of one lane age out together. The first two in sweep order both
+    // hold slot 6 and sit in different words of the handle store. The others end their advance
+    // in each slot from 1 to 5 without passing the top slot, wrap past it, or end in it. Packets
+    // are held in reverse sweep order, so no later session of the group has a newer hold time.
+    localparam int AGING_GROUP = 8;
+
+    task automatic aging_group(input int lane, output logic [31:0] group[AGING_GROUP],
+                               output logic [15:0] after[AGING_GROUP]);
+      logic [2:0] expected_slot[AGING_GROUP];
+      int held_first[AGING_GROUP];
+      int held_second[AGING_GROUP];
+      logic [15:0] e[AGING_GROUP];
+      int first;
+      expected_slot = '{3'd0, 3'd5, 3'd0, 3'd1, 3'd2, 3'd0, 3'd3, 3'd1};
+      held_first = '{2, 1, 1, 1, 1, 2, 1, 5};
+      held_second = '{6, 3, 1, 1, 1, 4, 2, 6};
+      first = free_sets(lane, 3, AGING_GROUP);
+      for (int j = 0; j < AGING_GROUP; j++) begin
+        logic [15:0] s;
+        group[j] = new_teid_for(lane, first + j);
+        install(group[j], 4'(j), 6'(j));
+        s = 16'(gen.word());
+        s[2:0] = expected_slot[j] - 3'd1;
+        next_seq[group[j]] = s;
+        void'(send_next(group[j]));
+        e[j] = s + 16'd1;
+      end
+      for (int j = AGING_GROUP - 1; j >= 0; j--) begin
+        void'(send_seq(group[j], e[j] + 16'(held_first[j])));
+        if (held_second[j] != held_first[j])
+          void'(send_seq(group[j], e[j] + 16'(held_second[j])));
+        after[j] = e[j] + 16'(held_second[j] + 1);
       end
     endtask
 
@@ -1252,6 +1392,29 @@ package gtpu_bench_pkg;
       end
       wait_released(4 * 1024);
       $display("aging: timeout 2 released everything after %0d cycles", cycle - hold_start);
+
+      // groups that age out together in every lane; expected then stands after the last one released
+      begin
+        logic [31:0] group[4][AGING_GROUP];
+        logic [15:0] after[4][AGING_GROUP];
+        int aged_before;
+        aged_before = aged_seen;
+        reg_write(REG_TIMEOUT, 32'd1);
+        for (int lane = 0; lane < 4; lane++)
+          aging_group(lane, group[lane], after[lane]);
+        wait_released(4 * 1024);
+        expect_seen(aged_seen - aged_before >= 4 * AGING_GROUP, "an aged release of every session in the groups");
+        for (int lane = 0; lane < 4; lane++)
+          for (int j = 0; j < AGING_GROUP; j++) begin
+            void'(send_seq(group[lane][j], after[lane][j] + 16'd1));
+            void'(send_seq(group[lane][j], after[lane][j]));
+            next_seq[group[lane][j]] = after[lane][j] + 16'd2;
+          end
+        drain(1000);
+        for (int lane = 0; lane < 4; lane++)
+          for (int j = 0; j < AGING_GROUP; j++)
+            read_context(group[lane][j]);
+      end
       expect_seen(aged_seen >= 3, "three aged releases");
       reg_write(REG_CONTROL, 32'd0);
       for (int lane = 0; lane < 4; lane++)
@@ -1264,6 +1427,91 @@ package gtpu_bench_pkg;
     //------------------------------------------------------------------
     // run 5: exceptions and malformed headers
 
+    // Record fields that depend on where the checks stopped: unknown types at each place in the
+    // chain and a second one behind the first, two PDU Session Containers, a chain announced
+    // with E clear, short GTP-U lengths, BAD_GTPU with and without a sequence number, and
+    // message types and framing faults behind a chain.
+    task automatic exception_fields(input logic [31:0] t[0:7]);
+      logic [7:0] unknown_types[8];
+      packet_spec_t spec;
+      unknown_types = '{8'h80, 8'hFF, 8'hAA, 8'hD5, 8'h86, 8'hBF, 8'hC1, 8'hF8};
+      for (int place = 0; place < 4; place++)
+        for (int i = 0; i < 2; i++) begin
+          spec = varied_gpdu(t[2 * place + i], next_seq[t[2 * place + i]]);
+          spec.ipv6 = i[0];
+          spec.ihl = 4'd5;
+          spec.ext_count = 0;
+          for (int k = 0; k < place; k++)
+            add_extension(spec, k[0] ? 8'h40 : 8'h85, 1);
+          add_extension(spec, unknown_types[(2 * place + i) % 8], 1 + i);
+          if (place < 3)
+            add_extension(spec, i[0] ? unknown_types[(2 * place + 5) % 8] : 8'h82, 1);
+          void'(push_packet(spec));
+        end
+
+      for (int i = 0; i < 4; i++) begin
+        logic [31:0] teid;
+        teid = t[i];
+        spec = gpdu(teid, next_seq[teid], 16'd0);
+        next_seq[teid] = next_seq[teid] + 16'd1;
+        spec.ipv6 = i[0];
+        spec.qfi = 6'(gen.word());
+        case (i)
+          0: begin
+            add_extension(spec, 8'h85, 1);
+            add_extension(spec, 8'h85, 1);
+          end
+          1: begin
+            add_extension(spec, 8'h40, 1);
+            add_extension(spec, 8'h85, 2);
+            add_extension(spec, 8'h85, 1);
+          end
+          2: begin
+            add_extension(spec, 8'h85, 1);
+            spec.e_flag = 1'b0;
+          end
+          default: begin
+            add_extension(spec, 8'hFF, 1);
+            spec.e_flag = 1'b0;
+            spec.s_flag = 1'b0;
+            spec.pn_flag = 1'b1;
+          end
+        endcase
+        void'(push_packet(spec));
+      end
+
+      for (int i = 0; i < 6; i++) begin
+        spec = varied_gpdu(t[i], next_seq[t[i]]);
+        spec.s_flag = (i % 3 == 0);
+        spec.pn_flag = (i % 3 == 1);
+        if (i % 3 == 2) begin
+          spec.ext_count = 0;
+          add_extension(spec, 8'h85, 1);
+        end
+        void'(push_packet(gen.with_fault(spec, FAULT_GTP_SHORT)));
+      end
+
+      for (int i = 0; i < 6; i++) begin
+        spec = varied_gpdu(t[i], next_seq[t[i]]);
+        spec.s_flag = i[0];
+        spec.pn_flag = !i[0];
+        void'(push_packet(gen.with_fault(spec, (i < 2) ? FAULT_GTP_VERSION : (i < 4) ? FAULT_GTP_PT : FAULT_GTP_LENGTH)));
+      end
+
+      for (int i = 0; i < 4; i++) begin
+        spec = varied_gpdu(t[i], next_seq[t[i]]);
+        spec.ext_count = 0;
+        add_extension(spec, 8'h85, 1);
+        add_extension(spec, 8'hC0, 2);
+        if (i < 2)
+          spec.message = i[0] ? 8'd254 : 8'd1;
+        else
+          spec.framing = 1'b1;
+        void'(push_packet(spec));
+      end
+      drain(1000);
+    endtask
+
     task automatic test_exceptions();
       logic [31:0] t[0:7];
       packet_spec_t spec;
@@ -1275,7 +1523,7 @@ package gtpu_bench_pkg;
       end
 
       // every fault, on IPv4 and IPv6
-      for (int f = 1; f <= 22; f++)
+      for (int f = 1; f <= FAULT_LAST; f++)
         for (int v = 0; v < 2; v++) begin
           spec = varied_gpdu(t[f % 8], next_seq[t[f % 8]]);
           spec.ipv6 = v[0];
@@ -1361,6 +1609,7 @@ package gtpu_bench_pkg;
 
       drain(1000);
       expect_seen(model.parsed_total - good_before == 26, $sformatf("26 good G-PDUs (got %0d)", model.parsed_total - good_before));
+      exception_fields(t);
 
       // extension chains that end past 128 bytes only because of a long IP header
       spec = varied_gpdu(t[5], next_seq[t[5]]);
@@ -1483,28 +1732,41 @@ package gtpu_bench_pkg;
       void'(send_seq(t[2], s));
       drain(500);
 
-      // a full set, then the freed way is reused
-      begin
-        int set;
-        set = gen.range(0, 255);
-        while (model.set_free_ways(teid_for(3, set)) != 2)
-          set = (set + 1) % 256;
-        full[0] = teid_for(3, set);
-        full[1] = teid_for(3, set);
-        full[2] = teid_for(3, set);
-      end
-      install(full[0]);
-      install(full[1]);
-      command(full[2], 32'd0, 3'd1, status);
-      void'(send_next(full[0]));
-      void'(send_next(full[1]));
-      void'(send_miss());
-      drain(500);
-      remove(full[0]);
-      install(full[2]);
-      read_context(full[2]);
-      read_context(full[1]);
-      void'(send_next(full[2]));
+      // a full set in each lane and in each half of the sets, then a reinstall in way 1 over a
+      // held packet, a remove of way 0 with and without one, and the freed way 0 reused
+      for (int lane = 0; lane < 4; lane++)
+        for (int half = 0; half < 2; half++) begin
+          int set;
+          set = 128 * half + gen.range(0, 127);
+          while (model.set_free_ways(teid_for(lane, set)) != 2)
+            set = 128 * half + (set + 1) % 128;
+          full[0] = new_teid_for(lane, set);
+          full[1] = new_teid_for(lane, set);
+          while (full[1] == full[0])
+            full[1] = new_teid_for(lane, set);
+          full[2] = new_teid_for(lane, set);
+          while (full[2] == full[0] || full[2] == full[1])
+            full[2] = new_teid_for(lane, set);
+          install(full[0], 4'(lane), 6'(2 * lane + half));
+          install(full[1], 4'(lane + 4), 6'(2 * lane + half + 8));
+          command(full[2], 32'd0, 3'd1, status);
+          void'(send_next(full[0]));
+          void'(send_next(full[1]));
+          if (half == 1)
+            void'(send_seq(full[0], next_seq[full[0]] + 16'd2));
+          void'(send_seq(full[1], next_seq[full[1]] + 16'd1));
+          void'(send_miss());
+          drain(500);
+          read_context(full[0]);
+          read_context(full[1]);
+          install(full[1], 4'd9, 6'd41);
+          remove(full[0]);
+          install(full[2], 4'd3, 6'd17);
+          read_context(full[2]);
+          read_context(full[1]);
+          void'(send_next(full[2]));
+          void'(send_next(full[1]));
+        end
 
       // context and counter reads while traffic runs in every lane
       fork
@@ -1776,6 +2038,13 @@ package gtpu_bench_pkg;
     //------------------------------------------------------------------
     // run 9: idle partitions wake up
 
+    // The parser's clock stops once it has been idle for a few cycles, and hdr_tready is low
+    // while it sleeps, so a wake-up check after idle proves something only if this holds.
+    task automatic expect_asleep();
+      if (hdr_tready)
+        $error("cycle %0d: hdr_tready still high after 200 idle cycles, so the parser never went to sleep", cycle);
+    endtask
+
     task automatic test_idle();
       logic [31:0] t[0:3];
       for (int lane = 0; lane < 4; lane++) begin
@@ -1787,6 +2056,7 @@ package gtpu_bench_pkg;
       // one packet into each idle lane
       for (int lane = 0; lane < 4; lane++) begin
         wait_cycles(200);
+        expect_asleep();
         wake_wait = 0;
         void'(send_next(t[lane]));
         drain(200);
@@ -1794,6 +2064,7 @@ package gtpu_bench_pkg;
 
       // an exception alone, and a command alone, into an idle block
       wait_cycles(200);
+      expect_asleep();
       void'(send_exception());
       drain(200);
       wait_cycles(200);
@@ -1819,6 +2090,7 @@ package gtpu_bench_pkg;
         check_wake = 1'b1;
       end
       wait_cycles(200);
+      expect_asleep();
       void'(send_next(t[1]));
       void'(send_next(t[1]));
       drain(200);

@@ -128,7 +128,6 @@ package gtpu_model_pkg;
     int header_length;
     int ip_payload;
     bit ip_ok;
-    bit udp_length_failed;
     int udp;
     int udp_length;
     int gtp;
@@ -144,6 +143,7 @@ package gtpu_model_pkg;
     logic [7:0] chain_type;
     bit unknown;
     int unknown_offset;
+    logic [7:0] unknown_type;
     bit qfi_valid;
     logic [5:0] qfi;
     int ext_length;
@@ -163,7 +163,6 @@ package gtpu_model_pkg;
 
     // outer IP header
     ip_ok = 1'b0;
-    udp_length_failed = 1'b0;
     header_length = 0;
     ip_payload = 0;
     if (seg_byte(seg, 0)[7:4] == 4'd4) begin
@@ -188,14 +187,10 @@ package gtpu_model_pkg;
     end
     udp = header_length;
     udp_length = int'(seg_word(seg, udp + 4));
-    if (ip_ok && (udp_length < 16 || udp_length > ip_payload)) begin
+    if (udp_length < 16 || udp_length > ip_payload)
       ip_ok = 1'b0;
-      udp_length_failed = 1'b1;
-    end
     if (!ip_ok) begin
       x.reason = REASON_BAD_IP;
-      if (udp_length_failed)
-        mask &= ~field_mask(39, 32);
       result.exception = 1'b1;
       result.record = x;
       result.mask = mask;
@@ -220,29 +215,40 @@ package gtpu_model_pkg;
     x.msg_type = message;
     x.teid = {seg_word(seg, gtp + 4), seg_word(seg, gtp + 6)};
     x.gtp_length = 16'(gtp_length);
+    x.seq_valid = flags[1];
+    x.seq = flags[1] ? seg_word(seg, gtp + 8) : 16'd0;
     optional_fields = flags[2] | flags[1] | flags[0];
     if (flags[7:5] != 3'd1 || flags[4] == 1'b0 || 8 + gtp_length > udp_length - 8) begin
       x.reason = REASON_BAD_GTPU;
       x.fault_offset = 8'(gtp);
-      mask &= ~field_mask(112, 112);
-      mask &= ~field_mask(63, 48);
       result.exception = 1'b1;
       result.record = x;
       result.mask = mask;
       return result;
     end
-    x.seq_valid = flags[1];
-    x.seq = flags[1] ? seg_word(seg, gtp + 8) : 16'd0;
 
-    // extension chain
+    // A short GTP-U length fails at the optional word, which has no type of its own, so
+    // next_type is not compared there.
+    if (optional_fields && gtp_length < 4) begin
+      x.reason = REASON_BAD_EXT_CHAIN;
+      x.fault_offset = 8'(gtp + 8);
+      mask &= ~field_mask(47, 40);
+      result.exception = 1'b1;
+      result.record = x;
+      result.mask = mask;
+      return result;
+    end
+
+    // extension chain, walked only when E is set
     offset = gtp + 8 + (optional_fields ? 4 : 0);
-    next_type = optional_fields ? seg_byte(seg, gtp + 11) : 8'd0;
+    next_type = flags[2] ? seg_byte(seg, gtp + 11) : 8'd0;
     headers = 0;
     chain_error = 1'b0;
     chain_offset = 0;
     chain_type = 8'd0;
     unknown = 1'b0;
     unknown_offset = 0;
+    unknown_type = 8'd0;
     qfi_valid = 1'b0;
     qfi = 6'd0;
     while (next_type != 8'd0 && !chain_error) begin
@@ -256,8 +262,9 @@ package gtpu_model_pkg;
         if (next_type[7] && !known_extension(next_type) && !unknown) begin
           unknown = 1'b1;
           unknown_offset = offset;
+          unknown_type = next_type;
         end
-        if (next_type == 8'h85) begin
+        if (next_type == 8'h85 && !qfi_valid) begin
           qfi_valid = 1'b1;
           qfi = seg_byte(seg, offset + 2)[5:0];
         end
@@ -279,7 +286,7 @@ package gtpu_model_pkg;
     end else if (unknown) begin
       reason = REASON_UNKNOWN_EXT;
       x.fault_offset = 8'(unknown_offset);
-      mask &= ~field_mask(47, 40);
+      x.next_type = unknown_type;
     end else if (message != 8'd255) begin
       case (message)
         8'd1: reason = REASON_ECHO_REQUEST;
@@ -291,7 +298,7 @@ package gtpu_model_pkg;
       x.fault_offset = 8'(offset);
     end else if (framing_error) begin
       reason = REASON_FRAMING;
-      mask &= ~field_mask(39, 32);
+      x.fault_offset = 8'(offset);
     end
     if (reason != NO_EXCEPTION) begin
       x.reason = reason;

@@ -26,8 +26,11 @@ package gtpu_stimulus_pkg;
     FAULT_EXT_PAST_GTP,
     FAULT_EXT_PAST_SEGMENT,
     FAULT_EXT_UNKNOWN,
-    FAULT_EXT_UNKNOWN_THEN_ZERO
+    FAULT_EXT_UNKNOWN_THEN_ZERO,
+    FAULT_GTP_SHORT
   } fault_t;
+
+  localparam int FAULT_LAST = 23;
 
   typedef struct packed {
     logic            ipv6;
@@ -144,7 +147,8 @@ package gtpu_stimulus_pkg;
         return REASON_NOT_GTPU;
       FAULT_GTP_VERSION, FAULT_GTP_PT, FAULT_GTP_LENGTH:
         return REASON_BAD_GTPU;
-      FAULT_EXT_ZERO, FAULT_EXT_FIVE, FAULT_EXT_PAST_GTP, FAULT_EXT_PAST_SEGMENT, FAULT_EXT_UNKNOWN_THEN_ZERO:
+      FAULT_EXT_ZERO, FAULT_EXT_FIVE, FAULT_EXT_PAST_GTP, FAULT_EXT_PAST_SEGMENT, FAULT_EXT_UNKNOWN_THEN_ZERO,
+      FAULT_GTP_SHORT:
         return REASON_BAD_EXT_CHAIN;
       FAULT_EXT_UNKNOWN:
         return REASON_UNKNOWN_EXT;
@@ -209,6 +213,7 @@ package gtpu_stimulus_pkg;
       int gtp;
       int offset;
       int count;
+      int containers;
       logic [7:0] flags;
 
       seg = new(noise());
@@ -255,13 +260,16 @@ package gtpu_stimulus_pkg;
 
       // extension chain
       offset = gtp + 12;
+      containers = 0;
       for (int i = 0; i < count; i++) begin
         int ext_bytes;
         ext_bytes = 4 * int'(p.ext_length[i]);
         seg.put_byte(offset, 8'(p.ext_length[i]));
+        // a second container carries the complement, so it shows if it were taken
         if (p.ext_type[i] == 8'h85) begin
           seg.put_byte(offset + 1, {3'd0, word() % 2 == 0, 4'd0});
-          seg.put_byte(offset + 2, {word() % 4 == 0, word() % 2 == 0, p.qfi});
+          seg.put_byte(offset + 2, {word() % 4 == 0, word() % 2 == 0, containers == 0 ? p.qfi : ~p.qfi});
+          containers++;
         end
         if (ext_bytes > 0)
           seg.put_byte(offset + ext_bytes - 1, (i + 1 < count) ? p.ext_type[i + 1] : 8'd0);
@@ -285,6 +293,7 @@ package gtpu_stimulus_pkg;
         FAULT_GTP_VERSION: seg.put_byte(gtp, {3'd2, flags[4:0]});
         FAULT_GTP_PT: seg.put_byte(gtp, {flags[7:5], 1'b0, flags[3:0]});
         FAULT_GTP_LENGTH: seg.put_word(gtp + 2, 16'(gtp_length + range(1, 8)));
+        FAULT_GTP_SHORT: seg.put_word(gtp + 2, 16'(range(0, 3)));
         default: begin
         end
       endcase
@@ -352,6 +361,13 @@ package gtpu_stimulus_pkg;
           add_extension(q, 8'h85, 1);
           add_extension(q, 8'h82, 0);
           q.ext_length[2] = 5'd0;
+        end
+        // the optional word is announced but the GTP-U length cannot hold it
+        FAULT_GTP_SHORT: begin
+          if (!(q.e_flag || q.s_flag || q.pn_flag))
+            q.s_flag = 1'b1;
+          if (word() % 4 == 0)
+            q.pn_flag = 1'b1;
         end
         default: begin
         end
