@@ -267,7 +267,8 @@ on a session expecting *e*, with ``d = (s - e) mod 65536``:
    * - ``d >= 32768`` (behind)
      - ``LATE``
 
-The hold time is the lane's tick count (one tick is 1,024 cycles) taken when a packet
+The hold time is the lane's tick count (one tick is 1,024 cycles, the phase of the count
+is free) taken when a packet
 is held while nothing else is, and again whenever a release leaves packets still held.
 When aging is enabled, the lane's sweep visits every session in turn while any packet
 is held in the lane, and releases all held packets of a session, in sequence order and
@@ -518,7 +519,8 @@ A read of a TEID that is not installed gives ``NOT_FOUND`` with zero results.
 
 The counter pairs of a lane are 0 (``FORWARD`` records, ``HOLD`` records), 1 (handles
 released, handles dropped), 2 (``MISS`` records, ``LATE`` records), 3 (``DUPLICATE``
-records, handles released by aging). Counters are 32 bits, wrap, and are cleared by a
+records, handles released by aging). Handles released by aging count in both the
+released and the aged counter. Pairs 4 to 7 read zero with status ``READ``. Counters are 32 bits, wrap, and are cleared by a
 core reset.
 
 Commands

@@ -1,4 +1,4 @@
-// Session lane testbench: latency of a full burst and the same-session spacing cases
+// Session lane testbench: release latency, same-session spacing, release chains and aging
 `timescale 1ns / 1ps
 
 module gtpu_lane_tb;
@@ -90,6 +90,12 @@ module gtpu_lane_tb;
   int           expected_tags [$];
   logic [31:0]  expected_status [$];
   logic [31:0]  status_masks [$];
+  logic [63:0]  expected_results [$];
+  logic [63:0]  result_masks [$];
+
+  // Aged releases of different sessions, which may leave in any order while the pool is used
+  logic [127:0] aged_pool [$];
+  bit           pool_aged = 1'b0;
 
   // records of the packet whose latency is measured
   localparam int TAG_NONE = 0;
@@ -155,7 +161,9 @@ module gtpu_lane_tb;
       end
     end
     record.count = 3'(count);
-    if (count > 0)
+    if (count > 0 && aged && pool_aged)
+      aged_pool.push_back(record);
+    else if (count > 0)
       expect_record(record, probe && kind == KIND_RELEASE ? TAG_PROBE_RELEASE : TAG_NONE);
   endtask
 
@@ -230,6 +238,14 @@ module gtpu_lane_tb;
     return {17'd0, LANE, session[7:0], session[8], status};
   endfunction
 
+  task automatic expect_response(input logic [31:0] status, input logic [31:0] status_mask,
+                                 input logic [63:0] result, input logic [63:0] result_mask);
+    expected_status.push_back(status);
+    status_masks.push_back(status_mask);
+    expected_results.push_back(result);
+    result_masks.push_back(result_mask);
+  endtask
+
   task automatic restart_session(input int session, input request_t request);
     started[session] = 1'b0;
     held[session] = '0;
@@ -244,8 +260,7 @@ module gtpu_lane_tb;
     if (session >= 0) begin
       expect_handles(KIND_DROP, session, 1'b0, expected[session] + 16'd1, held[session]);
       restart_session(session, request);
-      expected_status.push_back(status_beat(STATUS_REPLACED, session));
-      status_masks.push_back(32'h7FFF);
+      expect_response(status_beat(STATUS_REPLACED, session), 32'h7FFF, '0, '0);
       return;
     end
     for (int way = 0; way < 2; way++) begin
@@ -254,29 +269,54 @@ module gtpu_lane_tb;
         session_valid[session] = 1'b1;
         session_teid[session] = request.teid;
         restart_session(session, request);
-        expected_status.push_back(status_beat(STATUS_INSTALLED, session));
-        status_masks.push_back(32'h7FFF);
+        expect_response(status_beat(STATUS_INSTALLED, session), 32'h7FFF, '0, '0);
         return;
       end
     end
-    expected_status.push_back(status_beat(STATUS_SET_FULL, int'(request.set)));
-    status_masks.push_back(32'h7FEF);
+    expect_response(status_beat(STATUS_SET_FULL, int'(request.set)), 32'h7FEF, '0, '0);
   endtask
 
   task automatic model_remove(input request_t request);
     int session;
     session = find_session(request.teid, request.set);
     if (session < 0) begin
-      expected_status.push_back(status_beat(STATUS_NOT_FOUND, int'(request.set)));
-      status_masks.push_back(32'h7FEF);
+      expect_response(status_beat(STATUS_NOT_FOUND, int'(request.set)), 32'h7FEF, '0, '0);
       return;
     end
     expect_handles(KIND_DROP, session, 1'b0, expected[session] + 16'd1, held[session]);
     held[session] = '0;
     started[session] = 1'b0;
     session_valid[session] = 1'b0;
-    expected_status.push_back(status_beat(STATUS_REMOVED, session));
-    status_masks.push_back(32'h7FFF);
+    expect_response(status_beat(STATUS_REMOVED, session), 32'h7FFF, '0, '0);
+  endtask
+
+  // Context read: the word as every earlier request left it. The tick count has no stated
+  // origin, so the hold time is not compared, and expected means nothing before the first
+  // packet.
+  task automatic model_read(input request_t request);
+    int session;
+    context_t word;
+    context_t mask;
+    if (request.offset[7])
+      fail("counter reads are not modelled");
+    session = find_session(request.teid, request.set);
+    if (session < 0) begin
+      expect_response(status_beat(STATUS_NOT_FOUND, int'(request.set)), 32'h7FEF, '0, '1);
+      return;
+    end
+    word = '0;
+    word.count = packet_count[session];
+    word.qfi = default_qfi[session];
+    word.qos = qos_class[session];
+    word.started = started[session];
+    word.held = held[session];
+    word.expected = expected[session];
+    mask = '1;
+    mask.spare = 1'b0;
+    mask.hold_time = '0;
+    if (!started[session])
+      mask.expected = '0;
+    expect_response(status_beat(STATUS_READ, session), 32'h7FFF, 64'(word), 64'(mask));
   endtask
 
   // egress and response monitor
@@ -286,6 +326,15 @@ module gtpu_lane_tb;
   int   response_beat = 0;
   int   forward_seen_cycle = -1;
   int   release_seen_cycle = -1;
+  logic [63:0] result_now = '0;
+  logic [63:0] result_mask_now = '0;
+
+  function automatic int pool_index(input logic [127:0] record);
+    foreach (aged_pool[i])
+      if (aged_pool[i] === record)
+        return i;
+    return -1;
+  endfunction
 
   always @(posedge core_clk) begin
     le_ready_before <= le_ready;
@@ -300,7 +349,14 @@ module gtpu_lane_tb;
       if (le_valid) begin
         if (!le_ready_before)
           fail("record sent although le_ready was low in the cycle before");
-        if (expected_records.size() == 0) begin
+        if (aged_pool.size() != 0 && kind_t'(le_data[127:125]) == KIND_RELEASE && le_data[112]) begin
+          if (trace)
+            $display("%0d aged record %h", cycle, le_data);
+          if (pool_index(le_data) < 0)
+            fail($sformatf("aged release %h not expected", le_data));
+          aged_pool.delete(pool_index(le_data));
+          records_checked++;
+        end else if (expected_records.size() == 0) begin
           fail($sformatf("unexpected record %h", le_data));
         end else begin
           if (trace)
@@ -326,8 +382,18 @@ module gtpu_lane_tb;
           else begin
             void'(expected_status.pop_front());
             void'(status_masks.pop_front());
+            result_now = expected_results.pop_front();
+            result_mask_now = result_masks.pop_front();
           end
+        end else if (response_beat == 1) begin
+          if ((lr_data & result_mask_now[31:0]) !== (result_now[31:0] & result_mask_now[31:0]))
+            fail($sformatf("result low %h, expected %h under mask %h", lr_data, result_now[31:0], result_mask_now[31:0]));
+        end else begin
+          if ((lr_data & result_mask_now[63:32]) !== (result_now[63:32] & result_mask_now[63:32]))
+            fail($sformatf("result high %h, expected %h under mask %h", lr_data, result_now[63:32], result_mask_now[63:32]));
         end
+        if (trace)
+          $display("%0d response beat %0d %h", cycle, response_beat, lr_data);
         response_beat <= response_beat == 2 ? 0 : response_beat + 1;
       end else begin
         if (lr_data !== '0)
@@ -373,7 +439,7 @@ module gtpu_lane_tb;
             OP_PACKET:  model_packet(slot.data);
             OP_INSTALL: model_install(slot.data);
             OP_REMOVE:  model_remove(slot.data);
-            default:    fail("read requests are not used here");
+            default:    model_read(slot.data);
           endcase
           probe = 1'b0;
         end
@@ -410,7 +476,7 @@ module gtpu_lane_tb;
     while (quiet < 16) begin
       @(posedge core_clk);
       if (schedule.size() == 0 && expected_records.size() == 0 && expected_status.size() == 0
-          && !le_valid && !lr_valid)
+          && aged_pool.size() == 0 && !le_valid && !lr_valid)
         quiet++;
       else
         quiet = 0;
@@ -459,6 +525,38 @@ module gtpu_lane_tb;
     do
       @(posedge core_clk);
     while (schedule.size() != 0 || expected_status.size() != 0);
+  endtask
+
+  // context read, queued behind whatever is in the schedule
+  task automatic send_read(input logic [31:0] teid);
+    request_t request;
+    request = '0;
+    request.set = set_of(teid);
+    request.teid = teid;
+    send(OP_READ, request);
+  endtask
+
+  task automatic read_context(input logic [31:0] teid);
+    send_read(teid);
+    do
+      @(posedge core_clk);
+    while (schedule.size() != 0 || expected_status.size() != 0);
+  endtask
+
+  task automatic empty_slots(input int cycles);
+    repeat (cycles) empty_slot();
+  endtask
+
+  task automatic set_aging(input logic enable, input logic [11:0] timeout);
+    @(negedge core_clk);
+    cfg_aging_en <= enable;
+    cfg_timeout <= timeout;
+  endtask
+
+  task automatic expect_idle();
+    idle(8);
+    if (busy)
+      fail("busy with nothing held and nothing in flight");
   endtask
 
   // sessions: S and O1 share set 5 (ways 0 and 1), O2 is alone in set 9
@@ -589,6 +687,9 @@ module gtpu_lane_tb;
       fail($sformatf("forward record after %0d cycles", forward_latency));
     if (release_latency > LATENCY_LIMIT)
       fail($sformatf("release record after %0d cycles", release_latency));
+    read_context(teid_s);
+
+    run_release_chains();
   endtask
 
   // le_ready is low while a burst with holds and releases fills the release queue.
@@ -674,6 +775,146 @@ module gtpu_lane_tb;
     drain();
     send_packet(teid_s, 16'd110);
     drain();
+    read_context(teid_s);
+
+    run_sweep_after_request();
+    run_aged_patterns();
+  endtask
+
+  // In-order releases that stop at the first gap. S and O2 hold every slot of the window
+  // but one, and then release in consecutive cycles, first up to the gap and then the rest.
+  // The gap takes every position and expected every slot, and O2 crosses the sequence wrap.
+  // A context read follows two tokens behind the last packet of S.
+  task automatic run_release_chains();
+    for (int shift = 0; shift < REORDER_SLOTS; shift++) begin
+      for (int missing = 1; missing < REORDER_SLOTS; missing++) begin
+        for (int k = 1; k < REORDER_SLOTS; k++) begin
+          if (k != missing) begin
+            send_packet(teid_s, next_s + 16'(k));
+            send_packet(teid_o2, next_o2 + 16'(k));
+          end
+        end
+        empty_slots(12);
+        send_packet(teid_s, next_s);
+        send_packet(teid_o2, next_o2);
+        empty_slots(12);
+        send_packet(teid_s, next_s + 16'(missing));
+        send_packet(teid_o2, next_o2 + 16'(missing));
+        send_read(teid_s);
+        next_s += 16'(REORDER_SLOTS);
+        next_o2 += 16'(REORDER_SLOTS);
+      end
+      send_packet(teid_s, next_s);
+      send_packet(teid_o2, next_o2);
+      next_s++;
+      next_o2++;
+    end
+    drain();
+    read_context(teid_o2);
+    expect_idle();
+  endtask
+
+  // A sweep token that follows a packet whose sequence number falls in a free slot of S's
+  // window. The sweep releases what S holds and parks nothing.
+  task automatic run_sweep_after_request();
+    int session;
+    logic [15:0] base;
+    request_t stray;
+    session = find_session(teid_s, set_of(teid_s));
+    set_aging(1'b0, 12'd0);
+    base = expected[session];
+    send_packet(teid_s, base + 16'd2);
+    stray = packet(make_teid(8'd5, 10'd2), base + 16'd1);
+    send(OP_PACKET, stray);
+    drain();
+    read_context(teid_s);
+
+    pool_aged = 1'b1;
+    model_aged_release(session);
+    set_aging(1'b1, 12'd0);
+    drain();
+    set_aging(1'b0, 12'd0);
+    pool_aged = 1'b0;
+    expect_idle();
+    read_context(teid_s);
+    send_packet(teid_s, expected[session]);
+    drain();
+  endtask
+
+  // Aged releases of every held pattern that fixes where expected lands: for each expected
+  // slot, one packet held just after it and every pair of held offsets. The sweep moves
+  // expected past the last one released, which an in-order packet and a context read then
+  // check. Sixty sessions in both ways of sets 16 to 45 take the patterns in three passes.
+  localparam int PATTERN_SESSIONS = 60;
+
+  task automatic run_aged_patterns();
+    logic [31:0] teids [PATTERN_SESSIONS];
+    int          sessions [PATTERN_SESSIONS];
+    logic [7:0]  masks [$];
+    int          bases [$];
+    int          pattern;
+    int          session;
+    logic [15:0] start;
+
+    for (int b = 0; b < REORDER_SLOTS; b++) begin
+      masks.push_back(8'b0000_0010);
+      bases.push_back(b);
+      for (int k = 1; k < REORDER_SLOTS; k++) begin
+        for (int j = k + 1; j < REORDER_SLOTS; j++) begin
+          masks.push_back((8'd1 << k) | (8'd1 << j));
+          bases.push_back(b);
+        end
+      end
+    end
+
+    set_aging(1'b0, 12'd0);
+    for (int i = 0; i < PATTERN_SESSIONS; i++) begin
+      teids[i] = make_teid(8'(16 + i / 2), 10'(i % 2));
+      command(OP_INSTALL, teids[i], 6'(i), 4'(i));
+      sessions[i] = find_session(teids[i], set_of(teids[i]));
+    end
+
+    for (int pass = 0; pass * PATTERN_SESSIONS < masks.size(); pass++) begin
+      // a far-ahead (or first) packet puts expected on the pattern's slot
+      for (int i = 0; i < PATTERN_SESSIONS; i++) begin
+        pattern = pass * PATTERN_SESSIONS + i;
+        session = sessions[i];
+        if (pattern < masks.size()) begin
+          start = started[session] ? expected[session] + 16'd8 : 16'd8;
+          start += 16'((bases[pattern] - 1 - int'(start)) & (REORDER_SLOTS - 1));
+          send_packet(teids[i], start);
+        end
+      end
+      drain();
+
+      for (int i = 0; i < PATTERN_SESSIONS; i++) begin
+        pattern = pass * PATTERN_SESSIONS + i;
+        session = sessions[i];
+        if (pattern < masks.size())
+          for (int k = 1; k < REORDER_SLOTS; k++)
+            if (masks[pattern][k])
+              send_packet(teids[i], expected[session] + 16'(k));
+      end
+      drain();
+
+      pool_aged = 1'b1;
+      for (int i = 0; i < PATTERN_SESSIONS; i++)
+        if (pass * PATTERN_SESSIONS + i < masks.size())
+          model_aged_release(sessions[i]);
+      set_aging(1'b1, 12'd0);
+      drain();
+      set_aging(1'b0, 12'd0);
+      pool_aged = 1'b0;
+      expect_idle();
+
+      for (int i = 0; i < PATTERN_SESSIONS; i++)
+        if (pass * PATTERN_SESSIONS + i < masks.size())
+          send_packet(teids[i], expected[sessions[i]]);
+      drain();
+      for (int i = pass; i < PATTERN_SESSIONS; i += 7)
+        read_context(teids[i]);
+    end
+    expect_idle();
   endtask
 
   // runs
