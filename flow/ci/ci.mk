@@ -1,0 +1,27 @@
+# Continuous integration: testbench, coverage and mutants at every level, early sign-off
+# at every level, and the four-state reset check. The lane's flow through placement is
+# ci-lane-place in the top Makefile. Targets are independent, so run with make -j.
+
+CI_OUT ?= build/ci
+CI_MUTANT_JOBS ?= 3
+
+# function checks of one level
+.PHONY: ci-function-top ci-function-lane ci-function-parser
+ci-function-%:
+	signoff run signoff/gtpu_$*.toml --only lock,design,bench,coverage,mutants -j $(CI_MUTANT_JOBS) \
+	  --out $(CI_OUT)/function-$*
+
+# constraints and taps before routing: the lane on its placed database, the parser and
+# the top on their synthesized netlists
+.PHONY: ci-early-lane ci-early-parser ci-early-top
+ci-early-lane: ci-lane-place
+	signoff run signoff/gtpu_lane.toml --early $(lane_RESULTS)/3_place.odb --out $(CI_OUT)/early-lane
+
+ci-early-parser: parser-synth
+	signoff run signoff/gtpu_parser.toml --early $(parser_RESULTS)/1_2_yosys.v --out $(CI_OUT)/early-parser
+
+.PHONY: ci-xprop
+ci-xprop:
+	$(MAKE) --no-print-directory check-xprop CHECK_OUT=$(CI_OUT)/checks
+
+CI_TARGETS += ci-function-top ci-function-lane ci-function-parser ci-early-lane ci-early-parser ci-xprop
