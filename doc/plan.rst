@@ -685,9 +685,9 @@ shrinks by 41.7 ps in the ECO.
 Cell counts
 -----------
 
-The planned counts are the estimates that the outlines above rest on. The first
-synthesis fills the last column, and the outlines are then recomputed from its cell area
-with the same utilizations and aspect ratios.
+The planned counts were the estimates that the first outlines rested on. The first
+synthesis of each level (ORFS synthesis with clock gates, before scan and placement)
+gave the counts below, each from the run named beside it.
 
 .. list-table::
    :header-rows: 1
@@ -700,23 +700,32 @@ with the same utilizations and aspect ratios.
    * - ``gtpu_parser``
      - 1
      - 20,000
-     -
+     - 17,939 (parser-place-1)
    * - ``gtpu_lane``
      - 4
      - 20,000 each
-     -
+     - 18,683 each (lane-place-1)
    * - ``gtpu_top``, own logic
      - 1
      - 11,000
-     -
+     - 10,307 (top-place-1)
    * - Unique cells
      -
      - 51,000
-     -
+     - 46,929
    * - All instances
      -
      - 111,000
-     -
+     - 102,978
+
+``REORDER_SLOTS`` stays at 8. It brings the lane nearest its planned size, and 4 would
+remove four handle macros and narrow the window logic, taking the lane further
+from it. Every level came in under its plan, the parser by 10%, because clock gates took
+the place of the load-enable multiplexers that the estimate had counted. We pad nothing
+and correct the plan instead: the planned sizes are now 18,000 cells for the parser,
+18,700 for each lane and 10,300 for the top's own logic, 103,000 in all, and the
+outlines are derived from the placed cell area of these runs (the growth from synthesis
+to placement is measured in ``flow/common/outline.tcl``).
 
 Each lane instance holds 14 SRAM macros, 56 in all.
 

@@ -137,6 +137,9 @@ package gtpu_bench_pkg;
     logic [31:0] sessions[$];
     logic [15:0] next_seq[logic [31:0]];
 
+    // share of generated packets that get a random extension chain
+    int          chain_percent;
+
     //------------------------------------------------------------------
     // driving at the falling edge
 
@@ -828,6 +831,8 @@ package gtpu_bench_pkg;
       end
       if (gen.chance(10))
         add_extension(spec, gen.chance(50) ? 8'h40 : 8'h82, 1);
+      if (chain_percent > 0 && gen.chance(chain_percent))
+        spec = gen.random_chain(spec, 1'b1);
       return spec;
     endfunction
 
@@ -851,17 +856,25 @@ package gtpu_bench_pkg;
     endfunction
 
     // a TEID that no lane holds
-    function automatic logic [15:0] send_miss(input int gap = 0);
+    function automatic logic [31:0] unused_teid();
       logic [31:0] t;
       t = gen.word();
       while (model.installed(t) || locked.exists(t))
         t = gen.word();
+      return t;
+    endfunction
+
+    function automatic logic [15:0] send_miss(input int gap = 0);
+      logic [31:0] t;
+      t = unused_teid();
       return push_packet(varied_gpdu(t, 16'(gen.word())), gap);
     endfunction
 
     function automatic logic [15:0] send_exception(input int gap = 0);
       packet_spec_t spec;
       spec = varied_gpdu(gen.word(), 16'(gen.word()));
+      if (chain_percent > 0 && gen.chance(chain_percent))
+        return push_packet(gen.random_chain(spec, 1'b0), gap);
       case (gen.range(0, 5))
         0: spec.message = 8'd1;
         1: spec.message = 8'd2;
@@ -1512,6 +1525,188 @@ package gtpu_bench_pkg;
       drain(1000);
     endtask
 
+    //------------------------------------------------------------------
+    // extension chains: where headers start and end, every type at every place, random chains
+
+    // Even packets go unsequenced to an installed session and odd ones, with a sequence number,
+    // to a TEID that no lane holds, so that neither touches a reorder window.
+    function automatic packet_spec_t chain_base(input logic [31:0] t[0:7], inout int n);
+      packet_spec_t spec;
+      if (n % 2 == 0) begin
+        spec = gpdu(t[(n / 2) % 8], 16'd0, 16'd0);
+        spec.s_flag = 1'b0;
+      end else begin
+        spec = gpdu(unused_teid(), 16'(gen.word()), 16'd0);
+      end
+      n++;
+      spec.pn_flag = gen.chance(10);
+      spec.qfi = 6'(gen.word());
+      spec.payload = 16'(gen.range(0, 60));
+      spec.padding = gen.chance(10) ? 16'(gen.range(1, 9)) : 16'd0;
+      return spec;
+    endfunction
+
+    // outer header 0 to 10 is IPv4 with IHL 5 to 15, 11 is IPv6; returns the UDP offset in words
+    function automatic int set_outer(inout packet_spec_t spec, input int outer);
+      spec.ipv6 = (outer == 11);
+      spec.ihl = 4'(5 + ((outer == 11) ? 0 : outer));
+      return (outer == 11) ? 10 : 5 + outer;
+    endfunction
+
+    // headers that walk without a fault, splitting the words before a given start
+    function automatic void chain_prefix(inout packet_spec_t spec, input int headers, input int words,
+                                         input bit containers = 1'b1);
+      int left;
+      left = words;
+      for (int i = 0; i < headers; i++) begin
+        int length;
+        logic [7:0] kind;
+        length = (i == headers - 1) ? left : gen.range(1, left - (headers - 1 - i));
+        kind = gen.chain_type(1'b0);
+        if (kind == 8'h85 && !containers)
+          kind = gen.free_type();
+        add_extension(spec, kind, length);
+        left -= length;
+      end
+    endfunction
+
+    task automatic extension_sweeps(input logic [31:0] t[0:7]);
+      logic [7:0] types[22];
+      packet_spec_t spec;
+      int n;
+      int limit;
+      int good_before;
+      int exceptions_before;
+      types = '{8'h81, 8'h82, 8'h83, 8'h84, 8'h85, 8'hC0, 8'h80, 8'h86, 8'h87, 8'hA5, 8'hC1, 8'hC4, 8'hFF, 8'hE0,
+                8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h7F};
+      n = 0;
+      good_before = model.parsed_total;
+      exceptions_before = reasons_seen[REASON_BAD_EXT_CHAIN] + reasons_seen[REASON_UNKNOWN_EXT];
+
+      // first header of every length with a second one behind it, on IPv4 with IHL 5 and on IPv6
+      for (int outer = 0; outer < 12; outer += 11)
+        for (int length = 1; length <= 23; length++) begin
+          wait_source_below(8);
+          spec = chain_base(t, n);
+          void'(set_outer(spec, outer));
+          add_extension(spec, types[length % 6], length);
+          add_extension(spec, gen.chain_type(1'b0), 1);
+          void'(push_packet(spec));
+        end
+
+      // every type at every place in the chain
+      for (int place = 0; place < 4; place++)
+        foreach (types[k]) begin
+          wait_source_below(8);
+          spec = chain_base(t, n);
+          void'(set_outer(spec, gen.range(0, 11)));
+          chain_prefix(spec, place, place + gen.range(0, 3));
+          add_extension(spec, types[k], gen.range(1, 3));
+          if (place < 3 && gen.chance(50))
+            add_extension(spec, gen.chain_type(1'b0), gen.range(1, 2));
+          void'(push_packet(spec));
+        end
+
+      // Each of the four headers starting at every word up to the segment end, behind every outer
+      // header. Its length fits, ends exactly at the segment end or runs one word past it.
+      for (int outer = 0; outer < 12; outer++)
+        for (int place = 1; place <= 4; place++) begin
+          limit = 32 - ((outer == 11) ? 10 : 5 + outer);
+          for (int start = 4 + place; start <= limit; start++) begin
+            logic [7:0] kind;
+            int length;
+            wait_source_below(8);
+            spec = chain_base(t, n);
+            void'(set_outer(spec, outer));
+            chain_prefix(spec, place - 1, start - 5, gen.chance(50));
+            kind = gen.chance(40) ? 8'h85 : types[(start + 3 * place + outer) % 22];
+            case ((start + place + outer) % 4)
+              0: length = limit - start;
+              1: length = limit - start + 1;
+              default: length = gen.range(1, 4);
+            endcase
+            add_extension(spec, kind, (length < 1) ? 1 : length);
+            if (place < 4 ? gen.chance(40) : gen.chance(25))
+              add_extension(spec, gen.chain_type(1'b0), gen.range(1, 2));
+            void'(push_packet(spec));
+          end
+        end
+
+      // a length byte at every word with one of bits 3 to 7 set, which would fit without that bit
+      for (int outer = 0; outer < 12; outer++) begin
+        limit = 32 - ((outer == 11) ? 10 : 5 + outer);
+        for (int start = 5; start < limit; start++)
+          for (int bit_index = 3; bit_index <= 7; bit_index++) begin
+            int place;
+            int length;
+            wait_source_below(8);
+            spec = chain_base(t, n);
+            void'(set_outer(spec, outer));
+            place = gen.range(1, (start - 4 < 4) ? start - 4 : 4);
+            chain_prefix(spec, place - 1, start - 5, 1'b1);
+            length = gen.range(1, (limit - start < 7) ? limit - start : 7);
+            add_extension(spec, gen.chain_type(1'b1), length | (1 << bit_index));
+            void'(push_packet(spec));
+          end
+      end
+
+      // chains that end at, just before and just past the segment end and the GTP-U length,
+      // with the last header short so that one starts at byte 120 or 124
+      for (int outer = 0; outer < 12; outer++)
+        for (int headers = 1; headers <= 4; headers++)
+          for (int variant = 0; variant < 7; variant++) begin
+            int room;
+            int last;
+            int total;
+            wait_source_below(8);
+            spec = chain_base(t, n);
+            room = 27 - set_outer(spec, outer);
+            last = (variant == 1 || variant == 3) ? 2 : 1;
+            case (variant)
+              0, 1: total = room;
+              2: total = room - 1;
+              3: total = room + 1;
+              default: total = gen.range(headers, room);
+            endcase
+            if (headers == 1)
+              last = total;
+            chain_prefix(spec, headers - 1, total - last);
+            add_extension(spec, gen.chain_type(1'b0), last);
+            if (variant >= 4)
+              spec.payload = 16'd0;
+            if (variant == 5)
+              spec.gtp_trim = 8'(gen.range(1, 4));
+            if (variant == 6)
+              spec.payload = 16'(gen.range(1, 4));
+            void'(push_packet(spec));
+          end
+
+      // five headers, and four that end at byte 128 with a type behind them
+      for (int outer = 0; outer < 12; outer++)
+        for (int variant = 0; variant < 2; variant++) begin
+          int room;
+          wait_source_below(8);
+          spec = chain_base(t, n);
+          room = 27 - set_outer(spec, outer);
+          chain_prefix(spec, 4, (variant == 0) ? gen.range(4, room - 1) : room);
+          add_extension(spec, gen.chain_type(1'b1), gen.range(1, 3));
+          void'(push_packet(spec));
+        end
+
+      // seeded random chains, valid and faulty
+      for (int i = 0; i < 400; i++) begin
+        wait_source_below(8);
+        spec = gen.random_chain(chain_base(t, n), i % 2 == 0);
+        void'(push_packet(spec));
+      end
+
+      drain(2000);
+      expect_seen(model.parsed_total - good_before > 500,
+                  $sformatf("over 500 good G-PDUs among the chains (got %0d)", model.parsed_total - good_before));
+      expect_seen(reasons_seen[REASON_BAD_EXT_CHAIN] + reasons_seen[REASON_UNKNOWN_EXT] - exceptions_before > 300,
+                  "over 300 chain faults among the chains");
+    endtask
+
     task automatic test_exceptions();
       logic [31:0] t[0:7];
       packet_spec_t spec;
@@ -1624,7 +1819,10 @@ package gtpu_bench_pkg;
       for (int i = 0; i < 6; i++)
         void'(send_miss());
 
+      extension_sweeps(t);
+
       // random faults at full rate
+      chain_percent = 20;
       for (int i = 0; i < 120; i++) begin
         wait_source_below(8);
         if (gen.chance(50))
@@ -2297,6 +2495,7 @@ package gtpu_bench_pkg;
 
     task automatic test_random();
       install_sessions(5);
+      chain_percent = 25;
       if (seed % 2 == 0) begin
         reg_write(REG_TIMEOUT, 32'd1);
         reg_write(REG_CONTROL, 32'd1);
@@ -2384,6 +2583,7 @@ package gtpu_bench_pkg;
       b_waiting = 1'b0;
       r_waiting = 1'b0;
       random_traffic_done = 1'b0;
+      chain_percent = 0;
       next_handle = 1;
       judging = 1'b0;
       trace = 1'b0;

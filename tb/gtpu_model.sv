@@ -227,12 +227,10 @@ package gtpu_model_pkg;
       return result;
     end
 
-    // A short GTP-U length fails at the optional word, which has no type of its own, so
-    // next_type is not compared there.
+    // a short GTP-U length fails at the optional word, with next type 0
     if (optional_fields && gtp_length < 4) begin
       x.reason = REASON_BAD_EXT_CHAIN;
       x.fault_offset = 8'(gtp + 8);
-      mask &= ~field_mask(47, 40);
       result.exception = 1'b1;
       result.record = x;
       result.mask = mask;
@@ -725,10 +723,9 @@ package gtpu_model_pkg;
         r.handle = p.desc.handle;
         r.teid = p.desc.teid;
         r.seq = p.desc.seq;
+        r.qfi = p.desc.qfi_valid ? p.desc.qfi : 6'd0;
         r.offset = p.desc.offset;
         e = expect_record(r, 4 * ev.position, 1, 1);
-        if (p.desc.qfi_valid)
-          e.mask &= ~field_mask(47, 42);
         expected_miss[int'(p.desc.handle)] = e;
         miss_lane[int'(p.desc.handle)] = lane;
         position_delta[lane][ev.position][COUNT_MISS] = 1;

@@ -43,10 +43,11 @@ package gtpu_stimulus_pkg;
     logic [15:0]     seq;
     logic [2:0]      ext_count;
     logic [4:0][7:0] ext_type;
-    logic [4:0][4:0] ext_length;
+    logic [4:0][7:0] ext_length;
     logic [5:0]      qfi;
     logic [15:0]     payload;
     logic [15:0]     padding;
+    logic [7:0]      gtp_trim;
     logic [15:0]     handle;
     fault_t          fault;
     logic            framing;
@@ -131,7 +132,7 @@ package gtpu_stimulus_pkg;
     /* verilator no_inline_task */
     p.e_flag = 1'b1;
     p.ext_type[p.ext_count] = kind;
-    p.ext_length[p.ext_count] = 5'(length);
+    p.ext_length[p.ext_count] = 8'(length);
     p.ext_count = p.ext_count + 3'd1;
   endfunction
 
@@ -223,7 +224,9 @@ package gtpu_stimulus_pkg;
       chain = 0;
       for (int i = 0; i < count; i++)
         chain += 4 * int'(p.ext_length[i]);
-      gtp_length = optional_bytes + chain + int'(p.payload);
+      gtp_length = optional_bytes + chain + int'(p.payload) - int'(p.gtp_trim);
+      if (gtp_length < 0)
+        gtp_length = 0;
       if (p.fault == FAULT_EXT_PAST_GTP)
         gtp_length = optional_bytes + chain - 4;
       udp_length = 16 + gtp_length;
@@ -309,6 +312,98 @@ package gtpu_stimulus_pkg;
       return out;
     endfunction
 
+    // extension types by how the walk treats them
+    function logic [7:0] known_type();
+      case (range(0, 5))
+        0: return 8'h81;
+        1: return 8'h82;
+        2: return 8'h83;
+        3: return 8'h84;
+        4: return 8'h85;
+        default: return 8'hC0;
+      endcase
+    endfunction
+
+    // Half of these have a single bit set, so that a bit lost on the way ends the chain.
+    function logic [7:0] free_type();
+      if (chance(50))
+        return 8'd1 << range(0, 6);
+      return 8'(range(1, 127));
+    endfunction
+
+    function logic [7:0] unknown_type();
+      logic [7:0] t;
+      t = 8'h80 | 8'(range(0, 127));
+      while (t == 8'h81 || t == 8'h82 || t == 8'h83 || t == 8'h84 || t == 8'h85 || t == 8'hC0)
+        t = 8'h80 | 8'(range(0, 127));
+      return t;
+    endfunction
+
+    function logic [7:0] chain_type(input bit unknown_allowed);
+      int pick;
+      pick = range(0, 99);
+      if (pick < 30)
+        return 8'h85;
+      if (pick < 65)
+        return known_type();
+      if (pick < 90 || !unknown_allowed)
+        return free_type();
+      return unknown_type();
+    endfunction
+
+    // A random extension chain behind a random outer header. A valid chain fits the segment
+    // and the GTP-U length and has only types that pass. Otherwise the chain gets one of these
+    // faults: a zero length, a fifth header, a header past the segment or the GTP-U length, a
+    // length that fits only without one of its bits 3 to 7, or an unknown type. The model
+    // decides the outcome in every case.
+    function packet_spec_t random_chain(input packet_spec_t p, input bit valid);
+      packet_spec_t q;
+      int room;
+      int used;
+      int count;
+      int fault;
+      int place;
+      q = p;
+      q.ipv6 = chance(25);
+      q.ihl = 4'(range(5, 15));
+      q.qfi = 6'(word());
+      q.gtp_trim = 8'd0;
+      q.ext_count = 0;
+      q.e_flag = chance(50);
+      // words from the first extension header to byte 128
+      room = 27 - (q.ipv6 ? 10 : int'(q.ihl));
+      fault = valid ? -1 : range(0, 5);
+      count = (fault == 1) ? 5 : range(valid ? 0 : 1, 4);
+      place = range(0, count - 1);
+      used = 0;
+      for (int i = 0; i < count; i++) begin
+        int left;
+        int length;
+        left = room - used - (count - 1 - i);
+        if (left < 1)
+          left = 1;
+        length = range(1, (left < 12) ? left : 12);
+        if (i == count - 1 && chance(25))
+          length = left;
+        if (fault == 2 && i == count - 1)
+          length = left + range(1, 4);
+        if (fault == 4 && i == place)
+          length = range(1, (left < 7) ? left : 7) | (1 << range(3, 7));
+        add_extension(q, chain_type(fault == 5 && i == place), length);
+        if (fault == 5 && i == place)
+          q.ext_type[i] = unknown_type();
+        used += length;
+      end
+      if (fault == 0)
+        q.ext_length[count - 1] = 8'd0;
+      q.payload = chance(30) ? 16'(range(0, 3)) : 16'(range(4, 1400));
+      if (fault == 3) begin
+        q.payload = 16'd0;
+        q.gtp_trim = 8'(range(1, 4 * int'(q.ext_length[count - 1])));
+      end
+      return q;
+    endfunction
+
     // fills in the extension chain that a fault needs
     function packet_spec_t with_fault(input packet_spec_t p, input fault_t fault);
       packet_spec_t q;
@@ -327,7 +422,7 @@ package gtpu_stimulus_pkg;
           for (int i = 0; i < range(0, 2); i++)
             add_extension(q, 8'h85, 1);
           add_extension(q, 8'h84, 0);
-          q.ext_length[q.ext_count - 1] = 5'd0;
+          q.ext_length[q.ext_count - 1] = 8'd0;
         end
         FAULT_EXT_FIVE: begin
           q.ipv6 = 1'b0;
@@ -360,7 +455,7 @@ package gtpu_stimulus_pkg;
           add_extension(q, 8'hA1, 1);
           add_extension(q, 8'h85, 1);
           add_extension(q, 8'h82, 0);
-          q.ext_length[2] = 5'd0;
+          q.ext_length[2] = 8'd0;
         end
         // the optional word is announced but the GTP-U length cannot hold it
         FAULT_GTP_SHORT: begin
