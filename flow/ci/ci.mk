@@ -5,6 +5,11 @@
 CI_OUT ?= build/ci
 CI_MUTANT_JOBS ?= 3
 
+# ORFS runs its stages one at a time: under the jobserver of a parallel make it starts
+# dependent steps of one stage together, and two Yosys runs then share one work folder.
+lane_ORFS_ARGS += -j1
+parser_ORFS_ARGS += -j1
+
 # function checks of one level
 .PHONY: ci-function-top ci-function-lane ci-function-parser
 ci-function-%:
