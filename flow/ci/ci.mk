@@ -11,8 +11,9 @@ lane_ORFS_ARGS += -j1
 parser_ORFS_ARGS += -j1
 
 # function checks of one level
-.PHONY: ci-function-top ci-function-lane ci-function-parser
-ci-function-%:
+CI_FUNCTION := ci-function-top ci-function-lane ci-function-parser
+.PHONY: $(CI_FUNCTION)
+$(CI_FUNCTION): ci-function-%:
 	signoff run signoff/gtpu_$*.toml --only lock,design,bench,coverage,mutants -j $(CI_MUTANT_JOBS) \
 	  --out $(CI_OUT)/function-$*
 
@@ -29,4 +30,4 @@ ci-early-parser: parser-synth
 ci-xprop:
 	$(MAKE) --no-print-directory check-xprop CHECK_OUT=$(CI_OUT)/checks
 
-CI_TARGETS += ci-function-top ci-function-lane ci-function-parser ci-early-lane ci-early-parser ci-xprop
+CI_TARGETS += $(CI_FUNCTION) ci-early-lane ci-early-parser ci-xprop
