@@ -69,9 +69,9 @@ through each channel, by layer, against the tracks of that layer in the channel'
    :width: 520
 
 The mid channel holds. Its west half carries fewer nets than the plan's estimate of
-about 200, and its east half more (321), because the shared record bus of lanes 0 and 2
-and the exception halves are joined there by the records of lanes 1 and 3 on their way
-to the east strip. Its busiest layer is M4 at 130 of 237 tracks (55%). The vertical
+about 200, and its east half more (321); the nets have not yet been sorted by bus, so the
+reason for the difference is not known. Its busiest layer is M4 at 130 of 237 tracks
+(55%). The vertical
 channels load M2 and M3 most, up to 295 of 317 tracks at the central crossing, which is
 the place to watch once detailed routing starts.
 
