@@ -18,18 +18,29 @@ set_timing_derate -late 1.05
 # top register can sit at the pin: inputs change no earlier than its clock-to-output at FF
 # (25 ps, taken as 20) and outputs must stay only for its hold (3 ps). Both modes use the same
 # figures, since the wires don't change with the clock.
+#
+# The header stream has no register in the top to hold it back. The top lets the outside
+# change its ports right at the mean clock arrival (a minimum of 0), and only its port buffer
+# (BUFx2_ASAP7_75t_L, placed by buffer_ports) and up to 14 um of M4 (2.7 fF) stand before our
+# pins. At FF with the 5% early derate that buffer, driving the wire and our own input buffer,
+# puts the earliest change at our pin 13.3 ps after the clock, and 11.8 ps if the top's repair
+# makes it a BUFx3 or an SLVT cell. The wire's resistance is left out, which errs early. Our
+# driving cell adds only its load-dependent part (under 1 ps) to the input delay, so the
+# stream's earliest input delay is 11 ps. It counts from the same mean arrival as the top's
+# budget, since the top's tree lines our registers up with its own.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set stream_latest 500
 set input_latest 400
 set input_earliest 20
+set stream_earliest 11
 set output_latest 380
 set output_earliest -3
 
-proc parser_inputs { ports latest } {
-  global outside input_earliest
+proc parser_inputs { ports latest earliest } {
+  global outside
   set_input_delay {*}$outside -max $latest [get_ports $ports]
-  set_input_delay {*}$outside -min $input_earliest [get_ports $ports]
+  set_input_delay {*}$outside -min $earliest [get_ports $ports]
 }
 
 proc parser_outputs { ports } {
@@ -39,18 +50,18 @@ proc parser_outputs { ports } {
 }
 
 # ingress header stream, and the top's acceptance
-parser_inputs {hdr_tdata hdr_tuser hdr_tlast hdr_tvalid} $stream_latest
-parser_inputs {hdr_accept} $input_latest
+parser_inputs {hdr_tdata hdr_tuser hdr_tlast hdr_tvalid} $stream_latest $stream_earliest
+parser_inputs {hdr_accept} $input_latest $input_earliest
 
 # descriptors and exception halves to the top
 parser_outputs {pd_valid pd_data pe_valid pe_data}
 
 # reset, a registered synchronous reset from the top
-parser_inputs {core_rst} $input_latest
+parser_inputs {core_rst} $input_latest $input_earliest
 
 # status to idle detection
 parser_outputs {busy}
 
 # scan
-parser_inputs {scan_en scan_in} $input_latest
+parser_inputs {scan_en scan_in} $input_latest $input_earliest
 parser_outputs {scan_out}

@@ -287,6 +287,116 @@ if { [dict get $figures clock_gates] == 0 || $gated < 90.0 } {
   miss [format "%.1f%% of flops behind clock gates, target 90%%" $gated]
 }
 
+# Scan chains: each scan_in bit reaches its scan_out bit through scan flops (SI to QN),
+# lockup latches and buffers, every scan flop is on one chain, the chains are within a flop of
+# each other, and none ends on a synchronizer's first stage.
+proc chain_steps { net } {
+  set steps {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if { [string match SDF* $master] && $pin eq "SI" } {
+      lappend steps [list $inst QN 1]
+    } elseif { [string match DLL* $master] && $pin eq "D" } {
+      lappend steps [list $inst Q 0]
+    } elseif { [regexp {^(BUF|INV|HB)} $master] && $pin eq "A" } {
+      lappend steps [list $inst Y 0]
+    }
+  }
+  return $steps
+}
+
+proc leads_on { net depth } {
+  foreach bterm [$net getBTerms] {
+    if { [string match scan_out* [$bterm getName]] } {
+      return 1
+    }
+  }
+  if { $depth > 8 } {
+    return 0
+  }
+  foreach step [chain_steps $net] {
+    lassign $step inst pin flops
+    if { $flops || [string match DLL* [[$inst getMaster] getName]] } {
+      return 1
+    }
+    set next [[$inst findITerm $pin] getNet]
+    if { $next != "NULL" && [leads_on $next [expr { $depth + 1 }]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set chain_lengths {}
+set chained {}
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set last ""
+  set end ""
+  for { set hops 0 } { $hops < 200000 } { incr hops } {
+    foreach output [$net getBTerms] {
+      if { [string match scan_out* [$output getName]] } {
+        set end [$output getName]
+      }
+    }
+    if { $end ne "" } {
+      break
+    }
+    set steps {}
+    foreach step [chain_steps $net] {
+      lassign $step inst pin flops
+      set next [[$inst findITerm $pin] getNet]
+      if { $flops || ($next != "NULL" && [leads_on $next 0]) } {
+        lappend steps $step
+      }
+    }
+    if { [llength $steps] != 1 } {
+      break
+    }
+    lassign [lindex $steps 0] inst pin flops
+    if { $flops } {
+      if { [dict exists $chained [$inst getName]] } {
+        break
+      }
+      dict set chained [$inst getName] $index
+      incr length
+      set last [$inst getName]
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if { $net == "NULL" } {
+      break
+    }
+  }
+  puts "scan chain $index: $length flops, ends at [expr { $end eq "" ? "nothing" : $end }]"
+  if { $end ne "scan_out\[$index\]" } {
+    miss "scan chain $index does not reach scan_out\[$index\] (stops after $length flops at $last)"
+  } else {
+    lappend chain_lengths $length
+  }
+  foreach pattern $::env(SCAN_SYNC_FIRST_STAGE) {
+    if { $last ne "" && [string match $pattern $last] } {
+      miss "scan chain $index ends on a synchronizer's first stage, $last"
+    }
+  }
+}
+if { [llength $chain_lengths] != 2 } {
+  miss "[llength $chain_lengths] scan chains stitched, target 2"
+} elseif { [tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] > 1 } {
+  miss "scan chains of unequal lengths: $chain_lengths"
+}
+if { [dict size $chained] != [dict get $figures scan_flops] } {
+  miss "[expr { [dict get $figures scan_flops] - [dict size $chained] }] scan flops are on no chain"
+}
+
 # routing layers: the flow's limit and every shape so far
 set top_layer $::env(MAX_ROUTING_LAYER)
 if { $top_layer ne "M6" } {

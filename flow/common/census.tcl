@@ -18,9 +18,13 @@ proc census { } {
       dict set result macro_area [expr { [dict get $result macro_area] + $area }]
       continue
     }
+    # fill and decap cells count as free area, taps as cells
+    if { [string match FILLER* $name] || [string match DECAP* $name] } {
+      continue
+    }
     dict incr result cells
     dict set result cell_area [expr { [dict get $result cell_area] + $area }]
-    if { [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name] } {
+    if { [string match TAPCELL* $name] } {
       dict incr result taps
       continue
     }

@@ -36,12 +36,23 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 
 # placement
+# Chains are stitched after global placement, so that repair and legalization take in the new
+# wires and lockup latches.
 export PRE_IO_PLACEMENT_TCL = $(GTPU_ROOT)/flow/$(LEVEL)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON)/post_place.tcl
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export SCAN_SYNC_FIRST_STAGE = *u_sync.stage1*
 
 # clock tree: port budgets follow the built tree, so the SDC is read again before repair
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(COMMON)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON)/post_cts.tcl
+export CTS_SRAM_MASTERS = fakeram* fakeregfile*
+export CTS_SRAM_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_SRAM_BUFFER_PS = 40
+export CTS_SRAM_ADVANCE_PS = 30
 export GTPU_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 

@@ -19,3 +19,15 @@ export LANE_CONTEXT_PATTERN = *context*
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# clock tree
+# Every stage of the tree is a BUFx24 on M5, with leaf clusters of up to 48 registers and
+# clock gates grouped by twelve, which keeps a gated register three buffers and a gate from
+# the pin. Gates are ICGx4 in LVT, each driving its branch's first buffer.
+export CTS_GATE_CELL = ICGx4_ASAP7_75t_L
+export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx24_ASAP7_75t_L -sink_clustering_enable \
+  -sink_clustering_size 48 -sink_clustering_max_diameter 80 -macro_clustering_size 12 \
+  -macro_clustering_max_diameter 100 -repair_clock_nets -apply_ndr root_only
+
+# hand-off views
+export VIEWS_SDC = $(GTPU_ROOT)/constraints/gtpu_lane_views.sdc

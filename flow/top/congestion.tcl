@@ -6,7 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

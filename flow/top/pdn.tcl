@@ -17,9 +17,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 carries every partition's current from the chip's M8 to its M6 straps. At a 10.8 um
-# pitch the estimate dropped 2.7% (VDD) and 3.1% (VSS) against the top's 2%, so the straps
-# stand every 5.4 um, VDD and VSS evenly between.
+# M7 carries every partition's current from the chip's M8 to its M6 straps. With 45 mW a
+# lane and 25 mW in the parser, straps of 0.544 um every 10.8 um dropped 2.7% (VDD) and 3.1%
+# (VSS) against the top's 2%, and every 5.4 um 2.3%. Straps of 1.088 um every 5.4 um, VDD and
+# VSS evenly between, dropped 2.0%, which includes the partitions' own M6.
 add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -1,0 +1,13 @@
+# Session lane, timing views for the top: the functional clock and derates only
+#
+# The views carry no driving cell or load, because write_timing_model would count the clock
+# port's driving cell into every arc.
+
+# core_clk
+create_clock -name core_clk -period 1041.7 [get_ports core_clk]
+
+# on-chip variation, as in gtpu_lane_budgets.sdc
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
