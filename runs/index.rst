@@ -35,3 +35,21 @@ area is placed standard-cell area in um2.
      - 0 (estimate)
      - not run
      - 3,183
+   * - `top-place-1 <top-place-1.rst>`_
+     - gtpu_top
+     - global route
+     - not judged (stand-in views)
+     -
+     -
+     - 0
+     - not run
+     - see record
+   * - `parser-route-1 <parser-route-1.rst>`_
+     - gtpu_parser
+     - GDS
+     - +178.3
+     - 0
+     - -184.5 (SS), -111.0 (FF)
+     - 0
+     - 0 (router)
+     - see record
