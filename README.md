@@ -1,0 +1,91 @@
+# Ammonite-GTPU
+
+Ammonite-GTPU is the GTP-U tunnel termination engine of one 400G port of a mobile
+user-plane gateway, built in ASAP7 with OpenROAD-flow-scripts. Header segments enter on
+the west edge. A parser partition checks the outer IPv4 or IPv6, UDP and GTP-U headers
+and walks the extension chain, and one of four session-lane partitions looks the tunnel
+up, puts each session's packets back in sequence order and releases them as descriptors
+on the east edge. Everything the fast path does not handle leaves on the exception
+stream beside them. Software installs sessions and reads counters over AXI4-Lite on the
+south edge. The block takes one packet every two cycles at 0.96 GHz, and is to reach
+1.0 GHz by a timing ECO.
+
+![top level placed](runs/img/top-place-1.png)
+
+*The top level after placement (run top-place-1): the parser on the west edge, the four
+lanes in a 2 x 2 array, the top's own logic in the channels and the east strip.*
+
+| Level | Instances | Cells, first synthesis | Macros |
+|---|---|---|---|
+| gtpu_parser | u_parser | 17,939 (parser-place-1) | none |
+| gtpu_lane | u_lane0 to u_lane3 | 18,683 each (lane-place-1) | 2 fakeram_256x64 and 12 fakeregfile_128x64 each, 56 in all |
+| gtpu_top | top | 10,307 of its own (top-place-1) | the five partitions |
+
+## Targets and results
+
+Figures come from the runs named beside them (records in runs/) or from the sign-off
+command's function checks, as `make ci` ran them on commit c3b4552. SRAM timing rests on
+typical-only views and is an estimate.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput into the block | 2 cycles per packet | 2.000 | bench `+test=workload` |
+| Lane catch-up | 1 cycle per descriptor | 1.000 | bench `+test=catchup` |
+| Lane input to release, full burst | 10 cycles | 8 (forward record 7) | lane bench `+test=latency` |
+| Setup WNS at SS after placement, lane | no worse than -52 ps | +183.5 ps | lane-place-1 |
+| Setup WNS at SS after placement, parser | no worse than -52 ps | +255.7 ps | parser-place-1 |
+| Setup WNS at SS after placement, top | no worse than -52 ps | not judged (stand-in partition views) | top-place-1 |
+| Utilization, lane | 54% | 53.66% | lane-place-1 |
+| Utilization, parser | 52% | 51.92% | parser-place-1 |
+| Top outline | 2:1, channels of at most 12 um | 447.12 x 223.56 um, channels 11.88 to 11.95 um | top-place-1 |
+| Mid channel (finding R7) | no overflow | 0 overflow, M4 at 55% in its busier half | top-place-1 |
+| Flops behind clock gates | at least 90% | lane 98.8%, parser 99.7% | lane-place-1, parser-place-1 |
+| SLVT share | at most 35% | lane 4.4%, parser 11.1% | lane-place-1, parser-place-1 |
+| Partition insertion delay | 250 ps | parser 244.4 ps | parser-route-1 |
+| Clock skew | 100 ps | parser 23.6 ps (partition alone) | parser-route-1 |
+| Coverage, lines and branches | 90% | lane 100/100%, parser 100/100%, top 99.7/99.4% | sign-off coverage check |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 27 and 18, lane 28 and 20, parser 30 and 17 | sign-off mutants check |
+
+## Status
+
+Closed: the specification and interface (doc/), the review table, the Murphi models of
+the lane (`make -C model`, outside CI), the RTL of every unit at full size, the reference
+model and the top testbench (twelve runs, all passing at every level, with coverage and
+mutants over their bars), the lane testbench, placement of both partitions within the
+period, and the top placed and globally routed on its planned floorplan.
+
+Open: the top's placed timing with views of the routed partitions; hold on the parser's
+header inputs (parser-route-1: -184.5 ps at SS); the lane's route; the full sign-off run
+of every level, so no level is signed off; the ECO. Pending items of the sign-off
+command stand in signoff/pending.
+
+## Repository
+
+| Path | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL: `gtpu_pkg.sv`, `common/` wrappers, `parser/`, `lane/`, `top/` |
+| tb/ | Reference model, top testbench, lane testbench (`tb/lane/`), memory models |
+| model/ | Murphi models of the lane's sequence rules and pipeline |
+| constraints/ | SDC by level and mode |
+| flow/ | ORFS settings and hooks by level, the floorplan check and the CI targets |
+| checks/ | Own checks for targets that the sign-off command does not measure |
+| signoff/ | Sign-off configuration, locked limits and the pending list |
+| designs/ | Design description of each level for the sign-off command |
+| doc/ | Plan (the specification), interface, design review, models, integration notes |
+| runs/ | Run table, records and pictures |
+
+## Tools
+
+The project needs OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7
+platform, Yosys with read_slang, Verilator 5, Icarus Verilog, OpenSTA, KLayout, rumur
+(Debian package, for `make -C model` only) and the `signoff` command, which is the
+project's sign-off: only its SIGNOFF PASS counts as signed off.
+
+## Tests
+
+The test command is `make -j 6 ci`, which `.ci/run` calls. It runs the sign-off
+command's lock, design, bench, coverage and mutant checks at every level, the lane's
+flow through placement with its constraint gate and floorplan check, early sign-off of
+the lane (placed) and the parser (synthesized), and the four-state reset check. Early
+sign-off of the top is not in CI yet, because the top's synthesis needs views of the
+partitions.
