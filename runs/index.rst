@@ -53,3 +53,12 @@ area is placed standard-cell area in um2.
      - 0
      - 0 (router)
      - see record
+   * - `lane-route-1 <lane-route-1.rst>`_
+     - gtpu_lane
+     - GDS
+     - +77.5
+     - 0
+     - +6.2 (func FF), -122.9 (shift FF)
+     - 0
+     - 0 (router)
+     - see record
