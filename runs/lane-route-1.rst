@@ -48,7 +48,14 @@ Cells 24,139 (1,594 hold buffers, 516 clock buffers, 44 lockup latches), utiliza
 violation in ``5_route_drc.rpt``.
 
 The insertion delay at SS is 30 ps over the 250 ps that the plan gives a partition, and
-the skew uses almost all of the 100 ps. Both come from the SRAM clock pins and the clock
-gates sharing one tree; the next run balances the gated branches. The shift-mode hold
-misses at FF are on scan paths between flops of different gated branches. The sign-off
-run on this database has not been read.
+the skew uses almost all of the 100 ps. The clock report shows the spread between an SRAM
+read clock and the release-queue flops:
+
+.. code-block:: text
+
+    178.06         network latency u_handles.g_slot[4].u_handles.u_macro/rclk
+            301.02 network latency u_queue.entry_first[2][81]$_DFFE_PP_/CLK
+
+The worst shift-mode hold paths at FF run from a scan lockup latch to a flop (-122.9 ps)
+and from the ``cfg_timeout`` inputs to their registers (-121.3 ps); neither has been
+diagnosed yet. The sign-off run on this database has not been read.
