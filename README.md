@@ -41,8 +41,9 @@ typical-only views and is an estimate.
 | Mid channel (finding R7) | no overflow | 0 overflow, M4 at 55% in its busier half | top-place-1 |
 | Flops behind clock gates | at least 90% | lane 98.8%, parser 99.7% | lane-place-1, parser-place-1 |
 | SLVT share | at most 35% | lane 4.4%, parser 11.1% | lane-place-1, parser-place-1 |
-| Partition insertion delay | 250 ps | parser 244.4 ps | parser-route-1 |
-| Clock skew | 100 ps | parser 23.6 ps (partition alone) | parser-route-1 |
+| Partition insertion delay | 250 ps | parser 244.4 ps, lane 279.9 ps (missed) | parser-route-1, lane-route-1 |
+| Clock skew | 100 ps | parser 23.6 ps, lane 97.5 ps (each partition alone) | parser-route-1, lane-route-1 |
+| Setup and hold after routing, func, SS and FF | 0 ps | lane +77.5 / +6.2 ps; parser +178.3 / -184.5 ps (missed) | lane-route-1, parser-route-1 |
 | Coverage, lines and branches | 90% | lane 100/100%, parser 100/100%, top 99.7/99.4% | sign-off coverage check |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 and 18, lane 28 and 20, parser 30 and 17 | sign-off mutants check |
 
@@ -55,8 +56,10 @@ mutants over their bars), the lane testbench, placement of both partitions withi
 period, and the top placed and globally routed on its planned floorplan.
 
 Open: the top's placed timing with views of the routed partitions; hold on the parser's
-header inputs (parser-route-1: -184.5 ps at SS); the lane's route; the full sign-off run
-of every level, so no level is signed off; the ECO. Pending items of the sign-off
+header inputs (parser-route-1: -184.5 ps at SS); the lane's insertion delay (279.9 ps
+against 250) and its shift-mode hold at FF (lane-route-1: -122.9 ps); the top's clock
+tree and route; the full sign-off run of every level, so no level is signed off; the
+ECO. Both partitions are routed to GDS with no router violation. Pending items of the sign-off
 command stand in signoff/pending.
 
 ## Repository
