@@ -62,3 +62,12 @@ area is placed standard-cell area in um2.
      - 0
      - 0 (router)
      - see record
+   * - `top-place-2 <top-place-2.rst>`_
+     - gtpu_top
+     - placement
+     - -76.9
+     - -76.9
+     - -174.3 (before repair)
+     -
+     - not run
+     - see record
