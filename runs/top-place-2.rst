@@ -20,7 +20,7 @@ before repair: -174.3 ps.
                                -76.9   slack (VIOLATED)
 
 The path runs from the read pointer of lane 2's record FIFO through the shared record
-bus's selection to the state of lane 0's FIFO, and about 180 ps of it is wire buffering
+bus's selection to the state of lane 0's FIFO, and two long-wire buffers (wire5603 and wire5602) take 169 ps of it
 between the two FIFOs. It is a path of the merge's RTL: the grant of the shared bus
 reaches back into both FIFOs in one cycle. The next step is to register that decision
 in the merge, or to place the two FIFOs side by side at the crossing, and to place the
