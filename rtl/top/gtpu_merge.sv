@@ -33,6 +33,8 @@ module gtpu_merge
   logic [3:0]        next_valid;
   logic [3:0]        pop;
   logic [3:0]        grant;
+  logic [3:0]        lane_take;
+  logic              miss_room;
   logic [127:0]      shared_data;
   logic              selected_valid;
   logic [127:0]      selected_data;
@@ -123,7 +125,12 @@ module gtpu_merge
   assign record_to_desc = selected_valid && !selected_miss && desc_load;
   assign take = miss_to_exc || miss_to_desc || record_to_desc;
 
-  assign pop = grant & {4{take}};
+  // Each FIFO's pop is decided from its own head. The grant is one-hot, so this equals
+  // grant & take, but it keeps the far FIFO's read pointer out of the near FIFO's state
+  // across the crossing.
+  assign miss_room = (exc_load && (!exception_valid || prefer_miss)) || (!exc_load && desc_load);
+  assign lane_take = grant & head_valid & ((head_miss & {4{miss_room}}) | (~head_miss & {4{desc_load}}));
+  assign pop = lane_take;
 
   // round-robin grant
   // The grant stays on a head that can't leave yet and moves on after a record leaves or
