@@ -71,3 +71,12 @@ area is placed standard-cell area in um2.
      -
      - not run
      - see record
+   * - `top-place-3 <top-place-3.rst>`_
+     - gtpu_top
+     - placement
+     - -71.7
+     - -760.5
+     - -195.2 (before repair)
+     -
+     - not run
+     - see record

@@ -24,7 +24,7 @@ lanes in a 2 x 2 array, the top's own logic in the channels and the east strip.*
 ## Targets and results
 
 Figures come from the runs named beside them (records in runs/) or from the sign-off
-command's function checks, as `make ci` ran them on commit c3b4552. SRAM timing rests on
+command's function checks, as `make ci` ran them on the commit that added the merge pop change. SRAM timing rests on
 typical-only views and is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -34,7 +34,7 @@ typical-only views and is an estimate.
 | Lane input to release, full burst | 10 cycles | 8 (forward record 7) | lane bench `+test=latency` |
 | Setup WNS at SS after placement, lane | no worse than -52 ps | +183.5 ps | lane-place-1 |
 | Setup WNS at SS after placement, parser | no worse than -52 ps | +255.7 ps | parser-place-1 |
-| Setup WNS at SS after placement, top | no worse than -52 ps | -76.9 ps, one endpoint in the merge (missed) | top-place-2 |
+| Setup WNS at SS after placement, top | no worse than -52 ps | -71.7 ps on the merge's shared record bus (missed) | top-place-3 |
 | Utilization, lane | 54% | 53.66% | lane-place-1 |
 | Utilization, parser | 52% | 51.92% | parser-place-1 |
 | Top outline | 2:1, channels of at most 12 um | 447.12 x 223.56 um, channels 11.88 to 11.95 um | top-place-1 |
@@ -55,8 +55,8 @@ model and the top testbench (twelve runs, all passing at every level, with cover
 mutants over their bars), the lane testbench, placement of both partitions within the
 period, and the top placed and globally routed on its planned floorplan.
 
-Open: the top's placed timing (top-place-2: -76.9 ps at SS on one merge path, against
--52 ps); hold on the parser's
+Open: the top's placed timing (top-place-3: -71.7 ps at SS on the merge's shared record
+bus, against -52 ps; the bus needs a register stage at the crossing); hold on the parser's
 header inputs (parser-route-1: -184.5 ps at SS); the lane's insertion delay (279.9 ps
 against 250) and its shift-mode hold at FF (lane-route-1: -122.9 ps); the top's clock
 tree and route; the full sign-off run of every level, so no level is signed off; the
