@@ -43,3 +43,15 @@ load_ff = 5.0
 [[timing.port]]
 name = ["hdr_tdata*", "hdr_tuser*", "hdr_tlast", "hdr_tvalid"]
 input_ns = [0.02, 0.5]
+
+# scan lockup latches where a chain crosses to another clock branch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the scan stitching puts where a chain moves to another gated clock branch"
+
+# the payload offset is a multiple of four, so its two low bits are always zero
+[[allow]]
+what = "constant_output"
+names = ["pd_data[0]", "pd_data[1]"]
+reason = "pd_data[1:0] are offset[1:0]; every header length that makes up the payload offset is a multiple of four bytes"
