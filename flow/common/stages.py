@@ -83,7 +83,9 @@ class Level:
         with open(path) as handle:
             for line in handle:
                 match = re.match(r'^export (\w+)="(.*)"$', line.rstrip("\n"))
-                if match and match.group(1) not in VOLATILE:
+                # Lower-case names are the project Makefile's own (lane_WORK and the like),
+                # which make passes on to ORFS from its command line.
+                if match and match.group(1) not in VOLATILE and match.group(1).isupper():
                     variables[match.group(1)] = match.group(2).replace("${FLOW_HOME}", self.flow_home)
         return variables
 
