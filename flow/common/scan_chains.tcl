@@ -200,7 +200,7 @@ foreach chain $chains cut $cuts {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${index}_$lockups"]
       [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
       [$latch findITerm D] connect $net
-      set net [odb::dbNet_create $block "scan_lockup_${index}_$lockups"]
+      set net [odb::dbNet_create $block "scan_link_${index}_$lockups"]
       [$latch findITerm Q] connect $net
       place_at $latch [location $previous_inst]
       incr lockups
