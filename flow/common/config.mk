@@ -52,7 +52,8 @@ export POST_CTS_TCL = $(COMMON)/post_cts.tcl
 export CTS_SRAM_MASTERS = fakeram* fakeregfile*
 export CTS_SRAM_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_SRAM_BUFFER_PS = 40
-export CTS_SRAM_ADVANCE_PS = 30
+export CTS_SRAM_ADVANCE_PS = 10
+export CTS_SRAM_TRIALS = 4
 export GTPU_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 

@@ -64,22 +64,18 @@ if { [info exists ::gtpu_sram_clocks] && [llength $::gtpu_sram_clocks] > 0 } {
     }
   }
 
-  # The arrival through a candidate is guessed from its own arrival, the buffer and the wire,
-  # and the guess is corrected once by what the timer then reports.
-  proc choose { candidates point correction target } {
-    set best ""
-    set best_error 1e30
+  # The arrival through a candidate is guessed from its own arrival, the buffer and the wire.
+  # Guesses miss by up to 50 ps, so each SRAM tries its best few candidates and keeps the one
+  # whose timed arrival comes nearest the target.
+  proc ranked { candidates point target } {
+    set scored {}
     foreach candidate $candidates {
       lassign $candidate net where arrival
       set distance [expr { abs([lindex $where 0] - [lindex $point 0]) + abs([lindex $where 1] - [lindex $point 1]) }]
-      set guess [expr { $arrival + $::env(CTS_SRAM_BUFFER_PS) + 0.2 * $distance + $correction }]
-      set error [expr { abs($guess - $target) + 0.1 * $distance }]
-      if { $error < $best_error } {
-        set best [list $net $guess]
-        set best_error $error
-      }
+      set guess [expr { $arrival + $::env(CTS_SRAM_BUFFER_PS) + 0.2 * $distance }]
+      lappend scored [list [expr { abs($guess - $target) + 0.1 * $distance }] $net]
     }
-    return $best
+    lmap entry [lsort -real -index 0 $scored] { lindex $entry 1 }
   }
 
   set macros {}
@@ -105,34 +101,49 @@ if { [info exists ::gtpu_sram_clocks] && [llength $::gtpu_sram_clocks] > 0 } {
   }
   detailed_placement
 
-  foreach pass {guess correct} {
+  proc feed { buffer net } {
+    set input [$buffer findITerm A]
+    if { [$input getNet] != "NULL" } {
+      $input disconnect
+    }
+    $input connect $net
+  }
+  set choices {}
+  set actual {}
+  set feeds {}
+  foreach entry $buffers {
+    lassign $entry inst_name buffer point pin_name
+    dict set choices $inst_name [lrange [ranked $candidates $point $target] 0 $::env(CTS_SRAM_TRIALS)-1]
+  }
+  for { set trial 0 } { $trial < $::env(CTS_SRAM_TRIALS) } { incr trial } {
     foreach entry $buffers {
       lassign $entry inst_name buffer point pin_name
-      set correction 0.0
-      if { $pass eq "correct" } {
-        set correction [dict get $errors $inst_name]
+      set net [lindex [dict get $choices $inst_name] $trial]
+      if { $net ne "" } {
+        feed $buffer $net
       }
-      lassign [choose $candidates $point $correction $target] feed guess
-      set input [$buffer findITerm A]
-      if { [$input getNet] != "NULL" } {
-        $input disconnect
-      }
-      $input connect $feed
-      dict set guesses $inst_name $guess
-      dict set feeds $inst_name [$feed getName]
     }
     estimate_parasitics -placement
     foreach entry $buffers {
       lassign $entry inst_name buffer point pin_name
+      set net [lindex [dict get $choices $inst_name] $trial]
       set arrival [rising_arrival [get_pins "$inst_name/$pin_name"]]
-      dict set errors $inst_name [expr { $arrival - [dict get $guesses $inst_name] }]
-      dict set actual $inst_name $arrival
+      if { $net ne "" && (![dict exists $actual $inst_name]
+                          || abs($arrival - $target) < abs([dict get $actual $inst_name] - $target)) } {
+        dict set actual $inst_name $arrival
+        dict set feeds $inst_name $net
+      }
     }
   }
   foreach entry $buffers {
+    lassign $entry inst_name buffer point pin_name
+    feed $buffer [dict get $feeds $inst_name]
+  }
+  estimate_parasitics -placement
+  foreach entry $buffers {
     set inst_name [lindex $entry 0]
-    puts [format "cts: %s from %s at %.1f ps (target %.1f ps)" $inst_name [dict get $feeds $inst_name] \
-      [dict get $actual $inst_name] $target]
+    puts [format "cts: %s from %s at %.1f ps (target %.1f ps)" $inst_name \
+      [[dict get $feeds $inst_name] getName] [dict get $actual $inst_name] $target]
   }
 }
 
