@@ -6,6 +6,8 @@ source $::env(GTPU_ROOT)/flow/common/census.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set corner $::env(CORNERS)
 set mode $::env(REPORT_MODE)
+# as in sign-off, port budgets count from the registers' mean clock arrival
+set ::clock_tree_built 1
 read_sdc $::env(GTPU_ROOT)/constraints/$::env(DESIGN_NAME)_$mode.sdc
 read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
@@ -52,8 +54,8 @@ proc rising_arrival { pin } {
   }
   expr { [$path arrival] * 1e12 }
 }
-set clock_pin [sta::find_pin [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]]
-set pin_arrival [rising_arrival $clock_pin]
+set clock_port [lindex [get_property [lindex [all_clocks] 0] sources] 0]
+set pin_arrival [rising_arrival [lindex [get_pins -of_objects [get_nets [get_full_name $clock_port]]] 0]]
 set sinks [all_registers -clock_pins]
 set srams {}
 foreach pattern $::env(CTS_SRAM_MASTERS) {
