@@ -26,11 +26,11 @@ export PRE_DETAIL_PLACE_TCL = $(GTPU_ROOT)/flow/parser/ingress_release.tcl
 export CTS_GATE_CELL = ICGx4_ASAP7_75t_L
 export POST_CTS_TCL = $(GTPU_ROOT)/flow/parser/post_cts.tcl
 
-# The margin covers what sign-off sees beyond the flow's estimates: 4 to 6 ps worse hold inside
-# a block timed flat in the top, and a few ps from global-route parasitics to extraction, since
-# repair runs again after global route. The uncertainty (8 ps) and the 5% derates are already
-# in the constraints.
-export HOLD_SLACK_MARGIN = 10
+# The margin covers what sign-off sees beyond the flow's estimates. Between repair on global-route
+# parasitics and extraction of the routed block the worst hold path lost 9.4 ps (a leaf of the
+# tree came out slower), and a block timed flat in the top loses another 4 to 6 ps. The
+# uncertainty (8 ps) and the 5% derates are already in the constraints.
+export HOLD_SLACK_MARGIN = 15
 
 # hand-off views
 export VIEWS_SDC = $(GTPU_ROOT)/constraints/gtpu_parser_views.sdc

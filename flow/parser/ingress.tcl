@@ -1,10 +1,10 @@
 # Ingress registers in a band along the west edge
 
 # The header ports load about a thousand registers straight from their input buffers. Left
-# to the placer these spread over the west third of the block, which makes their two clock
-# gates drive the widest and latest branches of the tree. The stream's inputs then needed two
-# or three delay cells a bit for hold. In a band along the pins the branches stay compact and
-# close to the others.
+# to the placer these spread over the west third of the block, so their two clock gates drove
+# the widest and latest branches of the tree, and the stream's inputs needed two or three delay
+# cells a bit for hold. In a band along the pins those branches come out level with the rest,
+# and hold repair after the tree took a third fewer cells.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set band_fill 0.35
