@@ -21,12 +21,13 @@ export LANE_CONTEXT_PATTERN = *context*
 export PLACE_DENSITY = 0.60
 
 # clock tree
-# Every stage of the tree is a BUFx24 on M5, with leaf clusters of up to 48 registers and
-# clock gates grouped by twelve, which keeps a gated register three buffers and a gate from
-# the pin. Gates are ICGx4 in LVT, each driving its branch's first buffer.
+# Every stage of the tree is a BUFx24 on M5. Leaf clusters hold up to 24 registers within
+# 40 um, since clusters of 48 within 80 um left routed leaves at 114 ps of slew (60 allowed at
+# TT). Clock gates are grouped by twelve and are ICGx4 in LVT, each driving its branch's first
+# buffer.
 export CTS_GATE_CELL = ICGx4_ASAP7_75t_L
 export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx24_ASAP7_75t_L -sink_clustering_enable \
-  -sink_clustering_size 48 -sink_clustering_max_diameter 80 -macro_clustering_size 12 \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -macro_clustering_size 12 \
   -macro_clustering_max_diameter 100 -repair_clock_nets -apply_ndr root_only
 
 # hand-off views
