@@ -30,5 +30,7 @@ export PRE_IO_PLACEMENT_TCL =
 export PLACE_DENSITY = 0.55
 
 # The partitions' views include their clock insertion; until the top's tree exists it is
-# taken off at their clock pins. The partition plan budgets 250 ps.
-export PARTITION_INSERTION_PS ?= 250
+# taken off at their clock pins, as the middle of each routed partition's range at SS (the
+# parser 164 to 217 ps, the lane 151 to 270 ps).
+export PARSER_INSERTION_PS ?= 190
+export LANE_INSERTION_PS ?= 210

@@ -12,9 +12,11 @@ set_false_path -from [get_ports scan_en]
 # Until the tree is built the clocks are ideal, while the partitions' views carry their own
 # insertion delay in every arc. It is taken off at their clock pins, so that their registers
 # line up with ours as the tree will line them up, and put back once the tree exists.
-set partition_clock_pins [get_pins {u_parser/core_clk u_lane*/core_clk}]
+set parser_clock_pin [get_pins u_parser/core_clk]
+set lane_clock_pins [get_pins u_lane*/core_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  unset_clock_latency $partition_clock_pins
+  unset_clock_latency [concat $parser_clock_pin $lane_clock_pins]
 } else {
-  set_clock_latency -$::env(PARTITION_INSERTION_PS) $partition_clock_pins
+  set_clock_latency -$::env(PARSER_INSERTION_PS) $parser_clock_pin
+  set_clock_latency -$::env(LANE_INSERTION_PS) $lane_clock_pins
 }
