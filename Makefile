@@ -107,7 +107,7 @@ $(1)-sdc:
 	cp $(ROOT)/constraints/gtpu_$(1)_*.sdc $$($(1)_VIEWS)/
 $(1)-lef $(1)-liberty: $(1)-finish
 	mkdir -p $$($(1)_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=7_views_$$$$corner \
 	    CORNERS=$$$$corner VIEWS_DIR=$$($(1)_VIEWS) || exit 1; \
 	done

@@ -23,6 +23,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1041.7
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner is read only when the views are written (CORNERS=typ), so that it stays
+# out of the stages' inputs.
+ifeq ($(CORNERS),typ)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif
 export LAYER_PARASITICS_FILE = $(COMMON)/parasitics.tcl
 export SKIP_REPORT_METRICS = 1
 
