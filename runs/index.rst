@@ -80,3 +80,12 @@ area is placed standard-cell area in um2.
      -
      - not run
      - see record
+   * - `parser-route-2 <parser-route-2.rst>`_
+     - gtpu_parser
+     - GDS, whole sign-off (PASS)
+     - +176.8
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 3,615
