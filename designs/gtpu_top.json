@@ -17,7 +17,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "tb/gtpu_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": ["fakeram_256x64", "fakeregfile_128x64", "gtpu_parser", "gtpu_lane"],
   "platform": "asap7",
   "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/gtpu_top_func.sdc"]},
   "goal": {"figure": "bench_cycles_per_packet", "claimed": 2.0},

@@ -257,17 +257,41 @@ Egress merge
 ~~~~~~~~~~~~
 
 Each lane's records go into a small record FIFO in the top. ``le_ready`` is registered,
-and the FIFO keeps room for the two records already on their way. The FIFOs of lanes 0
-and 2 sit at the central crossing and share one record bus east along the mid channel,
-selected by the arbiter's registered grant. The FIFOs of lanes 1 and 3 sit in the east
-strip. One round-robin arbiter at the east edge takes one record per cycle from the four
-lanes for ``desc_*``, and records of one lane keep their order.
+and the FIFO keeps room for the two records already on their way. The FIFOs of lanes 1
+and 3 sit in the east strip. Those of lanes 0 and 2 sit at the central crossing, and a
+wire from there to the east strip is about 200 um long and needs a chain of repeaters.
+Every signal between the crossing and the east strip therefore runs from a register to a
+register, with no logic at either end of the wire beyond the register's own load enable.
+
+At the crossing, a round-robin choice between the heads of the lane 0 and lane 2 FIFOs
+loads the crossing register, which drives the shared record bus east along the mid
+channel into the shared queue in the east strip. The crossing sends a record only while
+it holds a credit for a queue entry. It also keeps the queue's write pointer and sends
+one write strobe per entry, so each strobe lands directly on its entry's load enable. The
+queue returns one credit for each record it passes on, through a register in the east
+strip and another at the crossing. A credit can be spent again four cycles after it was
+spent (crossing register, queue entry, and the two return registers), so the queue has
+four entries and passes one record per cycle.
+
+One round-robin arbiter in the east strip takes one record per cycle for ``desc_*`` from
+the shared queue and the FIFOs of lanes 1 and 3. It steps through four turns, of which
+the shared queue has two, so each of four backlogged lanes gets a quarter of the stream.
+When only one lane at the crossing and one in the east strip are backlogged, the lane at
+the crossing gets two records for each one of the other. Records of one lane keep their
+order.
+
+Without back-pressure, a record is on ``desc_tdata`` two cycles after the lane's
+``le_valid`` for lanes 1 and 3, and four cycles after it for lanes 0 and 2, since the
+crossing register and the shared queue add a cycle each.
 
 Exception arbiter and FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Parser exception records cross the die as two 64-bit halves and are joined into the
-exception FIFO at the east edge, where their claims have kept a place for them. The
+Parser exception records cross the die as two 64-bit halves and land in two registers in
+the east strip that ``pe_valid`` alone loads. Once both halves have landed, the record
+is pushed into the exception FIFO, where its claim has kept a place for it. The FIFO's
+push and pop go back to the claim count in the west through a register at each end, so
+they arrive two cycles late, which only overstates the claims. The
 output register of the exception stream takes either the head of that FIFO or a miss from
 the merge, and the two take turns when both are waiting. A miss that finds the register
 full leaves on the descriptor stream instead and ``MISS_DIVERTED`` counts it. A full
@@ -283,7 +307,9 @@ the lane that the hash picks or, for a counter read, the lane that ``CMD_ARG`` n
 Only one command is outstanding, and the lane's three-beat response on ``lr_*`` fills
 ``CMD_STATUS``, ``RESULT_LO`` and ``RESULT_HI``. Since ``lr_data`` is zero while
 ``lr_valid`` is low, the four responses are merged by OR gates, and those of lanes 1 and
-3 are merged first at the central crossing. The outstanding-command flag, ``CONTROL``,
+3 are merged first at the central crossing. ``EXCEPTIONS`` and ``MISS_DIVERTED`` count
+beside the register file, from one-bit events that leave the east strip from a register
+and are registered again on arrival. The outstanding-command flag, ``CONTROL``,
 ``TIMEOUT`` and the counters ``PARSED``, ``EXCEPTIONS`` and ``MISS_DIVERTED`` are kept
 in the core domain (see Resets).
 
@@ -596,10 +622,11 @@ and M7 is vertical. The mid channel is the top's only horizontal path east of th
 parser. Its 12 um hold 250 tracks on M4 (48 nm pitch) and 187 on M6 (64 nm pitch), and
 after the power grid and the router's reserve we count on about 300 long-haul tracks. The
 west half carries the request bus (about 92 signals), the merged response of lanes 1 and
-3 (33) and the exception halves (about 65), about 190 in all. The east half carries the
-shared record bus of lanes 0 and 2 (about 130) and the exception halves, about 195 in
-all. The first global route of the top must confirm this. If it does not hold, the next
-step is routing strips along the north and south die edges.
+3 (33), the exception halves (about 65) and three event lines from the east strip, about
+195 in all. The east half carries the shared record bus of lanes 0 and 2 (134 with its
+valid, four write strobes and the credit return), the exception halves and the event
+lines, about 205 in all. The first global route of the top must confirm this. If it does
+not hold, the next step is routing strips along the north and south die edges.
 
 Budgets
 -------

@@ -28,7 +28,9 @@ module gtpu_distribute
 );
 
   localparam int CREDIT_BITS = $clog2(LANE_FIFO_DEPTH + 1);
+  localparam int STORED_BITS = $bits(parsed_t) - 2;
 
+  logic [STORED_BITS-1:0] stored_head;
   parsed_t                head;
   logic                   head_valid;
   request_t               head_request;
@@ -39,18 +41,21 @@ module gtpu_distribute
 
   // descriptor FIFO
   gtpu_fifo #(
-    .WIDTH ($bits(parsed_t)),
+    .WIDTH (STORED_BITS),
     .DEPTH (DEPTH)
   ) u_fifo (
     .clk       (clk),
     .rst       (rst),
     .push      (pd_valid),
-    .push_data (pd_data),
+    .push_data (pd_data[$bits(parsed_t)-1:2]),
     .pop       (packet_go),
-    .head      (head),
+    .head      (stored_head),
     .not_empty (head_valid),
     .count     ()
   );
+
+  // offset[1:0] are not stored, because the parser counts the payload offset in 4-octet steps
+  assign head = parsed_t'({stored_head, 2'b00});
 
   assign head_request.set = head.set;
   assign head_request.handle = head.handle;

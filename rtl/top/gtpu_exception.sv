@@ -1,4 +1,7 @@
-// Parser exception records: the two 64-bit halves are joined into a FIFO
+// Parser exception records: the two 64-bit halves are joined into a FIFO.
+// The halves cross the die from the parser and land in two registers in the east strip,
+// which pe_valid alone loads, so no logic sits behind the long wire. Once the second half
+// has landed, the record is pushed into the FIFO.
 module gtpu_exception #(
   parameter int DEPTH = 8
 ) (
@@ -10,30 +13,36 @@ module gtpu_exception #(
   output logic         head_valid,
   output logic [127:0] head_data,
   output logic         pushed,
-  output logic         popped,
-  output logic [31:0]  exception_count
+  output logic         popped
 );
 
-  logic        second_half;
+  logic        landed;
+  logic        second_due;
   logic [63:0] upper_half;
+  logic [63:0] lower_half;
   logic        push;
 
-  // halves, bits 127:64 first
+  // landing, bits 127:64 first
   always_ff @(posedge clk) begin
     if (rst) begin
-      second_half <= 1'b0;
-    end else if (pe_valid) begin
-      second_half <= !second_half;
+      landed <= 1'b0;
+      second_due <= 1'b0;
+    end else begin
+      landed <= pe_valid;
+      if (pe_valid) begin
+        second_due <= !second_due;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pe_valid && !second_half) begin
-      upper_half <= pe_data;
+    if (pe_valid) begin
+      upper_half <= lower_half;
+      lower_half <= pe_data;
     end
   end
 
-  assign push = pe_valid && second_half;
+  assign push = landed && !second_due;
 
   // record FIFO
   gtpu_fifo #(
@@ -43,14 +52,14 @@ module gtpu_exception #(
     .clk       (clk),
     .rst       (rst),
     .push      (push),
-    .push_data ({upper_half, pe_data}),
+    .push_data ({upper_half, lower_half}),
     .pop       (pop),
     .head      (head_data),
     .not_empty (head_valid),
     .count     ()
   );
 
-  // events for the admission count, registered for the trip west
+  // events for the admission count and the EXCEPTIONS counter, registered for the trip west
   always_ff @(posedge clk) begin
     if (rst) begin
       pushed <= 1'b0;
@@ -60,13 +69,5 @@ module gtpu_exception #(
       popped <= pop;
     end
   end
-
-  // EXCEPTIONS counter
-  gtpu_event_counter u_exception_counter (
-    .clk         (clk),
-    .rst         (rst),
-    .event_pulse (push),
-    .count       (exception_count)
-  );
 
 endmodule

@@ -55,8 +55,8 @@ module gtpu_ingress #(
   end
 
   // claims
-  // The exception side learns of records and pops one cycle late, which only
-  // overstates the claims.
+  // The exception events come from the east strip through a register at each end, so
+  // they are two cycles late, which only overstates the claims.
   assign descriptor_base = descriptor_claim
                          - CLAIM_BITS'(exception_push)
                          - CLAIM_BITS'(descriptor_pop);

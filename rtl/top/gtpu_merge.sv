@@ -1,13 +1,15 @@
 // Egress merge of the lanes' records into the descriptor and exception streams.
-// Every lane has a small record FIFO. Lanes 0 and 2 keep theirs at the central crossing
-// and share one record bus to the east edge, selected by the registered grant. The grant
-// moves round-robin over the lanes with records. A MISS at the granted head goes to the
-// exception stream when that can take it, else to the descriptor stream and is counted,
-// so a stalled control-plane path never stops a lane.
+// Records of lanes 0 and 2 pass the crossing stage, which sends them under credit along the
+// mid channel to the shared queue in the east strip. One round-robin arbiter there takes a
+// record per cycle from the shared queue and the FIFOs of lanes 1 and 3, and the shared
+// queue has two turns of four. A MISS goes to the exception stream when that can take it,
+// else to the descriptor stream and is counted, so a stalled control-plane path never
+// stops a lane.
 module gtpu_merge
   import gtpu_pkg::*;
 #(
-  parameter int DEPTH = 3
+  parameter int DEPTH = 3,
+  parameter int CREDITS = 4
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -24,45 +26,73 @@ module gtpu_merge
   output logic              exc_tvalid,
   output logic [127:0]      exc_tdata,
   input  logic              exc_tready,
-  output logic [31:0]       miss_diverted_count
+  output logic              miss_diverted
 );
 
-  logic [3:0]        head_valid;
-  logic [3:0][127:0] head_data;
-  logic [3:0]        head_miss;
-  logic [3:0]        next_valid;
-  logic [3:0]        pop;
-  logic [3:0]        grant;
-  logic [3:0]        lane_take;
-  logic              miss_room;
-  logic [127:0]      shared_data;
-  logic              selected_valid;
-  logic [127:0]      selected_data;
-  logic              selected_miss;
-  logic              desc_load;
-  logic              exc_load;
-  logic              miss_to_exc;
-  logic              miss_to_desc;
-  logic              record_to_desc;
-  logic              take;
-  logic              prefer_miss;
-  logic              exception_to_exc;
-  logic              desc_in_valid;
-  logic              exc_in_valid;
-  logic [127:0]      exc_in_data;
+  logic               shared_valid;
+  logic [CREDITS-1:0] shared_write;
+  logic [127:0]       shared_data;
+  logic               shared_credit;
+  logic [3:0]         turn_valid;
+  logic [127:0]       queue_head;
+  logic [127:0]       lane1_head;
+  logic [127:0]       lane3_head;
+  logic [3:0]         turn_next;
+  logic [3:0]         turn_miss;
+  logic [3:0]         turn_take;
+  logic [3:0]         grant;
+  logic               miss_room;
+  logic               selected_valid;
+  logic [127:0]       selected_data;
+  logic               selected_miss;
+  logic               desc_load;
+  logic               exc_load;
+  logic               miss_to_exc;
+  logic               miss_to_desc;
+  logic               record_to_desc;
+  logic               take;
+  logic               prefer_miss;
+  logic               exception_to_exc;
+  logic               desc_in_valid;
+  logic               exc_in_valid;
+  logic [127:0]       exc_in_data;
 
-  // lane record FIFOs
-  gtpu_record_buffer #(.DEPTH(DEPTH)) u_lane0_buffer (
-    .clk        (clk),
-    .rst        (rst),
-    .le_valid   (le_valid[0]),
-    .le_data    (le_data[0]),
-    .le_ready   (le_ready[0]),
-    .pop        (pop[0]),
-    .head_valid (head_valid[0]),
-    .head_data  (head_data[0]),
-    .next_valid (next_valid[0])
+  // crossing stage, lanes 0 and 2
+  gtpu_crossing #(
+    .DEPTH   (DEPTH),
+    .CREDITS (CREDITS)
+  ) u_crossing (
+    .clk           (clk),
+    .rst           (rst),
+    .lane0_valid   (le_valid[0]),
+    .lane0_data    (le_data[0]),
+    .lane0_ready   (le_ready[0]),
+    .lane2_valid   (le_valid[2]),
+    .lane2_data    (le_data[2]),
+    .lane2_ready   (le_ready[2]),
+    .bus_valid     (shared_valid),
+    .bus_write     (shared_write),
+    .bus_data      (shared_data),
+    .credit_return (shared_credit)
   );
+
+  // east strip sources
+  // Turns 0 and 2 both belong to the shared queue, 1 and 3 to the FIFOs of lanes 1 and 3.
+  gtpu_shared_queue #(.DEPTH(CREDITS)) u_shared_queue (
+    .clk           (clk),
+    .rst           (rst),
+    .bus_valid     (shared_valid),
+    .bus_write     (shared_write),
+    .bus_data      (shared_data),
+    .pop           (turn_take[0] || turn_take[2]),
+    .head_valid    (turn_valid[0]),
+    .head_data     (queue_head),
+    .next_valid    (turn_next[0]),
+    .credit_return (shared_credit)
+  );
+
+  assign turn_valid[2] = turn_valid[0];
+  assign turn_next[2] = turn_next[0];
 
   gtpu_record_buffer #(.DEPTH(DEPTH)) u_lane1_buffer (
     .clk        (clk),
@@ -70,22 +100,10 @@ module gtpu_merge
     .le_valid   (le_valid[1]),
     .le_data    (le_data[1]),
     .le_ready   (le_ready[1]),
-    .pop        (pop[1]),
-    .head_valid (head_valid[1]),
-    .head_data  (head_data[1]),
-    .next_valid (next_valid[1])
-  );
-
-  gtpu_record_buffer #(.DEPTH(DEPTH)) u_lane2_buffer (
-    .clk        (clk),
-    .rst        (rst),
-    .le_valid   (le_valid[2]),
-    .le_data    (le_data[2]),
-    .le_ready   (le_ready[2]),
-    .pop        (pop[2]),
-    .head_valid (head_valid[2]),
-    .head_data  (head_data[2]),
-    .next_valid (next_valid[2])
+    .pop        (turn_take[1]),
+    .head_valid (turn_valid[1]),
+    .head_data  (lane1_head),
+    .next_valid (turn_next[1])
   );
 
   gtpu_record_buffer #(.DEPTH(DEPTH)) u_lane3_buffer (
@@ -94,27 +112,25 @@ module gtpu_merge
     .le_valid   (le_valid[3]),
     .le_data    (le_data[3]),
     .le_ready   (le_ready[3]),
-    .pop        (pop[3]),
-    .head_valid (head_valid[3]),
-    .head_data  (head_data[3]),
-    .next_valid (next_valid[3])
+    .pop        (turn_take[3]),
+    .head_valid (turn_valid[3]),
+    .head_data  (lane3_head),
+    .next_valid (turn_next[3])
   );
 
   // granted head
-  // The grant is one-hot and the selection an AND-OR. Lanes 0 and 2 are combined at the
-  // crossing onto the shared bus, and lanes 1 and 3 join it at the east edge.
-  assign shared_data = (head_data[0] & {128{grant[0]}}) | (head_data[2] & {128{grant[2]}});
-  assign selected_data = shared_data
-                       | (head_data[1] & {128{grant[1]}})
-                       | (head_data[3] & {128{grant[3]}});
-  assign selected_valid = |(head_valid & grant);
+  // The grant is one-hot and the selection an AND-OR.
+  assign selected_data = (queue_head & {128{grant[0] || grant[2]}})
+                       | (lane1_head & {128{grant[1]}})
+                       | (lane3_head & {128{grant[3]}});
+  assign selected_valid = |(turn_valid & grant);
 
-  assign head_miss[0] = head_data[0][127:125] == KIND_MISS;
-  assign head_miss[1] = head_data[1][127:125] == KIND_MISS;
-  assign head_miss[2] = head_data[2][127:125] == KIND_MISS;
-  assign head_miss[3] = head_data[3][127:125] == KIND_MISS;
+  assign turn_miss[0] = queue_head[127:125] == KIND_MISS;
+  assign turn_miss[1] = lane1_head[127:125] == KIND_MISS;
+  assign turn_miss[2] = turn_miss[0];
+  assign turn_miss[3] = lane3_head[127:125] == KIND_MISS;
 
-  assign selected_miss = |(head_miss & grant);
+  assign selected_miss = |(turn_miss & grant);
 
   // routing of the head
   // desc_load and exc_load are registers of the output stages, so the ports' tready
@@ -125,22 +141,18 @@ module gtpu_merge
   assign record_to_desc = selected_valid && !selected_miss && desc_load;
   assign take = miss_to_exc || miss_to_desc || record_to_desc;
 
-  // Each FIFO's pop is decided from its own head. The grant is one-hot, so this equals
-  // grant & take, but it keeps the far FIFO's read pointer out of the near FIFO's state
-  // across the crossing.
   assign miss_room = (exc_load && (!exception_valid || prefer_miss)) || (!exc_load && desc_load);
-  assign lane_take = grant & head_valid & ((head_miss & {4{miss_room}}) | (~head_miss & {4{desc_load}}));
-  assign pop = lane_take;
+  assign turn_take = grant & turn_valid & ((turn_miss & {4{miss_room}}) | (~turn_miss & {4{desc_load}}));
 
   // round-robin grant
   // The grant stays on a head that can't leave yet and moves on after a record leaves or
-  // when its FIFO is empty, to the next lane after it that will hold a record.
+  // when its source is empty, to the next turn after it whose source will hold a record.
   function automatic logic [3:0] next_grant(input logic [3:0] request, input logic [3:0] current);
     next_grant = current;
     for (int step = 4; step >= 1; step--) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (current[lane] && request[(lane + step) % 4]) begin
-          next_grant = 4'b0001 << ((lane + step) % 4);
+      for (int slot = 0; slot < 4; slot++) begin
+        if (current[slot] && request[(slot + step) % 4]) begin
+          next_grant = 4'b0001 << ((slot + step) % 4);
         end
       end
     end
@@ -150,7 +162,7 @@ module gtpu_merge
     if (rst) begin
       grant <= 4'b0001;
     end else if (take || !selected_valid) begin
-      grant <= next_grant(next_valid, grant);
+      grant <= next_grant(turn_next, grant);
     end
   end
 
@@ -198,12 +210,13 @@ module gtpu_merge
     .tready   (exc_tready)
   );
 
-  // MISS_DIVERTED counter
-  gtpu_event_counter u_miss_diverted_counter (
-    .clk         (clk),
-    .rst         (rst),
-    .event_pulse (miss_to_desc),
-    .count       (miss_diverted_count)
-  );
+  // diverted miss, registered for the trip to the MISS_DIVERTED counter in the west
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_diverted <= 1'b0;
+    end else begin
+      miss_diverted <= miss_to_desc;
+    end
+  end
 
 endmodule

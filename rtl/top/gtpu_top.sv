@@ -53,6 +53,7 @@ module gtpu_top
   localparam int DESCRIPTOR_DEPTH = 8;
   localparam int EXCEPTION_DEPTH = 8;
   localparam int RECORD_DEPTH = 3;
+  localparam int CROSSING_CREDITS = 4;
 
   // clocks and resets
   logic       reg_clk;
@@ -100,6 +101,10 @@ module gtpu_top
   logic              exception_pop;
   logic              exception_pushed;
   logic              exception_popped;
+  logic              miss_diverted;
+  logic              exception_push_west;
+  logic              exception_pop_west;
+  logic              miss_diverted_west;
   logic [31:0]       parsed_count;
   logic [31:0]       exception_count;
   logic [31:0]       miss_diverted_count;
@@ -246,8 +251,8 @@ module gtpu_top
     .parser_awake    (parser_awake),
     .descriptor_push (pd_valid),
     .descriptor_pop  (descriptor_pop),
-    .exception_push  (exception_pushed),
-    .exception_pop   (exception_popped)
+    .exception_push  (exception_push_west),
+    .exception_pop   (exception_pop_west)
   );
 
   // parser
@@ -393,13 +398,13 @@ module gtpu_top
     .head_valid      (exception_valid),
     .head_data       (exception_data),
     .pushed          (exception_pushed),
-    .popped          (exception_popped),
-    .exception_count (exception_count)
+    .popped          (exception_popped)
   );
 
   // egress merge
   gtpu_merge #(
-    .DEPTH (RECORD_DEPTH)
+    .DEPTH   (RECORD_DEPTH),
+    .CREDITS (CROSSING_CREDITS)
   ) u_merge (
     .clk                 (core_clk),
     .rst                 (top_rst),
@@ -416,7 +421,36 @@ module gtpu_top
     .exc_tvalid          (exc_tvalid),
     .exc_tdata           (exc_tdata),
     .exc_tready          (exc_tready),
-    .miss_diverted_count (miss_diverted_count)
+    .miss_diverted       (miss_diverted)
+  );
+
+  // east strip events
+  // Each event leaves the east strip from a register and is registered again here, so
+  // the wire across the die has no logic at either end.
+  always_ff @(posedge core_clk) begin
+    if (top_rst) begin
+      exception_push_west <= 1'b0;
+      exception_pop_west <= 1'b0;
+      miss_diverted_west <= 1'b0;
+    end else begin
+      exception_push_west <= exception_pushed;
+      exception_pop_west <= exception_popped;
+      miss_diverted_west <= miss_diverted;
+    end
+  end
+
+  gtpu_event_counter u_exception_counter (
+    .clk         (core_clk),
+    .rst         (top_rst),
+    .event_pulse (exception_push_west),
+    .count       (exception_count)
+  );
+
+  gtpu_event_counter u_miss_diverted_counter (
+    .clk         (core_clk),
+    .rst         (top_rst),
+    .event_pulse (miss_diverted_west),
+    .count       (miss_diverted_count)
   );
 
   // register command, core side

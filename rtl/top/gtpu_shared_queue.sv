@@ -1,0 +1,72 @@
+// Queue at the east end of the shared record bus.
+// The crossing's credits count its entries. The bus writes an entry directly through that
+// entry's strobe, and the entry counts as filled from the next cycle, when the registered
+// bus valid shows that it arrived. Every pop sends one credit back through a register.
+module gtpu_shared_queue #(
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             bus_valid,
+  input  logic [DEPTH-1:0] bus_write,
+  input  logic [127:0]     bus_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [127:0]     head_data,
+  output logic             next_valid,
+  output logic             credit_return
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [127:0]          storage [DEPTH];
+  logic                  arrived;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
+  logic                  not_empty;
+  logic [DEPTH-1:0]      read_select;
+
+  // storage
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (bus_write[entry]) begin
+        storage[entry] <= bus_data;
+      end
+    end
+  end
+
+  // fill level
+  // count leaves out the entry written on the last edge, which arrived covers. An entry
+  // written on this edge counts only from the next cycle, because bus_valid lands in a
+  // register first.
+  assign count_next = count + COUNT_BITS'(arrived) - COUNT_BITS'(pop);
+  assign head_valid = not_empty || arrived;
+  assign next_valid = count_next != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrived <= 1'b0;
+      count <= '0;
+      not_empty <= 1'b0;
+      read_select <= DEPTH'(1);
+      credit_return <= 1'b0;
+    end else begin
+      arrived <= bus_valid;
+      count <= count_next;
+      not_empty <= count_next != '0;
+      if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      credit_return <= pop;
+    end
+  end
+
+  // head
+  always_comb begin
+    head_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_data = head_data | (storage[entry] & {128{read_select[entry]}});
+    end
+  end
+
+endmodule
