@@ -23,6 +23,18 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+[[macro]]
+name = "gtpu_parser"
+lef = "build/gtpu_parser/views/gtpu_parser.lef"
+gds = "build/gtpu_parser/views/gtpu_parser.gds"
+lib = { slow = "build/gtpu_parser/views/gtpu_parser_slow.lib", typical = "build/gtpu_parser/views/gtpu_parser_typ.lib", fast = "build/gtpu_parser/views/gtpu_parser_fast.lib" }
+
+[[macro]]
+name = "gtpu_lane"
+lef = "build/gtpu_lane/views/gtpu_lane.lef"
+gds = "build/gtpu_lane/views/gtpu_lane.gds"
+lib = { slow = "build/gtpu_lane/views/gtpu_lane_slow.lib", typical = "build/gtpu_lane/views/gtpu_lane_typ.lib", fast = "build/gtpu_lane/views/gtpu_lane_fast.lib" }
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

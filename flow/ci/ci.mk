@@ -26,8 +26,23 @@ ci-early-lane: ci-lane-place
 ci-early-parser: parser-synth
 	signoff run signoff/gtpu_parser.toml --early $(parser_RESULTS)/1_2_yosys.v --out $(CI_OUT)/early-parser
 
+# The top's flow synthesizes against the routed partitions' views, which CI doesn't build.
+# Here the partitions are black boxes from their RTL, so the early run has their ports and no
+# arcs through them.
+CI_TOP_WORK = $(abspath $(CI_OUT)/top-synth)
+CI_TOP_NETLIST = $(CI_TOP_WORK)/results/asap7/gtpu_top/base/1_2_yosys.v
+CI_TOP_RTL = $(addprefix $(ROOT)/,$(sort $(wildcard rtl/top/*.sv rtl/parser/*.sv rtl/lane/*.sv)) \
+  $(sort $(wildcard tb/models/*.v)))
+ci-early-top:
+	rm -rf $(CI_TOP_WORK)
+	$(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(top_CONFIG) \
+	  WORK_HOME=$(CI_TOP_WORK) FLOW_VARIANT=base NUM_CORES=1 DONT_USE_CELLS='$(DONT_USE_CELLS)' -j1 \
+	  ADDITIONAL_LIBS= ADDITIONAL_LEFS= SYNTH_BLACKBOXES='gtpu_parser gtpu_lane' \
+	  SYNTH_SCRIPT=$(ROOT)/flow/ci/top_synth.tcl TOP_RTL='$(CI_TOP_RTL)' $(CI_TOP_NETLIST)
+	signoff run signoff/gtpu_top.toml --early $(CI_TOP_NETLIST) --out $(CI_OUT)/early-top
+
 .PHONY: ci-xprop
 ci-xprop:
 	$(MAKE) --no-print-directory check-xprop CHECK_OUT=$(CI_OUT)/checks
 
-CI_TARGETS += $(CI_FUNCTION) ci-early-lane ci-early-parser ci-xprop
+CI_TARGETS += $(CI_FUNCTION) ci-early-lane ci-early-parser ci-early-top ci-xprop
