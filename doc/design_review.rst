@@ -3,7 +3,8 @@ Ammonite-GTPU design review
 
 The plan was worked through concrete cases before design work began (rows R1 to R15),
 and the later changes to resets, the register path and miss handling were checked the
-same way (rows S1 to S6). A serious row would have lost or duplicated packets, hung an
+same way (rows S1 to S6), as was the register stage between the central crossing and the
+east strip (rows T1 to T4). A serious row would have lost or duplicated packets, hung an
 interface or missed a limit. Every row is covered by a run of the top testbench
 (``+test=NAME``), a run of the lane testbench, one of the Murphi models (Lane message
 model, Lane pipeline model) or a flow run.
@@ -182,3 +183,33 @@ wire (about 475 um, 330 ps buffered).
      - Budgets count from the mean clock arrival at the port registers, set in the
        constraints, and the integration notes publish that latency.
      - Port checks of the sign-off timing run
+   * - T1
+     - With two turns of four for the shared queue, lanes 0, 1 and 3 backlogged and lane
+       2 idle, lane 0 got six records in twelve cycles and lanes 1 and 3 three each. The
+       round-robin 4-to-1 merge of the requirements gives four each.
+     - moderate
+     - Each queue entry carries its lane bit, and the head asks for that lane's turn in a
+       plain four-lane round robin, formed in the cycle.
+     - Merge unit testbench (``make ci-merge-unit``, in CI), which checks the share of
+       every lane and failed on the two-turn merge; ``+test=catchup``
+   * - T2
+     - The plan's text read as if a late exception push could leave a packet counted
+       nowhere, so that two packets too many are admitted while ``exc_tready`` is low.
+     - moderate
+     - None needed in the design. A packet keeps its exception place from its last beat
+       until its pop is seen in the west, and a push only frees the descriptor place.
+       The plan now states the rule and the depth of both FIFOs.
+     - ``+test=miss_deadlock``, ``+test=exceptions``
+   * - T3
+     - ``EXCEPTIONS`` and ``MISS_DIVERTED`` count beside the register file and lag
+       their port events by two cycles, which the interface did not say.
+     - minor
+     - The interface states the events counted and the lag.
+     - ``+test=exceptions``, ``+test=miss_deadlock``
+   * - T4
+     - The crossing stage and the shared queue add about 1,000 cells to the top, above
+       its planned 10,300.
+     - minor
+     - The top's synthesis after the change sets its planned size.
+     - Top synthesis in the next top run
+

@@ -513,6 +513,10 @@ a write to an unmapped or read-only address is ignored and answered with SLVERR.
      - 0
      - Miss records sent on the descriptor stream
 
+``EXCEPTIONS`` counts a record when it is pushed into the exception FIFO and
+``MISS_DIVERTED`` a miss when it is loaded into the descriptor output register. Both
+count beside the register file, so a read shows an event two core cycles after it.
+
 Command status codes are 0 ``INSTALLED``, 1 ``REPLACED`` (the TEID was already
 installed; its held packets were dropped and its context restarted), 2 ``SET_FULL``,
 3 ``NOT_FOUND``, 4 ``REMOVED``, 5 ``READ``, 6 ``ABORTED`` (cut off by a core reset),

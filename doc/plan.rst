@@ -249,9 +249,12 @@ for each ``li_pop``. A head descriptor whose lane has no credit holds up those b
 it. A pending register command goes ahead of the descriptors when its lane has a credit.
 
 The parser never stalls, and either stream can receive a packet's record. Each packet
-therefore claims a place in both the distribution FIFO and the exception FIFO when its
-last beat is taken, and a claim is freed when its entry leaves. ``hdr_tready`` (the
-parser's ``hdr_accept``) is high only while one more packet can claim both.
+therefore claims a place in both the distribution FIFO and the exception FIFO (eight
+entries each) when its last beat is taken. When its record is pushed into one FIFO, the
+claim on the other is freed, and the claim that became an entry is freed when the entry
+leaves. ``hdr_tready`` (the parser's ``hdr_accept``) is high only while one more packet
+can claim both. An exception packet thus holds its exception place from its last beat
+until its pop is seen in the west, whatever the timing of its push.
 
 Egress merge
 ~~~~~~~~~~~~
@@ -273,12 +276,14 @@ strip and another at the crossing. A credit can be spent again four cycles after
 spent (crossing register, queue entry, and the two return registers), so the queue has
 four entries and passes one record per cycle.
 
-One round-robin arbiter in the east strip takes one record per cycle for ``desc_*`` from
-the shared queue and the FIFOs of lanes 1 and 3. It steps through four turns, of which
-the shared queue has two, so each of four backlogged lanes gets a quarter of the stream.
-When only one lane at the crossing and one in the east strip are backlogged, the lane at
-the crossing gets two records for each one of the other. Records of one lane keep their
-order.
+Each queue entry keeps a bit that names its lane, and the queue's head asks for the turn
+of that lane. One round-robin arbiter in the east strip then serves the four lanes, one
+record per cycle for ``desc_*``, from the shared queue and the FIFOs of lanes 1 and 3.
+The grant goes to the first lane after the last one served whose head is waiting, and is
+formed in the cycle from the heads. The queue's next head is not known a cycle ahead
+while records stream in, and a grant registered from a guess left a bubble each time the
+head's lane changed. Every backlogged lane gets an equal share (lanes 0, 1 and 3 a third
+each, for example), and records of one lane keep their order.
 
 Without back-pressure, a record is on ``desc_tdata`` two cycles after the lane's
 ``le_valid`` for lanes 1 and 3, and four cycles after it for lanes 0 and 2, since the
@@ -291,7 +296,8 @@ Parser exception records cross the die as two 64-bit halves and land in two regi
 the east strip that ``pe_valid`` alone loads. Once both halves have landed, the record
 is pushed into the exception FIFO, where its claim has kept a place for it. The FIFO's
 push and pop go back to the claim count in the west through a register at each end, so
-they arrive two cycles late, which only overstates the claims. The
+they arrive two cycles late. A late push frees the packet's descriptor place late, and a
+late pop its exception place, so both only overstate the claims. The
 output register of the exception stream takes either the head of that FIFO or a miss from
 the merge, and the two take turns when both are waiting. A miss that finds the register
 full leaves on the descriptor stream instead and ``MISS_DIVERTED`` counts it. A full
@@ -623,9 +629,9 @@ parser. Its 12 um hold 250 tracks on M4 (48 nm pitch) and 187 on M6 (64 nm pitch
 after the power grid and the router's reserve we count on about 300 long-haul tracks. The
 west half carries the request bus (about 92 signals), the merged response of lanes 1 and
 3 (33), the exception halves (about 65) and three event lines from the east strip, about
-195 in all. The east half carries the shared record bus of lanes 0 and 2 (134 with its
-valid, four write strobes and the credit return), the exception halves and the event
-lines, about 205 in all. The first global route of the top must confirm this. If it does
+195 in all. The east half carries the shared record bus of lanes 0 and 2 (135 with its
+valid, lane bit, four write strobes and the credit return), the exception halves and the
+event lines, about 205 in all. The first global route of the top must confirm this. If it does
 not hold, the next step is routing strips along the north and south die edges.
 
 Budgets

@@ -41,8 +41,17 @@ ci-early-top:
 	  SYNTH_SCRIPT=$(ROOT)/flow/ci/top_synth.tcl TOP_RTL='$(CI_TOP_RTL)' $(CI_TOP_NETLIST)
 	signoff run signoff/gtpu_top.toml --early $(CI_TOP_NETLIST) --out $(CI_OUT)/early-top
 
+# unit testbench of the egress merge
+MERGE_UNIT_RTL = rtl/gtpu_pkg.sv $(addprefix rtl/top/gtpu_,merge.sv crossing.sv shared_queue.sv \
+  record_buffer.sv fifo.sv stream_register.sv)
+.PHONY: ci-merge-unit
+ci-merge-unit:
+	verilator --binary --timing -j 1 -Wno-fatal --Mdir $(CI_OUT)/merge-unit $(MERGE_UNIT_RTL) \
+	  tb/unit/gtpu_merge_tb.sv --top-module gtpu_merge_tb -o gtpu_merge_tb > $(CI_OUT)/merge-unit.log
+	$(CI_OUT)/merge-unit/gtpu_merge_tb
+
 .PHONY: ci-xprop
 ci-xprop:
 	$(MAKE) --no-print-directory check-xprop CHECK_OUT=$(CI_OUT)/checks
 
-CI_TARGETS += $(CI_FUNCTION) ci-early-lane ci-early-parser ci-early-top ci-xprop
+CI_TARGETS += $(CI_FUNCTION) ci-early-lane ci-early-parser ci-early-top ci-merge-unit ci-xprop

@@ -1,8 +1,9 @@
 // Crossing stage of the shared record bus of lanes 0 and 2.
 // Both lanes' record FIFOs sit at the central crossing. A round-robin choice between their
 // heads loads the bus register, which drives the shared record bus east to the shared
-// queue, and a record leaves only while a credit for a queue entry is left. The queue
-// returns one credit per record that it passes on, registered at both ends of the wire.
+// queue with a bit that names the lane, and a record leaves only while a credit for a
+// queue entry is left. The queue returns one credit per record that it passes on,
+// registered at both ends of the wire.
 module gtpu_crossing #(
   parameter int DEPTH = 3,
   parameter int CREDITS = 4
@@ -18,6 +19,7 @@ module gtpu_crossing #(
   output logic               bus_valid,
   output logic [CREDITS-1:0] bus_write,
   output logic [127:0]       bus_data,
+  output logic               bus_lane2,
   input  logic               credit_return
 );
 
@@ -44,8 +46,7 @@ module gtpu_crossing #(
     .le_ready   (lane0_ready),
     .pop        (send && !pick_lane2),
     .head_valid (lane0_head_valid),
-    .head_data  (lane0_head),
-    .next_valid ()
+    .head_data  (lane0_head)
   );
 
   gtpu_record_buffer #(.DEPTH(DEPTH)) u_lane2_buffer (
@@ -56,8 +57,7 @@ module gtpu_crossing #(
     .le_ready   (lane2_ready),
     .pop        (send && pick_lane2),
     .head_valid (lane2_head_valid),
-    .head_data  (lane2_head),
-    .next_valid ()
+    .head_data  (lane2_head)
   );
 
   // credits
@@ -113,6 +113,7 @@ module gtpu_crossing #(
   always_ff @(posedge clk) begin
     if (send) begin
       bus_data <= pick_lane2 ? lane2_head : lane0_head;
+      bus_lane2 <= pick_lane2;
     end
   end
 

@@ -2,6 +2,7 @@
 // The crossing's credits count its entries. The bus writes an entry directly through that
 // entry's strobe, and the entry counts as filled from the next cycle, when the registered
 // bus valid shows that it arrived. Every pop sends one credit back through a register.
+// Each entry keeps the lane bit, so that the merge can serve the head as lane 0 or lane 2.
 module gtpu_shared_queue #(
   parameter int DEPTH = 4
 ) (
@@ -10,16 +11,18 @@ module gtpu_shared_queue #(
   input  logic             bus_valid,
   input  logic [DEPTH-1:0] bus_write,
   input  logic [127:0]     bus_data,
+  input  logic             bus_lane2,
   input  logic             pop,
   output logic             head_valid,
   output logic [127:0]     head_data,
-  output logic             next_valid,
+  output logic             head_lane2,
   output logic             credit_return
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [127:0]          storage [DEPTH];
+  logic [DEPTH-1:0]      lane2;
   logic                  arrived;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
@@ -31,6 +34,7 @@ module gtpu_shared_queue #(
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (bus_write[entry]) begin
         storage[entry] <= bus_data;
+        lane2[entry] <= bus_lane2;
       end
     end
   end
@@ -41,7 +45,6 @@ module gtpu_shared_queue #(
   // register first.
   assign count_next = count + COUNT_BITS'(arrived) - COUNT_BITS'(pop);
   assign head_valid = not_empty || arrived;
-  assign next_valid = count_next != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -68,5 +71,7 @@ module gtpu_shared_queue #(
       head_data = head_data | (storage[entry] & {128{read_select[entry]}});
     end
   end
+
+  assign head_lane2 = |(lane2 & read_select);
 
 endmodule
