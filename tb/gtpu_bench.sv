@@ -1347,6 +1347,127 @@ package gtpu_bench_pkg;
       end
     endtask
 
+    // Aged releases of every held pattern that decides where expected lands: for each expected
+    // slot, one packet held at each distance and every pair of distances, 224 in all. Each lane
+    // gives fourteen sessions in consecutive sets, which the sweep releases in consecutive
+    // cycles. The session just before each boundary of a handle word holds a slot taken in turn,
+    // so a handle read that returns the next session's word would show.
+    localparam int PATTERN_SESSIONS = 14;
+
+    typedef struct packed {
+      logic [2:0] expected_slot;
+      logic [2:0] near;
+      logic [2:0] far;
+    } hold_pattern_t;
+
+    function automatic bit pattern_holds(input hold_pattern_t pattern, input logic [2:0] slot);
+      return pattern.expected_slot + pattern.near == slot || pattern.expected_slot + pattern.far == slot;
+    endfunction
+
+    task automatic aging_patterns();
+      hold_pattern_t pool[$];
+      hold_pattern_t chosen[4][PATTERN_SESSIONS];
+      bit active[4][PATTERN_SESSIONS];
+      logic [31:0] group[4][PATTERN_SESSIONS];
+      logic [15:0] expected[4][PATTERN_SESSIONS];
+      int first[4];
+      int patterns;
+      int wanted;
+      int aged_before;
+
+      // near equal to far is a single held packet
+      for (int near = 1; near <= 7; near++)
+        for (int far = near; far <= 7; far++)
+          for (int b = 0; b < 8; b++) begin
+            hold_pattern_t pattern;
+            pattern.expected_slot = 3'(b);
+            pattern.near = 3'(near);
+            pattern.far = 3'(far);
+            pool.push_back(pattern);
+          end
+      patterns = pool.size();
+
+      // A timeout of two ticks keeps the sweep off a session until both of its packets are held.
+      reg_write(REG_TIMEOUT, 32'd2);
+      for (int lane = 0; lane < 4; lane++) begin
+        first[lane] = free_sets(lane, 3, PATTERN_SESSIONS);
+        for (int p = 0; p < PATTERN_SESSIONS; p++) begin
+          group[lane][p] = new_teid_for(lane, first[lane] + p);
+          install(group[lane][p], 4'(p), 6'(4 * lane + p));
+          void'(send_next(group[lane][p]));
+          expected[lane][p] = next_seq[group[lane][p]];
+        end
+      end
+      wanted = 0;
+      aged_before = aged_seen;
+
+      while (pool.size() > 0) begin
+        // patterns for this round
+        for (int lane = 0; lane < 4; lane++)
+          for (int p = 0; p < PATTERN_SESSIONS; p++) begin
+            int pick;
+            active[lane][p] = pool.size() > 0;
+            if (!active[lane][p])
+              continue;
+            pick = 0;
+            if ((first[lane] + p) % 4 == 3 && p < PATTERN_SESSIONS - 1) begin
+              foreach (pool[i])
+                if (pattern_holds(pool[i], 3'(wanted))) begin
+                  pick = i;
+                  break;
+                end
+              wanted = (wanted + 1) % 8;
+            end
+            chosen[lane][p] = pool[pick];
+            pool.delete(pick);
+          end
+
+        // a far-ahead packet puts expected in the pattern's slot
+        for (int lane = 0; lane < 4; lane++)
+          for (int p = 0; p < PATTERN_SESSIONS; p++) begin
+            logic [15:0] jump;
+            if (!active[lane][p])
+              continue;
+            wait_source_below(8);
+            jump = expected[lane][p] + 16'd8;
+            jump = jump + 16'(3'(chosen[lane][p].expected_slot - 3'd1 - jump[2:0]));
+            void'(send_seq(group[lane][p], jump));
+            expected[lane][p] = jump + 16'd1;
+          end
+
+        // holds in reverse sweep order, so no later session of a lane is younger
+        for (int p = PATTERN_SESSIONS - 1; p >= 0; p--)
+          for (int lane = 0; lane < 4; lane++) begin
+            if (!active[lane][p])
+              continue;
+            wait_source_below(8);
+            void'(send_seq(group[lane][p], expected[lane][p] + 16'(chosen[lane][p].far)));
+            if (chosen[lane][p].near != chosen[lane][p].far)
+              void'(send_seq(group[lane][p], expected[lane][p] + 16'(chosen[lane][p].near)));
+          end
+        wait_released(5 * 1024);
+
+        // expected now stands after the last one released
+        for (int lane = 0; lane < 4; lane++)
+          for (int p = 0; p < PATTERN_SESSIONS; p++) begin
+            logic [15:0] after;
+            if (!active[lane][p])
+              continue;
+            wait_source_below(8);
+            after = expected[lane][p] + 16'(chosen[lane][p].far) + 16'd1;
+            void'(send_seq(group[lane][p], after + 16'd1));
+            void'(send_seq(group[lane][p], after));
+            expected[lane][p] = after + 16'd2;
+          end
+      end
+      drain(1000);
+      expect_seen(aged_seen - aged_before == patterns,
+                  $sformatf("one aged release for each of the %0d held patterns (got %0d)", patterns, aged_seen - aged_before));
+      for (int lane = 0; lane < 4; lane++)
+        for (int p = 0; p < PATTERN_SESSIONS; p++)
+          next_seq[group[lane][p]] = expected[lane][p];
+    endtask
+
     task automatic test_aging();
       logic [31:0] t[0:5];
       logic [15:0] s;
@@ -1428,6 +1549,7 @@ package gtpu_bench_pkg;
           for (int j = 0; j < AGING_GROUP; j++)
             read_context(group[lane][j]);
       end
+      aging_patterns();
       expect_seen(aged_seen >= 3, "three aged releases");
       reg_write(REG_CONTROL, 32'd0);
       for (int lane = 0; lane < 4; lane++)
