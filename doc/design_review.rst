@@ -189,7 +189,8 @@ wire (about 475 um, 330 ps buffered).
        round-robin 4-to-1 merge of the requirements gives four each.
      - moderate
      - Each queue entry carries its lane bit, and the head asks for that lane's turn in a
-       plain four-lane round robin, formed in the cycle.
+       plain four-lane round robin. An entry becomes the head two cycles after it is
+       written, so the registered grant knows the next head's lane a cycle ahead.
      - Merge unit testbench (``make ci-merge-unit``, in CI), which checks the share of
        every lane and failed on the two-turn merge; ``+test=catchup``
    * - T2

@@ -418,8 +418,8 @@ against descriptor records, interleave in an order that is free.
 From a lane's input, an in-order packet's ``FORWARD`` record is ready at cycle 8 and
 the ``RELEASE`` record for the packets it frees at cycle 9. A lane accepts one request
 per cycle. Without back-pressure, a ready record reaches ``desc_tdata`` or ``exc_tdata``
-two cycles later from lanes 1 and 3 and four cycles later from lanes 0 and 2, whose
-records cross the block to the east edge through one more register at each end.
+two cycles later from lanes 1 and 3 and five cycles later from lanes 0 and 2, whose
+records cross the block to the east edge through a register at the crossing and a queue.
 
 Registers
 ---------

@@ -272,22 +272,23 @@ channel into the shared queue in the east strip. The crossing sends a record onl
 it holds a credit for a queue entry. It also keeps the queue's write pointer and sends
 one write strobe per entry, so each strobe lands directly on its entry's load enable. The
 queue returns one credit for each record it passes on, through a register in the east
-strip and another at the crossing. A credit can be spent again four cycles after it was
-spent (crossing register, queue entry, and the two return registers), so the queue has
-four entries and passes one record per cycle.
+strip and another at the crossing. An entry becomes the queue's head two cycles after it
+is written, once its registered valid has been counted, so that the lane of the next head
+is always known from stored bits a cycle ahead. A credit can then be spent again five
+cycles after it was spent (crossing register, queue entry, count, and the two return
+registers), so the queue has five entries and passes one record per cycle.
 
 Each queue entry keeps a bit that names its lane, and the queue's head asks for the turn
 of that lane. One round-robin arbiter in the east strip then serves the four lanes, one
 record per cycle for ``desc_*``, from the shared queue and the FIFOs of lanes 1 and 3.
-The grant goes to the first lane after the last one served whose head is waiting, and is
-formed in the cycle from the heads. The queue's next head is not known a cycle ahead
-while records stream in, and a grant registered from a guess left a bubble each time the
-head's lane changed. Every backlogged lane gets an equal share (lanes 0, 1 and 3 a third
-each, for example), and records of one lane keep their order.
+Its grant is a register, set from the heads that each source will have after the edge,
+and it moves on after a record leaves or when its lane has no head. Every backlogged
+lane gets an equal share (lanes 0, 1 and 3 a third each, for example), and records of
+one lane keep their order.
 
 Without back-pressure, a record is on ``desc_tdata`` two cycles after the lane's
-``le_valid`` for lanes 1 and 3, and four cycles after it for lanes 0 and 2, since the
-crossing register and the shared queue add a cycle each.
+``le_valid`` for lanes 1 and 3, and five cycles after it for lanes 0 and 2, since the
+crossing register adds a cycle and the shared queue two.
 
 Exception arbiter and FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

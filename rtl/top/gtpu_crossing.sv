@@ -6,7 +6,7 @@
 // registered at both ends of the wire.
 module gtpu_crossing #(
   parameter int DEPTH = 3,
-  parameter int CREDITS = 4
+  parameter int CREDITS = 5
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -46,7 +46,8 @@ module gtpu_crossing #(
     .le_ready   (lane0_ready),
     .pop        (send && !pick_lane2),
     .head_valid (lane0_head_valid),
-    .head_data  (lane0_head)
+    .head_data  (lane0_head),
+    .next_valid ()
   );
 
   gtpu_record_buffer #(.DEPTH(DEPTH)) u_lane2_buffer (
@@ -57,12 +58,13 @@ module gtpu_crossing #(
     .le_ready   (lane2_ready),
     .pop        (send && pick_lane2),
     .head_valid (lane2_head_valid),
-    .head_data  (lane2_head)
+    .head_data  (lane2_head),
+    .next_valid ()
   );
 
   // credits
-  // A returned credit can be spent in the cycle it lands here, four cycles after it was
-  // spent, so four credits keep one record per cycle moving.
+  // A returned credit can be spent in the cycle it lands here, five cycles after it was
+  // spent, so five credits keep one record per cycle moving.
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_back <= 1'b0;

@@ -2,14 +2,14 @@
 // Records of lanes 0 and 2 pass the crossing stage, which sends them under credit along the
 // mid channel to the shared queue in the east strip. One round-robin arbiter there takes a
 // record per cycle over the four lanes, from the shared queue and the FIFOs of lanes 1 and
-// 3, and the queue's head asks for the turn of the lane that sent it. A MISS goes to the exception stream when that can take it,
-// else to the descriptor stream and is counted, so a stalled control-plane path never
-// stops a lane.
+// 3, and the queue's head asks for the turn of the lane that sent it. A MISS goes to the
+// exception stream when that can take it, else to the descriptor stream and is counted,
+// so a stalled control-plane path never stops a lane.
 module gtpu_merge
   import gtpu_pkg::*;
 #(
   parameter int DEPTH = 3,
-  parameter int CREDITS = 4
+  parameter int CREDITS = 5
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -36,14 +36,16 @@ module gtpu_merge
   logic               shared_credit;
   logic               queue_valid;
   logic               queue_lane2;
+  logic               queue_next;
+  logic               queue_next_lane2;
   logic [3:0]         turn_valid;
   logic [127:0]       queue_head;
   logic [127:0]       lane1_head;
   logic [127:0]       lane3_head;
   logic [3:0]         turn_miss;
   logic [3:0]         turn_take;
+  logic [3:0]         turn_next;
   logic [3:0]         grant;
-  logic [3:0]         served;
   logic               miss_room;
   logic               selected_valid;
   logic [127:0]       selected_data;
@@ -92,11 +94,15 @@ module gtpu_merge
     .head_valid    (queue_valid),
     .head_data     (queue_head),
     .head_lane2    (queue_lane2),
+    .next_valid    (queue_next),
+    .next_lane2    (queue_next_lane2),
     .credit_return (shared_credit)
   );
 
   assign turn_valid[0] = queue_valid && !queue_lane2;
   assign turn_valid[2] = queue_valid && queue_lane2;
+  assign turn_next[0] = queue_next && !queue_next_lane2;
+  assign turn_next[2] = queue_next && queue_next_lane2;
 
   gtpu_record_buffer #(.DEPTH(DEPTH)) u_lane1_buffer (
     .clk        (clk),
@@ -106,7 +112,8 @@ module gtpu_merge
     .le_ready   (le_ready[1]),
     .pop        (turn_take[1]),
     .head_valid (turn_valid[1]),
-    .head_data  (lane1_head)
+    .head_data  (lane1_head),
+    .next_valid (turn_next[1])
   );
 
   gtpu_record_buffer #(.DEPTH(DEPTH)) u_lane3_buffer (
@@ -117,7 +124,8 @@ module gtpu_merge
     .le_ready   (le_ready[3]),
     .pop        (turn_take[3]),
     .head_valid (turn_valid[3]),
-    .head_data  (lane3_head)
+    .head_data  (lane3_head),
+    .next_valid (turn_next[3])
   );
 
   // granted head
@@ -147,27 +155,24 @@ module gtpu_merge
   assign turn_take = grant & turn_valid & ((turn_miss & {4{miss_room}}) | (~turn_miss & {4{desc_load}}));
 
   // round-robin grant
-  // The grant goes to the first lane after the last one served whose head is waiting, and
-  // stays there until that record leaves. It is formed in the cycle from the heads, since
-  // the shared queue's next head lane is not known a cycle ahead while records stream in.
-  function automatic logic [3:0] first_after(input logic [3:0] request, input logic [3:0] last);
-    first_after = '0;
+  // The grant stays on a head that can't leave yet and moves on after a record leaves or
+  // when its lane has no head, to the next lane after it that will have one.
+  function automatic logic [3:0] next_grant(input logic [3:0] request, input logic [3:0] current);
+    next_grant = current;
     for (int step = 4; step >= 1; step--) begin
       for (int slot = 0; slot < 4; slot++) begin
-        if (last[slot] && request[(slot + step) % 4]) begin
-          first_after = 4'b0001 << ((slot + step) % 4);
+        if (current[slot] && request[(slot + step) % 4]) begin
+          next_grant = 4'b0001 << ((slot + step) % 4);
         end
       end
     end
   endfunction
 
-  assign grant = first_after(turn_valid, served);
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      served <= 4'b1000;
-    end else if (take) begin
-      served <= grant;
+      grant <= 4'b0001;
+    end else if (take || !selected_valid) begin
+      grant <= next_grant(turn_next, grant);
     end
   end
 

@@ -9,7 +9,8 @@ module gtpu_record_buffer #(
   output logic         le_ready,
   input  logic         pop,
   output logic         head_valid,
-  output logic [127:0] head_data
+  output logic [127:0] head_data,
+  output logic         next_valid
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -33,6 +34,7 @@ module gtpu_record_buffer #(
   );
 
   assign count_next = count + COUNT_BITS'(le_valid) - COUNT_BITS'(pop);
+  assign next_valid = count_next != '0;
 
   // le_ready
   // A lane may send a record in the cycle after le_ready is high, so besides the entries

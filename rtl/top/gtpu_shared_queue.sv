@@ -1,8 +1,9 @@
 // Queue at the east end of the shared record bus.
 // The crossing's credits count its entries. The bus writes an entry directly through that
-// entry's strobe, and the entry counts as filled from the next cycle, when the registered
-// bus valid shows that it arrived. Every pop sends one credit back through a register.
-// Each entry keeps the lane bit, so that the merge can serve the head as lane 0 or lane 2.
+// entry's strobe, and the entry becomes the head only two cycles later, once the registered
+// bus valid has been counted. The merge's registered grant then knows the lane of the next
+// head a cycle ahead from stored lane bits alone. Every pop sends one credit back through
+// a register.
 module gtpu_shared_queue #(
   parameter int DEPTH = 4
 ) (
@@ -16,6 +17,8 @@ module gtpu_shared_queue #(
   output logic             head_valid,
   output logic [127:0]     head_data,
   output logic             head_lane2,
+  output logic             next_valid,
+  output logic             next_lane2,
   output logic             credit_return
 );
 
@@ -23,6 +26,7 @@ module gtpu_shared_queue #(
 
   logic [127:0]          storage [DEPTH];
   logic [DEPTH-1:0]      lane2;
+  logic [DEPTH-1:0]      following;
   logic                  arrived;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
@@ -40,11 +44,10 @@ module gtpu_shared_queue #(
   end
 
   // fill level
-  // count leaves out the entry written on the last edge, which arrived covers. An entry
-  // written on this edge counts only from the next cycle, because bus_valid lands in a
-  // register first.
+  // count leaves out the entry written on the last edge, which arrived covers.
   assign count_next = count + COUNT_BITS'(arrived) - COUNT_BITS'(pop);
-  assign head_valid = not_empty || arrived;
+  assign head_valid = not_empty;
+  assign next_valid = count_next != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,7 +61,7 @@ module gtpu_shared_queue #(
       count <= count_next;
       not_empty <= count_next != '0;
       if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        read_select <= following;
       end
       credit_return <= pop;
     end
@@ -72,6 +75,9 @@ module gtpu_shared_queue #(
     end
   end
 
+  // lane of the head, now and after this edge
+  assign following = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
   assign head_lane2 = |(lane2 & read_select);
+  assign next_lane2 = pop ? |(lane2 & following) : head_lane2;
 
 endmodule

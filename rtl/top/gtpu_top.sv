@@ -53,7 +53,7 @@ module gtpu_top
   localparam int DESCRIPTOR_DEPTH = 8;
   localparam int EXCEPTION_DEPTH = 8;
   localparam int RECORD_DEPTH = 3;
-  localparam int CROSSING_CREDITS = 4;
+  localparam int CROSSING_CREDITS = 5;
 
   // clocks and resets
   logic       reg_clk;
