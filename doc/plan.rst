@@ -742,15 +742,15 @@ gave the counts below, each from the run named beside it.
    * - ``gtpu_top``, own logic
      - 1
      - 11,000
-     - 10,307 (top-place-1)
+     - 10,307 (top-place-1); 12,165 with the crossing stage (top-place-4)
    * - Unique cells
      -
      - 51,000
-     - 46,929
+     - 46,929; 48,787
    * - All instances
      -
      - 111,000
-     - 102,978
+     - 102,978; 104,836
 
 ``REORDER_SLOTS`` stays at 8. It brings the lane nearest its planned size, and 4 would
 remove four handle macros and narrow the window logic, taking the lane further
@@ -759,7 +759,10 @@ the place of the load-enable multiplexers that the estimate had counted. We pad 
 and correct the plan instead: the planned sizes are now 18,000 cells for the parser,
 18,700 for each lane and 10,300 for the top's own logic, 103,000 in all, and the
 outlines are derived from the placed cell area of these runs (the growth from synthesis
-to placement is measured in ``flow/common/outline.tcl``).
+to placement is measured in ``flow/common/outline.tcl``). The register stage between the
+central crossing and the east strip (see Egress merge) then added about 1,860 cells to
+the top, whose planned size is now 12,200, 105,000 in all. The top's outline follows
+from the partitions and channels, not from its own cells, so it is unchanged.
 
 Each lane instance holds 14 SRAM macros, 56 in all.
 

@@ -89,3 +89,12 @@ area is placed standard-cell area in um2.
      - 0
      - 0
      - 3,615
+   * - `top-place-4 <top-place-4.rst>`_
+     - gtpu_top
+     - placement, global route
+     - -30.9
+     - -216.0
+     - -204.4 (before repair)
+     - 0
+     - not run
+     - 3,080
