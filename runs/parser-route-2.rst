@@ -38,7 +38,9 @@ tree, and the hold margin is 15 ps.
      - 160.2
      - 131.0
 
-Clock skew 40.1 ps, port skew 9.8 ps, clock slew at TT 24.1 ps. Placed cells 21,381 (16,692
+Clock skew 40.1 ps, port skew 9.8 ps, clock slew at TT 24.1 ps. The flow's final report
+(``make parser-final-report``) gives an insertion delay of 203.3 to 226.2 ps at SS and
+124.0 to 143.2 ps at FF, inside the partition budget of 250 ps. Placed cells 21,381 (16,692
 logic cells at synthesis), cell area 3,615 um2, utilization 59.5%, wire length 120,414 um,
 no router or DRC violation, IR drop 0.13% (0.88 mV) with the supply at the block's M6 pins,
 5.51 mW over the workload run. Coverage 100% of lines and branches; mutants 100% caught (85%
