@@ -10,21 +10,23 @@ stream beside them. Software installs sessions and reads counters over AXI4-Lite
 south edge. The block takes one packet every two cycles at 0.96 GHz, and is to reach
 1.0 GHz by a timing ECO.
 
-![top level placed](runs/img/top-place-1.png)
+![top level placed](runs/img/top-place-4.png)
 
-*The top level after placement (run top-place-1): the parser on the west edge, the four
-lanes in a 2 x 2 array, the top's own logic in the channels and the east strip.*
+*The top level after placement (run top-place-4): the parser on the west edge, the four
+lanes in a 2 x 2 array, the top's own cells in the channels and the east strip, coloured
+by unit.*
 
-| Level | Instances | Cells, first synthesis | Macros |
+| Level | Instances | Cells, synthesis | Macros |
 |---|---|---|---|
 | gtpu_parser | u_parser | 17,939 (parser-place-1) | none |
 | gtpu_lane | u_lane0 to u_lane3 | 18,683 each (lane-place-1) | 2 fakeram_256x64 and 12 fakeregfile_128x64 each, 56 in all |
-| gtpu_top | top | 10,307 of its own (top-place-1) | the five partitions |
+| gtpu_top | top | 12,165 of its own (top-place-4) | the five partitions |
 
 ## Targets and results
 
 Figures come from the runs named beside them (records in runs/) or from the sign-off
-command's function checks, as `make ci` ran them on the commit that added the merge pop change. SRAM timing rests on
+command's function checks on commit 2d4a16d, which added the registered four-lane merge
+(`signoff run ... --only lock,design,bench,coverage,mutants`). SRAM timing rests on
 typical-only views and is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -32,36 +34,37 @@ typical-only views and is an estimate.
 | Throughput into the block | 2 cycles per packet | 2.000 | bench `+test=workload` |
 | Lane catch-up | 1 cycle per descriptor | 1.000 | bench `+test=catchup` |
 | Lane input to release, full burst | 10 cycles | 8 (forward record 7) | lane bench `+test=latency` |
+| Egress merge share | round robin over four lanes | equal shares in every mix of backlogged lanes | merge unit testbench |
 | Setup WNS at SS after placement, lane | no worse than -52 ps | +183.5 ps | lane-place-1 |
 | Setup WNS at SS after placement, parser | no worse than -52 ps | +255.7 ps | parser-place-1 |
-| Setup WNS at SS after placement, top | no worse than -52 ps | -71.7 ps on the merge's shared record bus (missed) | top-place-3 |
+| Setup WNS at SS after placement, top | no worse than -52 ps | -30.9 ps | top-place-4 |
 | Utilization, lane | 54% | 53.66% | lane-place-1 |
 | Utilization, parser | 52% | 51.92% | parser-place-1 |
-| Top outline | 2:1, channels of at most 12 um | 447.12 x 223.56 um, channels 11.88 to 11.95 um | top-place-1 |
-| Mid channel (finding R7) | no overflow | 0 overflow, M4 at 55% in its busier half | top-place-1 |
-| Flops behind clock gates | at least 90% | lane 98.8%, parser 99.7% | lane-place-1, parser-place-1 |
-| SLVT share | at most 35% | lane 4.4%, parser 11.1% | lane-place-1, parser-place-1 |
-| Partition insertion delay | 250 ps | parser 244.4 ps, lane 279.9 ps (missed) | parser-route-1, lane-route-1 |
-| Clock skew | 100 ps | parser 23.6 ps, lane 97.5 ps (each partition alone) | parser-route-1, lane-route-1 |
-| Setup and hold after routing, func, SS and FF | 0 ps | lane +77.5 / +6.2 ps; parser +178.3 / -184.5 ps (missed) | lane-route-1, parser-route-1 |
-| Coverage, lines and branches | 90% | lane 100/100%, parser 100/100%, top 99.7/99.4% | sign-off coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 27 and 18, lane 28 and 20, parser 30 and 17 | sign-off mutants check |
+| Top outline | 2:1, channels of at most 12 um | 447.12 x 223.56 um, channels 11.88 to 11.96 um | top-place-1, top-place-4 |
+| Mid channel (finding R7) | no overflow | 0 overflow; 112 and 208 nets across its halves | top-place-4 |
+| Flops behind clock gates | at least 90% | lane 98.8%, parser 99.7%, top 97.8% | lane-place-1, parser-place-1, top-place-4 |
+| SLVT share | at most 35% | lane 4.4%, parser 11.1%, top 6.8% | lane-place-1, parser-place-1, top-place-4 |
+| Partition insertion delay | 250 ps | parser 226.2 ps at SS; lane 279.9 ps (missed) | parser-route-2, lane-route-1 |
+| Clock skew | 100 ps | parser 22.9 ps, lane 97.5 ps (each partition alone) | parser-route-2, lane-route-1 |
+| Setup and hold after routing, SS and FF | 0 ps | parser +176.8 / +7.9 ps; lane +77.5 / -122.9 ps in shift mode (missed) | parser-route-2, lane-route-1 |
+| Whole sign-off | SIGNOFF PASS | parser PASS; lane and top not run yet | parser-route-2 |
+| Coverage, lines and branches | 90% | lane 100/99.5%, parser 100/100%, top 99.5/99.0% | sign-off coverage check |
+| Mutants caught (own bench at a release) | 26 of 30, 14 of 20 in control | top 27 and 19, lane 27 and 19 (top bench alone), parser 30 and 17 | sign-off mutants check |
 
 ## Status
 
-Closed: the specification and interface (doc/), the review table, the Murphi models of
-the lane (`make -C model`, outside CI), the RTL of every unit at full size, the reference
-model and the top testbench (twelve runs, all passing at every level, with coverage and
-mutants over their bars), the lane testbench, placement of both partitions within the
-period, and the top placed and globally routed on its planned floorplan.
+Closed: the specification and interface (doc/), the review table (rows R1 to R15, S1 to
+S6 and T1 to T4), the Murphi models of the lane (`make -C model`, outside CI), the RTL of
+every unit at full size, the reference model and the top testbench (twelve runs, all
+passing at every level, with coverage and mutants over their bars, the lane's by the top
+bench alone), the lane testbench, the merge unit testbench, placement of every level
+within 5% of the period at SS, and the top placed and globally routed on its planned
+floorplan without overflow. The parser is routed to GDS and passes the whole sign-off in
+both modes (SIGNOFF PASS, parser-route-2).
 
-Open: the top's placed timing (top-place-3: -71.7 ps at SS on the merge's shared record
-bus, against -52 ps; the bus needs a register stage at the crossing); hold on the parser's
-header inputs (parser-route-1: -184.5 ps at SS); the lane's insertion delay (279.9 ps
-against 250) and its shift-mode hold at FF (lane-route-1: -122.9 ps); the top's clock
-tree and route; the full sign-off run of every level, so no level is signed off; the
-ECO. Both partitions are routed to GDS with no router violation. Pending items of the sign-off
-command stand in signoff/pending.
+Open: the lane's insertion delay (279.9 ps against 250) and its shift-mode hold at FF
+(lane-route-1: -122.9 ps); the top's clock tree and route; the whole sign-off of the lane
+and the top; the ECO. Pending items of the sign-off command stand in signoff/pending.
 
 ## Repository
 
@@ -90,6 +93,6 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 The test command is `make -j 6 ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks at every level, the lane's
 flow through placement with its constraint gate and floorplan check, early sign-off of
-the lane (placed) and the parser (synthesized), and the four-state reset check. Early
-sign-off of the top is not in CI yet, because the top's synthesis needs views of the
-partitions.
+the lane (placed), the parser (synthesized) and the top (synthesized with the partitions
+as black boxes from their RTL, so that paths through them are not judged there), the
+merge unit testbench and the four-state reset check.
