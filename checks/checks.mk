@@ -63,21 +63,37 @@ FLAT_SDC_PREFIX ?= constraints/gtpu_top_
 check-flat-timing:
 	$(CHECKS)/flat_timing.sh -o $(CHECK_OUT)/flat -n "$(FLAT_NETLISTS)" -p "$(FLAT_SPEFS)" -c $(FLAT_SDC_PREFIX)
 
-# idle standard-cell power against the workload's, at most 15%
+# activity of the final netlists under the bench's workload and idle runs, rebuilt when a
+# netlist, the bench or these scripts change
 POWER_NETLISTS ?= $(CHECK_NETLISTS)
-POWER_SPEFS ?= $(CHECK_SPEFS)
-POWER_SDC ?= constraints/gtpu_top_func.sdc
+POWER_MODELS ?= $(CHECK_MODELS)
+POWER_BENCH ?= rtl/gtpu_pkg.sv tb/gtpu_stimulus.sv tb/gtpu_model.sv tb/gtpu_bench.sv tb/gtpu_tb.sv
+POWER_JOBS ?= 3
 POWER_WORKLOAD_VCD ?= build/gtpu_top/power/workload.vcd
 POWER_IDLE_VCD ?= build/gtpu_top/power/idle.vcd
+$(POWER_WORKLOAD_VCD) $(POWER_IDLE_VCD) &: $(wildcard $(POWER_NETLISTS) $(POWER_MODELS) $(POWER_BENCH)) \
+    $(CHECKS)/power_activity.sh $(CHECKS)/power_window.sv $(CHECKS)/kit_models.sh
+	$(CHECKS)/power_activity.sh -o $(CHECK_OUT)/activity -j $(POWER_JOBS) -w $(POWER_WORKLOAD_VCD) -i $(POWER_IDLE_VCD) \
+	  $(addprefix -b ,$(POWER_BENCH)) $(addprefix -m ,$(POWER_MODELS)) $(POWER_NETLISTS)
+.PHONY: power-activity
+power-activity: $(POWER_WORKLOAD_VCD) $(POWER_IDLE_VCD)
+
+# idle standard-cell power against the workload's, at most 15%
+POWER_SPEFS ?= $(CHECK_SPEFS)
+POWER_SDC ?= constraints/gtpu_top_func.sdc
 POWER_SCOPE ?= gtpu_tb/dut
 .PHONY: check-idle-power
-check-idle-power:
+check-idle-power: power-activity
 	$(CHECKS)/idle_power.sh -o $(CHECK_OUT)/power -n "$(POWER_NETLISTS)" -p "$(POWER_SPEFS)" -c $(POWER_SDC) \
 	  -w $(POWER_WORKLOAD_VCD) -i $(POWER_IDLE_VCD) -s $(POWER_SCOPE)
 
-# a pattern through each of the twelve scan chains of the final netlists
+# a pattern through each scan chain of the final netlists, twelve at the top and two in a
+# partition alone (SCAN_TOP=gtpu_parser SCAN_CHAINS=2 SCAN_NETLISTS=.../6_final.v)
 SCAN_NETLISTS ?= $(CHECK_NETLISTS)
 SCAN_MODELS ?= $(CHECK_MODELS)
+SCAN_TOP ?= gtpu_top
+SCAN_CHAINS ?= 12
 .PHONY: check-scan
 check-scan:
-	$(CHECKS)/scan_shift.sh -o $(CHECK_OUT)/scan $(addprefix -m ,$(SCAN_MODELS)) $(SCAN_NETLISTS)
+	$(CHECKS)/scan_shift.sh -o $(CHECK_OUT)/scan -l $(SCAN_TOP) -c $(SCAN_CHAINS) $(addprefix -m ,$(SCAN_MODELS)) \
+	  $(SCAN_NETLISTS)

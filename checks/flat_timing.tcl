@@ -24,6 +24,14 @@ if { [catch { read_sdc -echo $::env(FLAT_SDC) } message] } {
 }
 set_propagated_clock [all_clocks]
 
+# clock gates in shift
+# OpenSTA passes a rising edge through an ASAP7 clock gate only on its unconditional arc, and
+# holding SE at 1 by case analysis disables that arc, so no register behind a gate would get
+# a clock. We release scan_en instead, which times the functional paths at the shift clock too.
+if { $mode == "shift" } {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # slack
 set failed 0
 foreach {check side} {setup max hold min} {

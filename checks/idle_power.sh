@@ -6,6 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 out=build/checks/power
 limit=3600
 share_limit=15
+annotated_min=95
 while getopts "n:p:c:w:i:s:o:t:" option; do
   case $option in
     n) netlists=$OPTARG ;;
@@ -43,20 +44,17 @@ for run in workload idle; do
   vcd=$workload_vcd
   [[ $run == idle ]] && vcd=$idle_vcd
   POWER_RUN=$run POWER_TOP=gtpu_top POWER_NETLISTS="$netlists" POWER_SPEFS="$spefs" POWER_SDC="$sdc" \
-    POWER_VCD="$vcd" POWER_SCOPE="$scope" \
+    POWER_VCD="$vcd" POWER_SCOPE="$scope" POWER_ANNOTATED_MIN=$annotated_min \
     timeout "$limit" sta -no_init -no_splash -threads 1 -exit "$here/idle_power.tcl" > "$out/$run.log" 2>&1
   status=$?
   grep "^FAIL" "$out/$run.log" && exit 1
   [[ $status -ne 124 ]] || fail "$run run timed out after $limit s"
   line=$(grep "^POWER $run " "$out/$run.log")
   [[ $status -eq 0 && -n $line ]] || fail "$run run ended without a figure (exit $status, log $out/$run.log)"
-  read -r _ _ _ value _ macro _ total _ annotated _ unannotated <<< "$line"
+  read -r _ _ _ value _ macro _ total _ annotated _ drivers <<< "$line"
   standard[$run]=$value
-  # Pins that the VCD leaves out get the same default activity in both runs, which can only
-  # raise the idle share.
-  printf "INFO power %s: standard cells %.3f mW, macros %.3f mW, %s pins annotated from %s, %s not\n" \
-    $run "$(awk "BEGIN { print $value * 1000 }")" "$(awk "BEGIN { print $macro * 1000 }")" "$annotated" "$vcd" \
-    "$unannotated"
+  printf "INFO power %s: standard cells %.3f mW, macros %.3f mW, %s of %s driving pins annotated from %s\n" \
+    $run "$(awk "BEGIN { print $value * 1000 }")" "$(awk "BEGIN { print $macro * 1000 }")" "$annotated" "$drivers" "$vcd"
 done
 
 awk -v idle="${standard[idle]}" -v full="${standard[workload]}" -v limit=$share_limit 'BEGIN {

@@ -28,15 +28,37 @@ if { ![file exists $::env(POWER_VCD)] } {
 if { [catch { read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD) } message] } {
   fail "cannot read $::env(POWER_VCD): $message"
 }
-sta::redirect_string_begin
 report_activity_annotation
-set annotation [sta::redirect_string_end]
-puts $annotation
-if { ![regexp {vcd\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> unannotated] } {
-  fail "cannot read the activity annotation report"
+
+# driving pins from the VCD
+# OpenSTA gives each load its driver's activity, so only the drivers need a value change
+# dump: every leaf output pin and every input port. Clock buffers take their activity from
+# the clock itself. Anything else falls back to defaults, which would hide the difference
+# between the two runs.
+set drivers 0
+set annotated 0
+foreach pin [get_pins -hierarchical *] {
+  if { [get_property $pin direction] != "output" || [get_property $pin is_hierarchical] } {
+    continue
+  }
+  incr drivers
+  if { [lindex [get_property $pin activity] 2] in {vcd clock} } {
+    incr annotated
+  }
 }
-if { $annotated == 0 } {
-  fail "$::env(POWER_VCD) annotates no pin under $::env(POWER_SCOPE)"
+foreach port [all_inputs] {
+  incr drivers
+  if { [lindex [get_property $port activity] 2] in {vcd clock} } {
+    incr annotated
+  }
+}
+if { $drivers == 0 } {
+  fail "no driving pins in the design"
+}
+set share [expr { 100.0 * $annotated / $drivers }]
+if { $share < $::env(POWER_ANNOTATED_MIN) } {
+  fail [format "%s gives activity to %d of %d driving pins under %s (%.1f%%, at least %g%% needed)" \
+    $::env(POWER_VCD) $annotated $drivers $::env(POWER_SCOPE) $share $::env(POWER_ANNOTATED_MIN)]
 }
 
 # power by group
@@ -54,5 +76,5 @@ if { abs($groups - $total) > 1e-3 * abs($total) + 1e-15 } {
 set macro [lindex $result 19]
 set pad [lindex $result 23]
 set standard [expr { $total - $macro - $pad }]
-puts [format "POWER %s standard %.6e macro %.6e total %.6e annotated %d unannotated %d" \
-  $label $standard $macro $total $annotated $unannotated]
+puts [format "POWER %s standard %.6e macro %.6e total %.6e annotated %d drivers %d" \
+  $label $standard $macro $total $annotated $drivers]

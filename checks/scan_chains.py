@@ -67,8 +67,31 @@ def trace(netlist, loads, outputs, start, chain):
         bit = netlist.cells[name]["connections"][pin][0]
 
 
-def chains(paths, top, count, workdir=None):
+# inputs held high during shift, all others low
+HELD_HIGH = re.compile(r"^(scan_en|test_mode|\w+_rst_n|\w+ready)$")
+
+
+def write_wrapper(netlist, count, path):
+    # The bench drives the clock and the chains through a fixed wrapper of the level's top.
+    connections = [".core_clk(core_clk)", ".scan_in(scan_in)", ".scan_out(scan_out)"]
+    for name, port in sorted(netlist.ports.items()):
+        if name in ("core_clk", "scan_in", "scan_out") or port["direction"] != "input":
+            continue
+        width = len(port["bits"])
+        value = "1" if HELD_HIGH.match(name) else "0"
+        connections.append(f".{name}({{{width}{{1'b{value}}}}})")
+    with open(path, "w") as handle:
+        handle.write(f"module scan_shift_dut (\n  input core_clk,\n  input [{count - 1}:0] scan_in,\n"
+                     f"  output [{count - 1}:0] scan_out\n);\n\n")
+        handle.write(f"  {netlist.top} dut (\n    " + ",\n    ".join(connections) + "\n  );\n\nendmodule\n")
+
+
+def chains(paths, top, count, workdir=None, wrapper=None):
     netlist = Netlist(paths, top=top, workdir=workdir)
+    if "core_clk" not in netlist.ports:
+        raise NetlistError(f"{netlist.top} has no port core_clk")
+    if wrapper:
+        write_wrapper(netlist, count, wrapper)
     loads = {}
     for name, cell in netlist.cells.items():
         directions = cell.get("port_directions", {})
@@ -91,11 +114,12 @@ def main():
     parser.add_argument("--top", default="gtpu_top")
     parser.add_argument("--chains", type=int, default=12)
     parser.add_argument("--workdir", default=None)
+    parser.add_argument("--wrapper", default=None)
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
     try:
-        for chain, (length, inverted) in enumerate(chains(arguments.netlists, arguments.top,
-                                                          arguments.chains, arguments.workdir)):
+        for chain, (length, inverted) in enumerate(chains(arguments.netlists, arguments.top, arguments.chains,
+                                                          arguments.workdir, arguments.wrapper)):
             print(f"CHAIN {chain} {length} {inverted}")
     except NetlistError as error:
         print(f"FAIL scan: {error}")

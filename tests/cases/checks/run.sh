@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 
 cases=tests/cases/checks
 flat=$cases/flat
-out=build/checks/cases
+out=${CHECK_OUT:-build/checks}/cases
 mkdir -p "$out"
 export GTPU_ROOT=$PWD
 passed=0
@@ -83,17 +83,22 @@ models=$(kit_models $out/power/cells gates)
 iverilog -g2012 -s power_tb -o $out/power/power.vvp $flat/power_tb.sv $netlists $models > $out/power/build.log 2>&1 ||
   echo "BAD  could not build the power bench"
 for activity in workload idle open; do
-  vvp -n $out/power/power.vvp +activity=$activity > $out/power/$activity.log 2>&1
+  vvp -n $out/power/power.vvp +activity=$activity +file=$out/power/$activity.vcd > $out/power/$activity.log 2>&1
 done
+vvp -n $out/power/power.vvp +activity=workload +depth=1 +file=$out/power/shallow.vcd > $out/power/shallow.log 2>&1
 spefs="$flat/gtpu_top.spef $flat/gtpu_parser.spef $flat/gtpu_lane.spef"
 expect power_idle 0 checks/idle_power.sh -o $out/power_idle -n "$netlists" -p "$spefs" -c $flat/gtpu_top_func.sdc \
   -w $out/power/workload.vcd -i $out/power/idle.vcd -s power_tb/dut
 expect power_open 1 checks/idle_power.sh -o $out/power_open -n "$netlists" -p "$spefs" -c $flat/gtpu_top_func.sdc \
   -w $out/power/workload.vcd -i $out/power/open.vcd -s power_tb/dut
+expect power_shallow 1 checks/idle_power.sh -o $out/power_shallow -n "$netlists" -p "$spefs" -c $flat/gtpu_top_func.sdc \
+  -w $out/power/shallow.vcd -i $out/power/idle.vcd -s power_tb/dut
 
 # scan shift
 expect scan_stitched 0 checks/scan_shift.sh -o $out/scan_stitched $cases/scan_core.sv $cases/scan_stitched.sv
 expect scan_broken 1 checks/scan_shift.sh -o $out/scan_broken $cases/scan_core.sv $cases/scan_broken.sv
+expect scan_lane_stitched 0 checks/scan_shift.sh -o $out/scan_lane_stitched -l scan_lane_stitched -c 2 $cases/scan_lane.sv
+expect scan_lane_broken 1 checks/scan_shift.sh -o $out/scan_lane_broken -l scan_lane_broken -c 2 $cases/scan_lane.sv
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

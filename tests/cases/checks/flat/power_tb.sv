@@ -1,4 +1,5 @@
-// Activity of the netlist check stand-in: traffic, idle, or idle with its gates held open
+// Activity of the netlist check stand-in: traffic, idle, or idle with its gates held open.
+// A depth of 1 dumps only the top's own nets, which leaves the cells without activity.
 `timescale 1ps/1ps
 
 module power_tb;
@@ -11,6 +12,8 @@ module power_tb;
   logic [3:0] in_data = '0;
   wire  [3:0] out_data;
   string      activity = "workload";
+  string      file;
+  int         depth = 0;
   int         seed = 7;
 
   gtpu_top dut (
@@ -25,9 +28,12 @@ module power_tb;
 
   initial begin
     void'($value$plusargs("activity=%s", activity));
-    $dumpfile({"build/checks/cases/power/", activity, ".vcd"});
+    if (!$value$plusargs("file=%s", file))
+      file = {"build/checks/cases/power/", activity, ".vcd"};
+    void'($value$plusargs("depth=%d", depth));
+    $dumpfile(file);
     repeat (20) @(negedge core_clk);
-    $dumpvars(0, dut);
+    $dumpvars(depth, dut);
     repeat (400) begin
       @(negedge core_clk);
       if (activity == "workload") begin
