@@ -4,7 +4,9 @@ Parser, second route and whole sign-off
 The parser from its committed RTL to GDS after the hold work on the header inputs, and the
 sign-off command's whole run on that database in both modes. The verdict is SIGNOFF PASS,
 so the parser is the first level signed off. Its row in ``runs/signoff.csv`` comes from this
-run (``signoff run signoff/gtpu_parser.toml --record``).
+run (``signoff run signoff/gtpu_parser.toml --record``). The whole run was repeated on
+commit bae4f54, after the top's RTL had changed around the parser, and passed again with
+every recorded figure unchanged (record check 19 of 19).
 
 .. image:: img/parser-route-2.png
    :width: 360
