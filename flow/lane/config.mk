@@ -21,14 +21,19 @@ export LANE_CONTEXT_PATTERN = *context*
 export PLACE_DENSITY = 0.60
 
 # clock tree
-# Every stage of the tree is a BUFx24 on M5. Leaf clusters hold up to 24 registers within
-# 40 um, since clusters of 48 within 80 um left routed leaves at 114 ps of slew (60 allowed at
-# TT). Clock gates are grouped by twelve and are ICGx4 in LVT, each driving its branch's first
-# buffer.
-export CTS_GATE_CELL = ICGx4_ASAP7_75t_L
-export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx24_ASAP7_75t_L -sink_clustering_enable \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -macro_clustering_size 12 \
+# Leaf clusters hold up to 20 registers within 30 um. Clusters of 48 within 80 um left routed
+# leaves at 114 ps of slew, and 24 within 40 um at 59 ps (60 allowed at TT). Clock gates are
+# grouped by twelve, each driving its branch's first buffer. The lane's own hook cuts the tree
+# to a root and a leaf level on each side of the gates before the common post-tree steps. Even
+# so an LVT BUFx24 stage takes 35 to 65 ps at SS here, which left the release queue 254 ps
+# behind the clock pin at placement, so the tree's buffers and gates are SLVT (about 440 of
+# 21,300 cells).
+export CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CTS_SRAM_BUFFER = BUFx24_ASAP7_75t_SL
+export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx24_ASAP7_75t_SL -sink_clustering_enable \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30 -macro_clustering_size 12 \
   -macro_clustering_max_diameter 100 -repair_clock_nets -apply_ndr root_only
+export POST_CTS_TCL = $(GTPU_ROOT)/flow/lane/clock_tree.tcl
 
 # hand-off views
 export VIEWS_SDC = $(GTPU_ROOT)/constraints/gtpu_lane_views.sdc
