@@ -63,8 +63,13 @@ floorplan without overflow. The parser is routed to GDS and passes the whole sig
 both modes (SIGNOFF PASS, parser-route-2).
 
 Open: the lane's insertion delay (279.9 ps against 250) and its shift-mode hold at FF
-(lane-route-1: -122.9 ps); the top's clock tree and route; the whole sign-off of the lane
-and the top; the ECO. Pending items of the sign-off command stand in signoff/pending.
+(lane-route-1: -122.9 ps), which a rerouted lane with a flattened SLVT tree is to close
+(its flow settings are committed, the run is not recorded yet); the top's clock tree and
+route; the whole sign-off of the lane and the top; flat timing and idle power on the
+routed hierarchy; RTL freeze; the ECO. The own checks (checks/README.rst) run on real
+netlists: gating, SLVT and scan shift pass on the routed parser and lane and on the
+placed top with its twelve chains. Pending items of the sign-off command stand in
+signoff/pending.
 
 ## Repository
 
