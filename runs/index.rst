@@ -98,3 +98,12 @@ area is placed standard-cell area in um2.
      - 0
      - not run
      - 3,080
+   * - `lane-route-2 <lane-route-2.rst>`_
+     - gtpu_lane
+     - GDS, whole sign-off (OPEN: IR)
+     - +91.8
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 3,210

@@ -23,6 +23,12 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# scan lockup latches where a chain crosses to another clock branch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the scan stitching puts where a chain moves to another gated clock branch"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
