@@ -49,8 +49,13 @@ YAML_STAGES = {"synth": "synth", "floorplan": "floorplan", "place": "place", "ct
 OWN_PREFIXES = [("OUTLINE_", "floorplan"), ("LANE_CONTEXT_", "floorplan"), ("SCAN_", "place"),
                 ("CTS_", "cts"), ("GRT_", "grt"), ("ROUTE_", "route"), ("FINISH_", "finish"), ("VIEWS_", None)]
 
-# lists of result files and names of single runs, which change while the flow runs
-VOLATILE = {"RESULTS_DEF", "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V", "RESULTS_ODB",
+# ORFS's derived lists of layouts, which variables.yaml gives no stage, are read only by the
+# final merge
+LATE = {"GDS_FILES": "finish", "GDSOAS_FILES": "finish", "ADDITIONAL_GDSOAS": "finish"}
+
+# lists of result files and names of single runs, which change while the flow runs, and the
+# checkout's own place, which the stamps leave out
+VOLATILE = {"GTPU_ROOT", "RESULTS_DEF", "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V", "RESULTS_ODB",
             "RUN_LOG_NAME_STEM", "ISSUE_VARIABLES", "ISSUE_VARIABLES_NAMES"}
 
 SOURCE = re.compile(r"^\s*(?:source|read_sdc)\s+(?:-\S+\s+)*(\S+)", re.MULTILINE)
@@ -73,6 +78,7 @@ class Level:
         self.results = arguments.results
         self.logs = arguments.logs
         self.stamps = os.path.join(self.work, "stamps")
+        self.build = os.path.realpath(os.path.join(self.root, "build"))
         self.flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
         self.variables = self.read_variables(arguments.vars)
         with open(os.path.join(self.flow_home, "scripts", "variables.yaml")) as handle:
@@ -96,6 +102,8 @@ class Level:
         return value
 
     def stage_of(self, name):
+        if name in LATE:
+            return LATE[name]
         stages = self.known.get(name, {}).get("stages")
         if stages:
             mapped = [YAML_STAGES[stage] for stage in stages if stage in YAML_STAGES]
@@ -124,9 +132,13 @@ class Level:
     def file_entry(self, path):
         # Project files are hashed by content, since a checkout gives them new dates. Installed
         # files (platform, tools) keep their dates and are taken by size and date.
+        # So are the other levels' results (the partitions' views at the top), which a rerun
+        # rewrites with new dates and often the same content.
         real = os.path.realpath(path)
         if real.startswith(self.root + os.sep) and not real.startswith(self.work + os.sep):
             return f"file {os.path.relpath(real, self.root)} {sha(real)}"
+        if real.startswith(self.build + os.sep):
+            return f"file $BUILD/{os.path.relpath(real, self.build)} {sha(real)}"
         status = os.stat(real)
         return f"file {real} {status.st_size} {int(status.st_mtime)}"
 
