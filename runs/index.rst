@@ -107,3 +107,12 @@ area is placed standard-cell area in um2.
      - 0
      - 0
      - 3,210
+   * - `lane-route-3 <lane-route-3.rst>`_
+     - gtpu_lane
+     - GDS, whole sign-off (PASS)
+     - +97.1
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 3,211

@@ -270,5 +270,75 @@ source $::env(GTPU_ROOT)/flow/common/post_cts.tcl
 set free_roots [lmap root $free_roots { trim $root $free_registers $gated }]
 estimate_parasitics -placement
 puts [format "clock tree: mean arrival %.1f ps gated, %.1f ps free" [mean_arrival $gated] [mean_arrival $free_registers]]
+
+# SRAM clock buffers onto a strap
+# The feed buffers are placed beside the macros' clock pins, which put two of them 4.5 um of
+# M1 and M2 rail from the nearest M5 strap, at the halo of the east handle macros. Each
+# draws about 30 uW there, and static drop reached 7.6 mV (1.09%) against 7 mV. Each buffer
+# is moved over the nearest core strap outside the macros' halos, if one is within 8 um.
+set straps {}
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if { ![$box isVia] && [[$box getTechLayer] getName] eq "M5" } {
+      lappend straps [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+}
+
+# Rows stop at the macros' halos, so a cell that fits in a row stays clear of them.
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+}
+
+proc fits { spans left width } {
+  foreach span $spans {
+    if { $left >= [lindex $span 0] && $left + $width <= [lindex $span 1] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set buffers {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" } {
+      dict set buffers [[[$net getFirstOutput] getInst] getName] [[$net getFirstOutput] getInst]
+    }
+  }
+}
+set moved 0
+foreach buffer [dict values $buffers] {
+  lassign [location $buffer] x y
+  set width [ord::dbu_to_microns [[$buffer getMaster] getWidth]]
+  set spans [dict get $rows [lindex [$buffer getLocation] 1]]
+  set best ""
+  set best_shift 8.0
+  foreach strap $straps {
+    lassign $strap strap_x bottom top
+    if { $y < $bottom || $y > $top } {
+      continue
+    }
+    foreach left [list [expr { $strap_x - $width + 0.2 }] [expr { $strap_x - $width / 2 }] [expr { $strap_x - 0.2 }]] {
+      if { [fits $spans $left $width] && abs($left - $x) < $best_shift } {
+        set best $left
+        set best_shift [expr { abs($left - $x) }]
+      }
+    }
+  }
+  if { $best ne "" && $best_shift > 0.5 } {
+    $buffer setLocation [ord::microns_to_dbu $best] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "clock tree: $moved SRAM clock buffers moved under a strap"
 detailed_placement
 check_placement -verbose

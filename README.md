@@ -44,10 +44,10 @@ typical-only views and is an estimate.
 | Mid channel (finding R7) | no overflow | 0 overflow; 112 and 208 nets across its halves | top-place-4 |
 | Flops behind clock gates | at least 90% | lane 98.8%, parser 99.7%, top 97.8% | lane-place-1, parser-place-1, top-place-4 |
 | SLVT share | at most 35% | lane 4.4%, parser 11.1%, top 6.8% | lane-place-1, parser-place-1, top-place-4 |
-| Partition insertion delay | 250 ps | parser 226.2 ps, lane 235.4 ps at SS | parser-route-2, lane-route-2 |
-| Clock skew | 100 ps | parser 22.9 ps, lane 95.1 ps (each partition alone) | parser-route-2, lane-route-2 |
-| Setup and hold after routing, SS and FF, both modes | 0 ps | parser +176.8 / +7.9 ps; lane +91.8 / +11.2 ps | parser-route-2, lane-route-2 |
-| Whole sign-off | SIGNOFF PASS | parser PASS; lane OPEN (IR 1.09% against 1%); top not run yet | parser-route-2, lane-route-2 |
+| Partition insertion delay | 250 ps | parser 226.2 ps, lane 229.4 ps at SS | parser-route-2, lane-route-3 |
+| Clock skew | 100 ps | parser 22.9 ps, lane 90.8 ps (each partition alone) | parser-route-2, lane-route-3 |
+| Setup and hold after routing, SS and FF, both modes | 0 ps | parser +176.8 / +7.9 ps; lane +97.1 / +9.5 ps | parser-route-2, lane-route-3 |
+| Whole sign-off | SIGNOFF PASS | parser PASS; lane PASS; top not run yet | parser-route-2, lane-route-3 |
 | Coverage, lines and branches | 90% | lane 100/99.5%, parser 100/100%, top 99.5/99.0% | sign-off coverage check |
 | Mutants caught (own bench at a release) | 26 of 30, 14 of 20 in control | top 27 and 19, lane 27 and 19 (top bench alone), parser 30 and 17 | sign-off mutants check |
 
@@ -59,14 +59,11 @@ every unit at full size, the reference model and the top testbench (twelve runs,
 passing at every level, with coverage and mutants over their bars, the lane's by the top
 bench alone), the lane testbench, the merge unit testbench, placement of every level
 within 5% of the period at SS, and the top placed and globally routed on its planned
-floorplan without overflow. The parser is routed to GDS and passes the whole sign-off in
-both modes (SIGNOFF PASS, parser-route-2).
+floorplan without overflow. Both partitions are routed to GDS and pass the whole
+sign-off in both modes (SIGNOFF PASS: parser-route-2, lane-route-3).
 
-Open: the lane's static IR drop (1.09% against 1% at one SRAM clock feed buffer,
-lane-route-2, listed in signoff/pending), so the lane's whole sign-off is OPEN rather than
-PASS; the top's clock tree and route and its whole sign-off; flat timing and idle power
-on the routed hierarchy; RTL freeze; the ECO. The lane reroute closed its insertion delay
-(235.4 ps) and shift-mode hold (+15.0 ps at FF). The own checks (checks/README.rst) run on
+Open: the top's clock tree and route and its whole sign-off; flat timing and idle power
+on the routed hierarchy; RTL freeze; the ECO. The own checks (checks/README.rst) run on
 real netlists: gating, SLVT and scan shift pass on the routed parser and lane and on the
 placed top with its twelve chains.
 
