@@ -16,6 +16,8 @@ export ADDITIONAL_LEFS = $(PARSER_VIEWS)/gtpu_parser.lef $(LANE_VIEWS)/gtpu_lane
 export ADDITIONAL_LIBS = $(PARSER_VIEWS)/gtpu_parser_slow.lib $(LANE_VIEWS)/gtpu_lane_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARSER_VIEWS)/gtpu_parser_slow.lib $(LANE_VIEWS)/gtpu_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARSER_VIEWS)/gtpu_parser_fast.lib $(LANE_VIEWS)/gtpu_lane_fast.lib
+# the partitions' layouts, merged into the top's GDS
+export ADDITIONAL_GDS = $(PARSER_VIEWS)/gtpu_parser.gds $(LANE_VIEWS)/gtpu_lane.gds
 
 # floorplan: outline from the partitions' sizes, partitions and pins placed by script
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
@@ -28,9 +30,36 @@ export MACRO_ROWS_HALO_Y = 1.08
 # placement: pins are placed with the partitions, so the stock pin placer is skipped
 export PRE_IO_PLACEMENT_TCL =
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/east_strip.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/east_strip_release.tcl
 
-# The partitions' views include their clock insertion; until the top's tree exists it is
-# taken off at their clock pins, as the middle of each routed partition's range at SS (the
-# parser 164 to 217 ps, the lane 151 to 270 ps).
-export PARSER_INSERTION_PS ?= 190
-export LANE_INSERTION_PS ?= 210
+# clock tree
+# Our own registers get the builder's tree, whose gates and ungated leaves are then balanced
+# one by one. The partition clock gates and the reg_clk divider's gate are taken off the
+# clock before it (pre_cts.tcl) and fed afterwards from a trunk of BUFx24, each branch
+# padded so that its registers line up with ours (post_cts.tcl).
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export CTS_GATE_CELL = ICGx4_ASAP7_75t_L
+# The tree's root nets go without the double-spacing rule: in the central crossing, global
+# route spent 45 minutes dropping that rule one net at a time and still had overflow.
+# The builder's own delay buffers, which lined its gated and free branches up with the
+# slowest, put 60 to 90 ps on every register and the partitions' pins at 332 to 341 ps;
+# post_cts.tcl balances the branches itself, so none are inserted.
+export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx24_ASAP7_75t_L -sink_clustering_enable \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -macro_clustering_size 12 \
+  -macro_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none -delay_buffer_derate 0
+export CTS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_BALANCE_TOLERANCE_PS = 5
+export CTS_LEAF_TOLERANCE_PS = 25
+export CTS_TAP_BUFFER_PS = 25
+export CTS_TAP_WIRE_PS_PER_UM = 0.35
+export CTS_TAP_TRIALS = 3
+# The top's insertion to a partition's clock pin is at most 300 ps; 10 ps are left for the
+# difference between placed and routed clock wires.
+export CTS_PIN_MAX_PS = 290
+
+# finishing: post_cts.tcl names each delay cell and its output net alike, which a Verilog
+# netlist cannot hold, so the nets are renamed before the final netlist is written
+export PRE_FINAL_REPORT_TCL = $(COMMON)/unique_names.tcl

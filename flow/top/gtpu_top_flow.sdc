@@ -10,13 +10,16 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 # Until the tree is built the clocks are ideal, while the partitions' views carry their own
-# insertion delay in every arc. It is taken off at their clock pins, so that their registers
-# line up with ours as the tree will line them up, and put back once the tree exists.
-set parser_clock_pin [get_pins u_parser/core_clk]
-set lane_clock_pins [get_pins u_lane*/core_clk]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  unset_clock_latency [concat $parser_clock_pin $lane_clock_pins]
-} else {
-  set_clock_latency -$::env(PARSER_INSERTION_PS) $parser_clock_pin
-  set_clock_latency -$::env(LANE_INSERTION_PS) $lane_clock_pins
+# insertion delay in every arc. The middle of each view's range at the slow corner is taken
+# off at its clock pin, so that its registers line up with ours as the tree will line them
+# up, and put back once the tree exists.
+source $::env(GTPU_ROOT)/flow/top/partition_views.tcl
+foreach pin [get_pins {u_parser/core_clk u_lane*/core_clk}] {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_clock_latency $pin
+  } else {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    lassign [view_tree_paths $master [get_property $pin lib_pin_name] $::env(SLOW_LIB_FILES)] shortest longest
+    set_clock_latency [expr {-($shortest + $longest) / 2.0}] $pin
+  }
 }
