@@ -45,7 +45,7 @@ for mode in $modes; do
     [[ $mode == func ]] && tree=1
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_TOP=gtpu_top \
       FLAT_NETLISTS="$top_netlist $parser_netlist $lane_netlist" FLAT_SPEFS="$spefs" \
-      FLAT_SDC="$sdc_prefix$mode.sdc" FLAT_CLOCK_TREE=$tree FLAT_SKEW_MAX=100 FLAT_LATENCY_MAX=595 \
+      FLAT_SDC="$sdc_prefix$mode.sdc" FLAT_CLOCK_TREE=$tree FLAT_SKEW_MAX=100 FLAT_LATENCY_MAX=595 FLAT_PIN_LATENCY_MAX=${FLAT_PIN_LATENCY_MAX:-300} \
       timeout "$limit" sta -no_init -no_splash -threads 1 -exit "$here/flat_timing.tcl" > "$log" 2>&1
     status=$?
     grep -E "^(PASS|FAIL|INFO) " "$log"

@@ -115,6 +115,60 @@ if { $verdict == "FAIL" } {
   set failed 1
 }
 
+# clock arrival at each partition's clock pin
+# The pin is hierarchical here, so its arrival is that of the leaf pin that drives it: the
+# partition's clock gate, which the top's flow stands 0.5 um from the pin.
+proc late_arrival { pin } {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { ![regexp {\S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark] } {
+      continue
+    }
+    set edge [expr { $mark == "^" ? "rise" : "fall" }]
+    set time [expr { [$path arrival] - [[sta::find_clock $clock] time $edge] }]
+    if { $arrival == "" || $time > $arrival } {
+      set arrival $time
+    }
+  }
+  $paths finish
+  return $arrival
+}
+set pin_limit $::env(FLAT_PIN_LATENCY_MAX)
+set partition_pins [get_pins -quiet {u_parser/core_clk u_lane*/core_clk}]
+if { [llength $partition_pins] != 5 } {
+  puts "FAIL flat partition clock pins $label: found [llength $partition_pins] of 5"
+  set failed 1
+}
+foreach pin $partition_pins {
+  set drivers {}
+  foreach net_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if { [$net_pin is_driver] && ![$net_pin is_hierarchical] } {
+      lappend drivers $net_pin
+    }
+  }
+  set name [get_full_name $pin]
+  if { [llength $drivers] != 1 } {
+    puts "FAIL flat partition clock pin $label: $name has [llength $drivers] drivers"
+    set failed 1
+    continue
+  }
+  set arrival [late_arrival [lindex $drivers 0]]
+  if { $arrival == "" } {
+    puts "FAIL flat partition clock pin $label: no clock reaches $name"
+    set failed 1
+    continue
+  }
+  set arrival [expr { $arrival * 1e12 }]
+  set verdict [expr { $arrival <= $pin_limit ? "PASS" : "FAIL" }]
+  puts [format "%s flat partition clock pin %s: %.1f ps at %s, driven by %s (limit at most %g ps)" \
+    $verdict $label $arrival $name [get_full_name [lindex $drivers 0]] $pin_limit]
+  if { $verdict == "FAIL" } {
+    set failed 1
+  }
+}
+
 set insertion [expr { $latest * 1e12 }]
 set insertion_limit $::env(FLAT_LATENCY_MAX)
 set verdict [expr { $insertion <= $insertion_limit ? "PASS" : "FAIL" }]

@@ -74,6 +74,9 @@ expect flat_balanced 0 checks/flat_timing.sh -o $out/flat_balanced -n "$netlists
   -p "$flat/gtpu_top.spef $flat/gtpu_parser.spef $flat/gtpu_lane.spef" -c $flat/gtpu_top_
 expect flat_slow_leaf 1 checks/flat_timing.sh -o $out/flat_slow_leaf -n "$netlists" \
   -p "$flat/gtpu_top.spef $flat/gtpu_parser.spef $flat/gtpu_lane_slow_leaf.spef" -c $flat/gtpu_top_
+# 400 fF and 2 kOhm on the parser's clock net: the parser's clock pin arrives late
+expect flat_slow_pin 1 checks/flat_timing.sh -o $out/flat_slow_pin -m func -n "$netlists" \
+  -p "$flat/gtpu_top_slow_pin.spef $flat/gtpu_parser.spef $flat/gtpu_lane.spef" -c $flat/gtpu_top_
 
 # idle power from three runs of the stand-in netlists
 source checks/kit_models.sh
