@@ -116,3 +116,12 @@ area is placed standard-cell area in um2.
      - 0
      - 0
      - 3,211
+   * - `top-route-1 <top-route-1.rst>`_
+     - gtpu_top
+     - GDS, whole sign-off (FAIL: setup, slew, clock slew, M7 width)
+     - -99.1
+     - -2,234.0
+     - +0.3 (FF)
+     - 0
+     - 159 (M7.W.2)
+     - 3,802

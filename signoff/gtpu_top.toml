@@ -2,10 +2,14 @@ include = "signoff/gtpu_top.limits.toml"
 design = "designs/gtpu_top.json"
 patience = 4
 
+# the flow's variant to judge: base, or eco after the timing ECO (make top-eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/gtpu_top/results/asap7/gtpu_top/base/1_2_yosys.v"
-odb = "build/gtpu_top/results/asap7/gtpu_top/base/6_final.odb"
-gds = "build/gtpu_top/results/asap7/gtpu_top/base/6_final.gds"
+odb = "build/gtpu_top/results/asap7/gtpu_top/$variant/6_final.odb"
+gds = "build/gtpu_top/results/asap7/gtpu_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,15 +29,33 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "gtpu_parser"
+report = "build/signoff-parser/report.json"
 lef = "build/gtpu_parser/views/gtpu_parser.lef"
 gds = "build/gtpu_parser/views/gtpu_parser.gds"
 lib = { slow = "build/gtpu_parser/views/gtpu_parser_slow.lib", typical = "build/gtpu_parser/views/gtpu_parser_typ.lib", fast = "build/gtpu_parser/views/gtpu_parser_fast.lib" }
 
 [[macro]]
 name = "gtpu_lane"
+report = "build/signoff-lane/report.json"
 lef = "build/gtpu_lane/views/gtpu_lane.lef"
 gds = "build/gtpu_lane/views/gtpu_lane.gds"
 lib = { slow = "build/gtpu_lane/views/gtpu_lane_slow.lib", typical = "build/gtpu_lane/views/gtpu_lane_typ.lib", fast = "build/gtpu_lane/views/gtpu_lane_fast.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the scan stitching puts where a chain moves to another gated clock branch"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the register interface answers OKAY (0) or SLVERR (2) only, so the low bit of each response is always 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters a two-stage synchronizer on core_clk (gtpu_reset_sync) and reaches the logic only through its last stage"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
