@@ -20,8 +20,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # M7 carries every partition's current from the chip's M8 to its M6 straps. With 45 mW a
 # lane and 25 mW in the parser, straps of 0.544 um every 10.8 um dropped 2.7% (VDD) and 3.1%
 # (VSS) against the top's 2%, and every 5.4 um 2.3%. Straps of 1.088 um every 5.4 um, VDD and
-# VSS evenly between, dropped 2.0%, which includes the partitions' own M6.
-add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 -offset 2.0 -extend_to_boundary
+# VSS evenly between, dropped 2.0%, which includes the partitions' own M6. But the deck
+# allows M7 at most 0.64 um wide (M7.W.2, 159 markers in top-route-1), so the same metal
+# now runs as straps of 0.544 um every 2.7 um.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
