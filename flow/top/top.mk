@@ -18,3 +18,21 @@ top-feed-points: top-floorplan
 .PHONY: top-early
 top-early: top-place
 	signoff run signoff/gtpu_top.toml --early $(top_RESULTS)/3_place.odb --out build/signoff-early-top
+
+# routed clock arrival at our registers and at each partition, at both corners
+.PHONY: top-clocks
+top-clocks: top-finish
+	for corner in slow fast; do \
+	  $(top_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/clocks.tcl RUN_LOG_NAME_STEM=6_9_clocks_$$corner \
+	    CORNERS=$$corner || exit 1; \
+	done
+
+# Timing ECO on the routed top (flow/common/eco.tcl), from the extracted parasitics of the
+# routed design; the repaired database is finished (fill, extraction, reports, GDS) by the
+# flow's own stages as the variant 'eco', in top_ECO_RESULTS.
+top_ECO_RESULTS = $(top_HOME)/results/asap7/gtpu_top/eco
+.PHONY: top-eco
+top-eco: top-finish
+	$(top_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_1_eco \
+	  ECO_SPEF=$(top_RESULTS)/6_final.spef ECO_RESULTS=$(top_ECO_RESULTS) ECO_REROUTE_ALL=1
+	$(top_ORFS) FLOW_VARIANT=eco do-finish do-gds
