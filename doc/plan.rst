@@ -44,8 +44,8 @@ hardened levels.
 
 Utilization is standard-cell plus macro area over core area, measured on the placed
 database after scan insertion and before the clock tree. The outlines are derived under
-Floorplan from the planned cell counts. They will be set again from the figures of the
-first synthesis (see Cell counts) and become goals at RTL freeze.
+Floorplan from the planned cell counts. They were set again from the figures of the
+first synthesis (see Cell counts) and have been goals since RTL freeze (see RTL freeze).
 
 Parser
 ------
@@ -765,6 +765,17 @@ the top, whose planned size is now 12,200, 105,000 in all. The top's outline fol
 from the partitions and channels, not from its own cells, so it is unchanged.
 
 Each lane instance holds 14 SRAM macros, 56 in all.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2d4a16d (the registered four-lane merge), the last commit
+that changed ``rtl/``. Every level was taken to GDS on it: the parser in parser-route-2,
+the lane in lane-route-3 and the top in top-route-1, and none of these runs called for
+a further RTL change. The outlines under Floorplan and the sizes under Cell counts are
+goals from here on. A later change to ``rtl/`` needs a reason from a report, a review row
+or a failing test, named in its commit message, and the levels it touches are routed and
+signed off again.
 
 Timing ECO
 ----------

@@ -10,11 +10,10 @@ stream beside them. Software installs sessions and reads counters over AXI4-Lite
 south edge. The block takes one packet every two cycles at 0.96 GHz, and is to reach
 1.0 GHz by a timing ECO.
 
-![top level placed](runs/img/top-place-4.png)
+![top level routed](runs/img/top-route-1.png)
 
-*The top level after placement (run top-place-4): the parser on the west edge, the four
-lanes in a 2 x 2 array, the top's own cells in the channels and the east strip, coloured
-by unit.*
+*The top level routed (run top-route-1): the parser on the west edge, the four lanes in a
+2 x 2 array, the top's own cells in the channels and the east strip.*
 
 | Level | Instances | Cells, synthesis | Macros |
 |---|---|---|---|
@@ -45,9 +44,13 @@ typical-only views and is an estimate.
 | Flops behind clock gates | at least 90% | lane 98.8%, parser 99.7%, top 97.8% | lane-place-1, parser-place-1, top-place-4 |
 | SLVT share | at most 35% | lane 4.4%, parser 11.1%, top 6.8% | lane-place-1, parser-place-1, top-place-4 |
 | Partition insertion delay | 250 ps | parser 226.2 ps, lane 229.4 ps at SS | parser-route-2, lane-route-3 |
-| Clock skew | 100 ps | parser 22.9 ps, lane 90.8 ps (each partition alone) | parser-route-2, lane-route-3 |
-| Setup and hold after routing, SS and FF, both modes | 0 ps | parser +176.8 / +7.9 ps; lane +97.1 / +9.5 ps | parser-route-2, lane-route-3 |
-| Whole sign-off | SIGNOFF PASS | parser PASS; lane PASS; top not run yet | parser-route-2, lane-route-3 |
+| Top insertion to each partition clock pin | 300 ps | 270.5 to 281.2 ps at SS | top-route-1 (flat timing) |
+| Clock skew | 100 ps | parser 22.9 ps, lane 90.8 ps (each partition alone); flat 124.9 ps at SS, 99.1 ps at FF (missed) | parser-route-2, lane-route-3, top-route-1 (flat timing) |
+| Flat core_clk insertion delay | 595 ps | 547.3 ps at SS | top-route-1 (flat timing) |
+| Setup and hold after routing, SS and FF, both modes | 0 ps | parser +176.8 / +7.9 ps; lane +97.1 / +9.5 ps; top -99.1 / +0.3 ps (missed) | parser-route-2, lane-route-3, top-route-1 |
+| Flat setup and hold | 0 ps | setup -99.4 ps at SS, hold -49.9 ps at FF in shift (missed) | top-route-1 (flat timing) |
+| Idle against full-load standard-cell power | at most 15% | 11.3% (2.956 of 26.084 mW) | top-route-1 (idle power) |
+| Whole sign-off | SIGNOFF PASS | parser PASS; lane PASS; top FAIL (setup, slew, clock slew) | parser-route-2, lane-route-3, top-route-1 |
 | Coverage, lines and branches | 90% | lane 100/99.5%, parser 100/100%, top 99.5/99.0% | sign-off coverage check |
 | Mutants caught (own bench at a release) | 26 of 30, 14 of 20 in control | top 27 and 19, lane 27 and 19 (top bench alone), parser 30 and 17 | sign-off mutants check |
 
@@ -58,14 +61,27 @@ S6 and T1 to T4), the Murphi models of the lane (`make -C model`, outside CI), t
 every unit at full size, the reference model and the top testbench (twelve runs, all
 passing at every level, with coverage and mutants over their bars, the lane's by the top
 bench alone), the lane testbench, the merge unit testbench, placement of every level
-within 5% of the period at SS, and the top placed and globally routed on its planned
-floorplan without overflow. Both partitions are routed to GDS and pass the whole
-sign-off in both modes (SIGNOFF PASS: parser-route-2, lane-route-3).
+within 5% of the period at SS, and every level routed to GDS. Both partitions pass the
+whole sign-off in both modes (SIGNOFF PASS: parser-route-2, lane-route-3, and again on
+their rebuild for top-route-1). The own checks run on the routed hierarchy (top-route-1):
+xprop, utilization, gating, SLVT, the twelve-chain scan shift and idle power pass.
 
-Open: the top's clock tree and route and its whole sign-off; flat timing and idle power
-on the routed hierarchy; RTL freeze; the ECO. The own checks (checks/README.rst) run on
-real netlists: gating, SLVT and scan shift pass on the routed parser and lane and on the
-placed top with its twelve chains.
+Open: the top's whole sign-off fails (top-route-1) on setup at SS (-99.1 ps), signal slew
+(236 pins over 320 ps at SS), one pin's capacitance, clock slew at TT (159.1 ps, 64 pins)
+and the width of its M7 supply straps (drc M7.W.2); flat timing fails on setup, on hold
+across the lane-to-merge edge and on skew at SS (124.9 ps), which the top's slow own tree
+sets. Each is listed in signoff/pending. The straps are now drawn within the rule, so the
+top runs again from its floorplan, and the routed top then gets the timing ECO
+(`make top-eco`), whose first run on top-route-1 stopped in detailed routing (see the
+record).
+
+## RTL freeze
+
+The RTL is frozen at commit 2d4a16d, the last commit that changed `rtl/`. Every level
+was taken to GDS on it (parser-route-2, lane-route-3, top-route-1), and what those runs
+left open lies in the layout and the clock trees, not in the RTL. A later change to
+`rtl/` needs a reason from a report, a review row or a failing test, named in its commit
+message, and the levels it touches are routed and signed off again.
 
 ## Repository
 
