@@ -125,3 +125,12 @@ area is placed standard-cell area in um2.
      - 0
      - 159 (M7.W.2)
      - 3,802
+   * - `top-eco-1 <top-eco-1.rst>`_
+     - gtpu_top
+     - timing ECO on top-route-1, GDS, partial sign-off (worse; not used)
+     - -204.7
+     - -29,050
+     - +2.3 (FF)
+     - 0
+     - not run
+     - see record

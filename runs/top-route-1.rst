@@ -196,4 +196,4 @@ hold -61.5 ps with the flow's constraints on the extraction, repaired them to +1
 +15.0 ps with new nets estimated (109 buffers for slew and capacitance, 938 hold
 buffers), and then stopped in detailed routing with DRT-1231 (a flop's D pin without an
 access point). The stage now routes every signal net again when ``ECO_REROUTE_ALL=1``,
-as ``make top-eco`` sets it.
+as ``make top-eco`` sets it; that run is top-eco-1, which came out worse.

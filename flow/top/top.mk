@@ -29,7 +29,8 @@ top-clocks: top-finish
 
 # Timing ECO on the routed top (flow/common/eco.tcl), from the extracted parasitics of the
 # routed design; the repaired database is finished (fill, extraction, reports, GDS) by the
-# flow's own stages as the variant 'eco', in top_ECO_RESULTS.
+# flow's own stages as the variant 'eco', in top_ECO_RESULTS. Its first run (top-eco-1)
+# came out worse than its start, so it is not part of 'make signoff'.
 top_ECO_RESULTS = $(top_HOME)/results/asap7/gtpu_top/eco
 .PHONY: top-eco
 top-eco: top-finish

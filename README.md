@@ -71,9 +71,10 @@ Open: the top's whole sign-off fails (top-route-1) on setup at SS (-99.1 ps), si
 and the width of its M7 supply straps (drc M7.W.2); flat timing fails on setup, on hold
 across the lane-to-merge edge and on skew at SS (124.9 ps), which the top's slow own tree
 sets. Each is listed in signoff/pending. The straps are now drawn within the rule, so the
-top runs again from its floorplan, and the routed top then gets the timing ECO
-(`make top-eco`), whose first run on top-route-1 stopped in detailed routing (see the
-record).
+top runs again from its floorplan. A timing ECO of the routed top (`make top-eco`,
+top-eco-1) made every figure worse (setup -204.7 ps, 321 slew pins), since the nets it
+routed again came out longer than before; the long nets have to be mended before
+routing, where global route's estimate of them has to match their extraction.
 
 ## RTL freeze
 
