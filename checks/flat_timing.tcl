@@ -47,6 +47,25 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# latest arrival of a propagated clock's edge at a pin, from that clock's source edge, in s
+proc late_arrival { pin } {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { ![regexp {\S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark] } {
+      continue
+    }
+    set edge [expr { $mark == "^" ? "rise" : "fall" }]
+    set time [expr { [$path arrival] - [[sta::find_clock $clock] time $edge] }]
+    if { $arrival == "" || $time > $arrival } {
+      set arrival $time
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
 # clock arrival at every register
 # The late arrival of the active edge at each register's clock pin, measured from that
 # clock's edge at its source, so that reg_clk registers count from the core_clk port too.
@@ -63,21 +82,7 @@ foreach pin [all_registers -clock_pins] {
   if { [string match ICG* [$cell name]] } {
     continue
   }
-  set vertex [lindex [$pin vertices] 0]
-  set arrival ""
-  set paths [$vertex path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { ![regexp {\S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark] } {
-      continue
-    }
-    set edge [expr { $mark == "^" ? "rise" : "fall" }]
-    set time [expr { [$path arrival] - [[sta::find_clock $clock] time $edge] }]
-    if { $arrival == "" || $time > $arrival } {
-      set arrival $time
-    }
-  }
-  $paths finish
+  set arrival [late_arrival $pin]
   if { $arrival == "" } {
     lappend unclocked [get_full_name $pin]
     continue
@@ -117,24 +122,8 @@ if { $verdict == "FAIL" } {
 
 # clock arrival at each partition's clock pin
 # The pin is hierarchical here, so its arrival is that of the leaf pin that drives it: the
-# partition's clock gate, which the top's flow stands 0.5 um from the pin.
-proc late_arrival { pin } {
-  set arrival ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { ![regexp {\S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark] } {
-      continue
-    }
-    set edge [expr { $mark == "^" ? "rise" : "fall" }]
-    set time [expr { [$path arrival] - [[sta::find_clock $clock] time $edge] }]
-    if { $arrival == "" || $time > $arrival } {
-      set arrival $time
-    }
-  }
-  $paths finish
-  return $arrival
-}
+# partition's clock gate, which the top's flow stands 0.5 um from the pin. late_arrival is
+# the same measure as at the registers above.
 set pin_limit $::env(FLAT_PIN_LATENCY_MAX)
 set partition_pins [get_pins -quiet {u_parser/core_clk u_lane*/core_clk}]
 if { [llength $partition_pins] != 5 } {
