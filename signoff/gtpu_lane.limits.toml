@@ -35,3 +35,9 @@ uncertainty_ns = [0.008, 0.3]
 [[goal]]
 figure = "bench_lane_cycles_per_descriptor"
 max = 1.0
+
+# outline at RTL freeze: 54% utilization, 3:2 (15,459.5 um2 routed), within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 15150
+max = 15770

@@ -30,3 +30,9 @@ uncertainty_ns = [0.008, 0.3]
 [[goal]]
 figure = "bench_cycles_per_packet"
 max = 2.0
+
+# outline at RTL freeze: 52% utilization, square (6,826.1 um2 routed), within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 6690
+max = 6960

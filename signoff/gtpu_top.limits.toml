@@ -90,3 +90,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_packet"
 max = 2.0
+
+# outline at RTL freeze: 2:1 around the partitions with channels of at most 12 um (99,475.8 um2 routed), within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 97490
+max = 101460
