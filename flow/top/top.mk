@@ -37,3 +37,8 @@ top-eco: top-finish
 	$(top_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_1_eco \
 	  ECO_SPEF=$(top_RESULTS)/6_final.spef ECO_RESULTS=$(top_ECO_RESULTS) ECO_REROUTE_ALL=1
 	$(top_ORFS) FLOW_VARIANT=eco do-finish do-gds
+
+# global-route estimate of the top's longest nets against their extraction
+.PHONY: top-correlation
+top-correlation: top-finish
+	$(top_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/correlation.tcl RUN_LOG_NAME_STEM=5_9_correlation
