@@ -78,8 +78,11 @@ proc flatten { root } {
   llength $inner
 }
 
-# A root with more than limit leaves gets a twin beside it, which takes the leaves on one side
-# of the median across the branch's wider extent.
+# A root with more than limit leaves gets a twin, which takes the leaves on one side of the
+# median across the branch's wider extent. Each of the two then stands at the centre of its
+# own leaves. Left beside the gate, the release queue's roots drove leaves across the whole
+# east side, and its branches spread over up to 25 ps at SS, against 9 to 14 ps from the
+# centre.
 proc split_root { root limit } {
   set leaves [loads [[$root findITerm Y] getNet]]
   if { [llength $leaves] <= $limit } {
@@ -103,9 +106,18 @@ proc split_root { root limit } {
     $iterm disconnect
     $iterm connect $net
   }
-  lassign [$root getLocation] x y
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
+  foreach buffer [list $root $twin] {
+    set xs {}
+    set ys {}
+    foreach iterm [loads [[$buffer findITerm Y] getNet]] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $buffer setLocation [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
+      [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+    $buffer setPlacementStatus PLACED
+  }
   return 1
 }
 
@@ -175,8 +187,8 @@ proc sinks_below { net } {
 # gated branches
 # The tree builder gives each gate's branch a root and up to two H-tree levels, and pads the
 # shallow branches with delay buffers up to the deep ones. A BUFx24 drives eight leaf buffers
-# directly, so every branch is cut to its root and leaves, which also levels them, and the
-# roots of the release queue's branches, which have more, are split in two.
+# directly, so every branch is cut to its root and leaves, and the roots of the release
+# queue's branches, which have more, are split in two.
 set gates {}
 set removed 0
 set ::clock_splits 0
@@ -215,6 +227,7 @@ foreach iterm [loads [$port_bterm getNet]] {
   if { $feeds_gates } {
     puts "clock tree: gate feed under [$root getName] cut, [flatten $root] buffers removed"
     regroup $root $gates
+    set gate_root $root
   } else {
     lappend free_roots $root
   }
@@ -260,11 +273,181 @@ proc trim { root free gated } {
 }
 
 set_propagated_clock [all_clocks]
-set free_roots [lmap root $free_roots { trim $root $free_registers $gated }]
 
-# SRAM feeds and repair
-# The SRAM feeds hang on the upper nets of the tree and can slow the free chain, so it is
-# trimmed once more afterwards.
+# SRAM feeds
+# The common step hangs each SRAM's clock buffer on the net of the free tree whose arrival
+# fits. Near the east handle macros there are only gated nets, so it chose nets 90 to 140 um
+# away, which loaded the gate feeds and routed 25 ps later than the tree step estimated
+# (229 ps at SS, the lane's latest sink). Here each SRAM buffer is fed from the nearest gate
+# feed through a chain of up to three delay buffers beside the macro. The chain is built now,
+# so that the padding below sees its load, and cut to length by timing once the padding is
+# done. The common step then finds no SRAM left to feed.
+proc pin_mean { pins } {
+  worst_slack -max
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if { $path ne "NULL" } {
+      set sum [expr { $sum + [$path arrival] * 1e12 }]
+      incr count
+    }
+  }
+  expr { $sum / max($count, 1) }
+}
+
+set sram_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set feeds {}
+foreach iterm [loads [[$gate_root findITerm Y] getNet]] {
+  if { [kind [$iterm getInst]] eq "buffer" } {
+    lappend feeds [$iterm getInst]
+  }
+}
+set sram_pins {}
+foreach entry $::gtpu_sram_clocks {
+  dict lappend sram_pins [lindex $entry 0] [lindex $entry 1]
+}
+set chain_length 3
+set chains {}
+set index 0
+dict for {inst_name pin_names} $sram_pins {
+  set inst [$block findInst $inst_name]
+  set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set nearest ""
+  set nearest_distance 1e30
+  foreach feed $feeds {
+    lassign [$feed getLocation] fx fy
+    set distance [expr { abs($fx - $x) + abs($fy - $y) }]
+    if { $distance < $nearest_distance } {
+      set nearest $feed
+      set nearest_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set taps [list [[$nearest findITerm Y] getNet]]
+  set stages {}
+  for { set k 1 } { $k <= $chain_length } { incr k } {
+    set stage [odb::dbInst_create $block $sram_master "sram_delay_${index}_$k"]
+    set tap [odb::dbNet_create $block "sram_delay_${index}_$k"]
+    $tap setSigType CLOCK
+    [$stage findITerm A] connect [lindex $taps end]
+    [$stage findITerm Y] connect $tap
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    lappend taps $tap
+    lappend stages $stage
+  }
+  dict set chains $inst_name [list $buffer $taps $stages [lindex $pin_names 0]]
+  incr index
+}
+detailed_placement
+
+dict for {inst_name chain} $chains {
+  lassign $chain buffer taps
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $taps 2]
+}
+
+# early gated branches
+# Cut to a root and leaves, a branch of two to four leaves (the counters) reached its
+# registers 40 to 50 ps before one of eight leaves on each of two roots (the release queue).
+# The early gates of each feed get a delay buffer in front of them, in up to three rounds,
+# while a branch's mean arrival is more than 12 ps (half a stage) ahead of the gated
+# registers' mean.
+proc pad { gates gated master } {
+  set block [ord::get_db_block]
+  set added 0
+  for { set round 0 } { $round < 3 } { incr round } {
+    estimate_parasitics -placement
+    set mean [mean_arrival $gated]
+    set early {}
+    foreach gate $gates {
+      set ahead [expr { $mean - [mean_arrival [sinks_below [[$gate findITerm GCLK] getNet]]] }]
+      if { $ahead > 12 } {
+        dict lappend early [[$gate findITerm CLK] getNet] $gate
+      }
+    }
+    if { [dict size $early] == 0 } {
+      break
+    }
+    dict for {net members} $early {
+      set buffer [odb::dbInst_create $block $master "clock_pad_$added"]
+      set output [odb::dbNet_create $block "clock_pad_net_$added"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set xs {}
+      set ys {}
+      foreach gate $members {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $output
+        lassign [$gate getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      $buffer setLocation [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
+        [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    puts [format "clock tree: round %d, %d feeds padded, gated mean %.1f ps" $round \
+      [dict size $early] $mean]
+  }
+  return $added
+}
+
+puts "clock tree: [pad $gates $gated [$gate_root getMaster]] delay buffers in front of early gates"
+set free_roots [lmap root $free_roots { trim $root $free_registers $gated }]
+detailed_placement
+
+
+# SRAM feed taps
+# Each SRAM takes the tap of its chain whose arrival comes nearest CTS_SRAM_ADVANCE_PS ahead
+# of the registers' mean, and the buffers past it are removed.
+estimate_parasitics -placement
+set target [expr { [pin_mean [all_registers -clock_pins]] - $::env(CTS_SRAM_ADVANCE_PS) }]
+set best {}
+for { set k 0 } { $k <= $chain_length } { incr k } {
+  dict for {inst_name chain} $chains {
+    lassign $chain buffer taps
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $taps $k]
+  }
+  estimate_parasitics -placement
+  dict for {inst_name chain} $chains {
+    set arrival [pin_mean [get_pins "$inst_name/[lindex $chain 3]"]]
+    if { ![dict exists $best $inst_name]
+         || abs($arrival - $target) < abs([lindex [dict get $best $inst_name] 1] - $target) } {
+      dict set best $inst_name [list $k $arrival]
+    }
+  }
+}
+dict for {inst_name chain} $chains {
+  lassign $chain buffer taps stages
+  lassign [dict get $best $inst_name] k arrival
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $taps $k]
+  foreach stage [lreverse [lrange $stages $k end]] {
+    set tap [[$stage findITerm Y] getNet]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $tap
+  }
+  puts [format "clock tree: %s through %d delay buffers at %.1f ps (target %.1f ps)" $inst_name $k $arrival $target]
+}
+set ::gtpu_sram_clocks {}
+
+# repair
+# The free chain is trimmed once more, since repair can move its buffers.
 source $::env(GTPU_ROOT)/flow/common/post_cts.tcl
 
 set free_roots [lmap root $free_roots { trim $root $free_registers $gated }]
@@ -274,8 +457,9 @@ puts [format "clock tree: mean arrival %.1f ps gated, %.1f ps free" [mean_arriva
 # SRAM clock buffers onto a strap
 # The feed buffers are placed beside the macros' clock pins, which put two of them 4.5 um of
 # M1 and M2 rail from the nearest M5 strap, at the halo of the east handle macros. Each
-# draws about 30 uW there, and static drop reached 7.6 mV (1.09%) against 7 mV. Each buffer
-# is moved over the nearest core strap outside the macros' halos, if one is within 8 um.
+# draws about 30 uW there, and static drop reached 7.6 mV (1.09%) against 7 mV. Each buffer,
+# and each delay buffer of its chain, is moved over the nearest core strap outside the
+# macros' halos, if one is within 8 um.
 set straps {}
 foreach wire [[$block findNet VDD] getSWires] {
   foreach box [$wire getWires] {
@@ -304,6 +488,9 @@ proc fits { spans left width } {
 
 set buffers {}
 foreach inst [$block getInsts] {
+  if { [string match sram_delay_* [$inst getName]] } {
+    dict set buffers [$inst getName] $inst
+  }
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
@@ -339,6 +526,6 @@ foreach buffer [dict values $buffers] {
     incr moved
   }
 }
-puts "clock tree: $moved SRAM clock buffers moved under a strap"
+puts "clock tree: $moved SRAM clock and delay buffers moved under a strap"
 detailed_placement
 check_placement -verbose
