@@ -4,8 +4,9 @@ Ammonite-GTPU design review
 The plan was worked through concrete cases before design work began (rows R1 to R15),
 and the later changes to resets, the register path and miss handling were checked the
 same way (rows S1 to S6), as was the register stage between the central crossing and the
-east strip (rows T1 to T4). A serious row would have lost or duplicated packets, hung an
-interface or missed a limit. Every row is covered by a run of the top testbench
+east strip (rows T1 to T4). So were the register stages that the routed top called for
+after RTL freeze (rows U1 to U6). A serious row would have lost or duplicated packets,
+hung an interface or missed a limit. Every row is covered by a run of the top testbench
 (``+test=NAME``), a run of the lane testbench, one of the Murphi models (Lane message
 model, Lane pipeline model) or a flow run.
 
@@ -213,4 +214,88 @@ wire (about 475 um, 330 ps buffered).
      - minor
      - The top's synthesis after the change sets its planned size.
      - Top synthesis in the next top run
-
+   * - U1
+     - Lane 3 asleep and a register command for a TEID that hashes to lane 3. In the
+       cycle ``request_valid`` is high the distribution forms ``send`` from it, the hash
+       of the held TEID, lane 3's credit and ``core_open``, and the result had to reach
+       lane 3's gate enable register across the die in the same cycle. top-route-1
+       missed setup there by 99.1 ps at SS (109 endpoints). The 350 ps counted for the
+       gate enables had assumed a register beside the gate.
+     - serious
+     - The distribution keeps a wake register per lane, high while a descriptor or
+       command for the lane waits, and the gate control takes it as its request. A
+       request leaves at the earliest in the cycle after it arrived, so the gate opens
+       no later than before. The command's lane and set are taken from the register
+       file's values when it starts.
+     - ``+test=idle`` (one descriptor into each idle lane, a command alone into an idle
+       block), ``+test=maintenance``, ``+test=catchup``. Setup of the next top route
+   * - U2
+     - ``force_open`` came from the reset control's ``lanes_ready`` and reached lane 3's
+       gate enable register through the distribution's send logic and one unrepeated
+       stage of 156 um on M2, 9.3 ps late at SS in top-route-2. With a register at the
+       gate end instead, a core reset across a single edge asserts the synchronizer
+       output for one cycle, ``core_rst`` is high for one cycle, and the gate of a
+       sleeping lane opens the cycle after it has fallen. The lane keeps its tables, its
+       held packets and its ``ready``.
+     - serious
+     - ``force_open`` lands in a register in each gate control, the five kept apart in
+       synthesis. Each partition's ``core_rst`` stays asserted one cycle longer than the
+       synchronizer output, and the core counts as closing for five cycles after it
+       instead of four, so ``core_open`` stays low until a lane that was asleep has
+       lowered ``ready``.
+     - ``+test=core_reset`` (lane 3 asleep at the reset), ``+test=reg_reset``, the
+       four-state reset simulation. A reset across a single edge has no bench run yet
+   * - U3
+     - After U2 the partitions leave a core reset one cycle later and the lanes finish
+       their clear one cycle later. ``hdr_tready`` opens one cycle later and the
+       AXI4-Lite ready signals at the next ``reg_clk`` edge, two cycles later (cycles
+       279 and 280 against 278 in the four-state reset simulation, core released first).
+       The parser's gate is held one cycle longer after the clear, so an idle parser
+       drops ``hdr_tready`` one cycle later.
+     - minor
+     - None needed. The interface ties these ports to the end of the clear and to an
+       idle parser, not to a cycle count, and no ready rises within 256 cycles of the
+       release.
+     - ``+test=core_reset``, ``+test=reg_reset``, ``+test=idle``, the four-state reset
+       simulation
+   * - U4
+     - In top-route-2 the read pointer of lane 1's record FIFO, a one-hot register that
+       drives the 128-bit head multiplexer (161 ps clock-to-output and a 122 ps buffer),
+       went through the decode of the head's kind, the routing of a miss and the
+       exception FIFO's pop into its count and ``not_empty``, 31.4 ps late at SS. The
+       same decode fed the clock gate enables of the grant (27.0 ps late), of the
+       descriptor output register (21.1 ps) and of the exception FIFO's read pointer
+       (16.2 ps), and the exception output data (4.6 ps).
+     - serious
+     - Each record FIFO keeps a miss bit per entry and a register with the kind of the
+       head it will have after each edge, the entry written on that edge included. The
+       shared queue forms it from stored bits, since an entry becomes its head two
+       cycles after it is written. In every FIFO the pop only selects between two
+       ``not_empty`` terms formed without it. Records, their order and their cycles at
+       the ports do not change.
+     - Merge unit testbench (every lane's share as before in every mix),
+       ``+test=exceptions``, ``+test=miss_deadlock``, ``+test=random``
+   * - U5
+     - ``exc_tready`` (55% taken outside) reached the clock gate enable of the exception
+       output's spare entry 6.4 ps late at SS in top-route-2, and the gate enables of
+       both output valids with 6.8 and 11.2 ps to spare. A gate enable is checked at the
+       gate's clock pin, which is early in the tree, with about 50 ps of setup.
+     - minor
+     - ``tvalid`` is written without a hold term, so no clock gate is inferred for it.
+       The spare entry takes every record that arrives while the main entry is full, so
+       its enable comes from registers. The ports behave as before, and at full load the
+       spare's flops are clocked more often.
+     - Merge unit testbench (random ready, exception stream stalled), ``+test=random``,
+       ``+test=exceptions``
+   * - U6
+     - One ``top_rst`` register served the whole top. Its loads in the east strip pulled
+       it to the south-east corner, from where it reached the clock gate enables of
+       ``request_valid`` and ``response_pending`` in the south-west with 0.5 and 0.8 ps
+       to spare (top-route-2). ``hdr_tvalid`` reached the admission's claim counters
+       through six gates with 23.5 ps to spare.
+     - minor
+     - The merge and the exception FIFO take their reset from a second register,
+       ``east_rst``, kept apart in synthesis so that each copy sits beside its loads. The
+       claim counters take the claim plus one from a kept signal, and ``hdr_tvalid`` only
+       selects it.
+     - ``+test=core_reset``, ``+test=workload``. Setup of the next top route

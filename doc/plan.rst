@@ -230,14 +230,19 @@ Partition clock gates and idle detection
 Each partition has one clock gate in the top, placed beside its clock pin on the clock
 trunk, with ``scan_en`` as its test enable. A partition reports ``busy`` while anything
 in it is not empty, its input register and registered output valids included. The top
-keeps a gate open while the partition is busy, while a request sent to it is not yet
-reflected in ``busy`` (a count of requests in flight), and for two cycles after.
+keeps a gate open while the partition is busy, while a request for it waits in the
+distribution or has been sent and is not yet reflected in ``busy``, and for two cycles
+after. The distribution keeps a wake register per lane for this, high while a descriptor
+or register command for that lane waits. A request leaves at the earliest in the cycle
+after it arrived, so its lane's wake register is already high in the cycle it is sent.
 
-During a core reset and until all four lanes have cleared, the gates are held open. A
-partition that was asleep is then reset and cleared too. The parser sleeps with
-``hdr_tready`` low and wakes within two cycles of ``hdr_tvalid``. The gate enables come
-from registers near the clock root on full-rate paths, and the floorplan keeps them
-short.
+During a core reset and until all four lanes have cleared, the gates are held open. The
+hold comes from the reset control in the south-west and lands in a register in each gate
+control, so it opens the gates on the second edge after the synchronizer asserts. A
+partition that was asleep is then reset and cleared too (see Core reset). The parser
+sleeps with ``hdr_tready`` low and wakes within two cycles of ``hdr_tvalid``, which
+reaches its gate control straight from the port. Each gate enable is a register behind a
+single OR of its inputs, so it can be placed beside its gate on the clock trunk.
 
 Distribution
 ~~~~~~~~~~~~
@@ -486,9 +491,12 @@ for one cycle before the logic behind them is reset. Ready and valid signals at
 the ports come only from registers. A record that was on ``desc_tdata`` or
 ``exc_tdata`` is withdrawn without a handshake.
 
-All partition clock gates are held open from the assertion until the lanes have cleared,
-so a lane that was idle is reset as well. After reset each lane clears the valid bits of
-both TEID ways and all context words before it accepts anything. This takes 256 cycles,
+All partition clock gates are held open from the second edge after the synchronizer
+asserts until the lanes have cleared, so a lane that was idle is reset as well. Its first
+clock edge is then the third, so each partition's ``core_rst`` stays asserted one cycle
+longer than the synchronizer output. A reset that spans a single edge would otherwise be
+over before a sleeping lane sees it. After reset each lane clears the valid bits of both
+TEID ways and all context words before it accepts anything. This takes 256 cycles,
 with the two ways and the four context macros cleared in parallel. The handle store is
 not cleared, because a handle is read only where the context's bitmap marks it held. A
 lane reports ``busy`` and keeps ``ready`` low during the clear, and ``hdr_tready`` and
@@ -716,6 +724,106 @@ shrinks by 41.7 ps in the ECO.
      - at most 35%, about 25% in the base
      - at most 35%, about 25% in the base
 
+Wire reach
+~~~~~~~~~~
+
+A link in the top from one register to another gets for its wire what a cycle leaves
+after the clock and the two registers. We measured repeated wires on the routed and
+extracted top of top-route-2 at SS, with the 5% late derate. A stage runs from the input
+of one buffer to the input of the next, so it includes the buffer. The 21 stages driven
+by ``BUFx12f`` or ``BUFx16f`` over 90 to 175 um of route, at least 70% of it on M4 and
+M5, take 53 to 96 ps per 100 um of route, 67 ps at the median. Smaller drivers and runs
+left long on M2 fall at the slow end (one stage of 156 um on M2 in the mid channel took
+163 ps). We count 70 ps per 100 um, and 96 ps for the slowest stage.
+
+.. list-table:: One cycle of a register-to-register link at SS, ps
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Base
+     - ECO
+   * - Period
+     - 1,041.7
+     - 1,000.0
+   * - Setup uncertainty
+     - 31.3
+     - 30.0
+   * - Clock skew against the link, derate included
+     - 165
+     - 165
+   * - Clock-to-output of ``SDFHx1`` into a wire
+     - 90
+     - 90
+   * - Setup of ``SDFHx1``
+     - 25
+     - 25
+   * - Left for the wire
+     - 730
+     - 690
+   * - Reach at 70 ps per 100 um
+     - 1,040 um
+     - 990 um
+   * - Reach at 96 ps per 100 um
+     - 760 um
+     - 720 um
+
+The skew is the worst found on the failing links of top-route-2. There the launching
+register was late in the tree and the capturing one early, and the derate widens the gap
+(``lanes_ready`` at 567.5 ps, lane 3's gate enable register at 396.8 ps, less 5.3 ps of
+shared path). The top's registers get the clock between 450 and 586 ps in that run.
+Clock-to-output and setup are those of the same paths (77 to 92 ps into 3 to 6 fF, setup
+9 to 25 ps). A register that also drives a 128-bit multiplexer is slower, such as the
+read pointer of lane 1's record FIFO at 161 ps. A clock gate's enable has a setup of 50
+to 60 ps, which takes another 50 um or so.
+
+The links of the top, measured between the areas that the floorplan gives them on a die
+of 440 x 220 um, are listed below. The longest is 560 um, about 390 ps of wire, so a wire
+alone fits in a cycle everywhere, even at the slowest stage.
+
+.. list-table:: Register-to-register links of the top
+   :header-rows: 1
+   :widths: 56 30 14
+
+   * - Link
+     - From, to
+     - Length, um
+   * - ``east_rst`` and ``core_closing`` to the merge and the exception FIFO
+     - south-west, far end of the east strip
+     - 560
+   * - Gate hold to the registers beside the gates of lanes 1 and 3
+     - south-west, mid channel
+     - 370
+   * - Lane ``ready`` to the reset control, configuration to the lanes
+     - west edge of lanes 1 and 3, south-west
+     - 350
+   * - East-strip events to the counters and the header admission
+     - east strip, south-west
+     - 380
+   * - Parser exception halves
+     - parser's east edge, east strip
+     - 340
+   * - Lane requests, wake registers and ``li_pop`` of lanes 1 and 3
+     - parser's east edge, lanes 1 and 3 and their gates
+     - 250
+   * - Shared record bus and its credit return
+     - central crossing, east strip
+     - 170 to 270
+   * - Responses of lanes 1 and 3 after the crossing register
+     - central crossing, south-west
+     - 290
+   * - Merge routing to the exception FIFO
+     - within the east strip
+     - 210
+
+What failed in top-route-1 and top-route-2 was logic on these links rather than wire.
+``lanes_ready`` reached lane 3's gate enable register through the distribution's send
+logic, along about 650 um of route through seven gates and nine buffers, for a link of
+370 um. Every link above now starts and ends in a register with a few gates at most at
+either end. The merge's routing into the exception FIFO keeps more logic, but stays
+inside the east strip. This holds for the placement that the floorplan intends, and the
+next top run must show that the placer keeps each link's logic at its ends.
+
 Cell counts
 -----------
 
@@ -769,10 +877,12 @@ Each lane instance holds 14 SRAM macros, 56 in all.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2d4a16d (the registered four-lane merge), the last commit
-that changed ``rtl/``. Every level was taken to GDS on it: the parser in parser-route-2,
-the lane in lane-route-3 and the top in top-route-1, and none of these runs called for
-a further RTL change. The outlines under Floorplan and the sizes under Cell counts are
+The RTL is frozen at commit 2d4a16d (the registered four-lane merge). Every level was
+taken to GDS on it: the parser in parser-route-2, the lane in lane-route-3 and the top in
+top-route-1 and top-route-2. The two top runs missed setup at SS on links that carried
+logic across the die, which called for one change to the top's RTL after the freeze: a
+register at each end of those links (see Wire reach and the design review). The parser
+and the lane are unchanged. The outlines under Floorplan and the sizes under Cell counts are
 goals from here on. A later change to ``rtl/`` needs a reason from a report, a review row
 or a failing test, named in its commit message, and the levels it touches are routed and
 signed off again.

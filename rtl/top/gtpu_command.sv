@@ -24,6 +24,7 @@ module gtpu_command
   output logic [1:0]       request_lane,
   output request_t         request,
   input  logic             request_sent,
+  output logic [3:0]       request_wake,
   input  logic [3:0]       lr_valid,
   input  logic [3:0][31:0] lr_data,
   output logic             outstanding,
@@ -34,10 +35,14 @@ module gtpu_command
 );
 
   logic        start;
+  logic [9:0]  start_hash;
+  logic        start_counter_read;
+  logic [1:0]  start_lane;
   logic [2:0]  held_command;
   logic [31:0] held_teid;
   logic [14:0] held_argument;
-  logic [9:0]  hash;
+  logic [7:0]  held_set;
+  logic [1:0]  held_lane;
   logic        counter_read;
   logic        crossing_valid;
   logic [31:0] crossing_data;
@@ -64,13 +69,20 @@ module gtpu_command
   end
 
   // command start
+  // The lane is worked out from the register file's values as the command starts, so the
+  // distribution can wake the lane's clock a cycle before the request may leave.
   assign start = reg_edge && command_start;
+  assign start_hash = teid_hash(command_teid);
+  assign start_counter_read = command[2] && command[1:0] == OP_READ;
+  assign start_lane = start_counter_read ? command_argument[14:13] : start_hash[1:0];
 
   always_ff @(posedge clk) begin
     if (start) begin
       held_command <= command;
       held_teid <= command_teid;
       held_argument <= command_argument;
+      held_set <= start_hash[9:2];
+      held_lane <= start_lane;
     end
   end
 
@@ -85,7 +97,6 @@ module gtpu_command
   end
 
   // lane request
-  assign hash = teid_hash(held_teid);
   assign counter_read = held_command[2] && held_command[1:0] == OP_READ;
 
   always_ff @(posedge clk) begin
@@ -99,11 +110,18 @@ module gtpu_command
   end
 
   assign request_op = op_t'(held_command[1:0]);
-  assign request_lane = counter_read ? held_argument[14:13] : hash[1:0];
+  assign request_lane = held_lane;
+
+  // lanes with a command waiting now or after this edge
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      request_wake[lane] = (start && start_lane == 2'(lane)) || (request_valid && held_lane == 2'(lane));
+    end
+  end
 
   always_comb begin
     request = '0;
-    request.set = hash[9:2];
+    request.set = held_set;
     request.teid = held_teid;
     if (request_op == OP_INSTALL) begin
       request.qfi = held_argument[9:4];

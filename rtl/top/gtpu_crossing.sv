@@ -47,6 +47,7 @@ module gtpu_crossing #(
     .pop        (send && !pick_lane2),
     .head_valid (lane0_head_valid),
     .head_data  (lane0_head),
+    .head_miss  (),
     .next_valid ()
   );
 
@@ -59,6 +60,7 @@ module gtpu_crossing #(
     .pop        (send && pick_lane2),
     .head_valid (lane2_head_valid),
     .head_data  (lane2_head),
+    .head_miss  (),
     .next_valid ()
   );
 

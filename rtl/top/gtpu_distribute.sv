@@ -3,6 +3,8 @@
 // per lane. Each lane has credits for its input FIFO, one spent per request and one
 // returned per li_pop pulse. A pending register command goes first when its lane has a
 // credit. A head descriptor whose lane has no credit holds up the descriptors behind it.
+// A wake register per lane is high while a request for that lane waits here, so the
+// lane's clock gate sees it from a register in the cycle the request is sent.
 module gtpu_distribute
   import gtpu_pkg::*;
 #(
@@ -17,18 +19,20 @@ module gtpu_distribute
   input  op_t         command_op,
   input  logic [1:0]  command_lane,
   input  request_t    command_request,
+  input  logic [3:0]  command_wake,
   output logic        command_sent,
   input  logic [3:0]  li_pop,
   output logic [3:0]  li_valid,
   output op_t         li_op,
   output request_t    li_data,
-  output logic [3:0]  send,
+  output logic [3:0]  wake,
   output logic        descriptor_pop,
   output logic [31:0] parsed_count
 );
 
   localparam int CREDIT_BITS = $clog2(LANE_FIFO_DEPTH + 1);
   localparam int STORED_BITS = $bits(parsed_t) - 2;
+  localparam int QUEUED_BITS = $clog2(DEPTH + 1);
 
   logic [STORED_BITS-1:0] stored_head;
   parsed_t                head;
@@ -38,20 +42,26 @@ module gtpu_distribute
   logic [3:0]             credit_left;
   logic                   command_go;
   logic                   packet_go;
+  logic [3:0]             send;
+  logic [3:0]             lane_push;
+  logic [3:0]             lane_pop;
+  logic [QUEUED_BITS-1:0] queued [4];
 
   // descriptor FIFO
   gtpu_fifo #(
     .WIDTH (STORED_BITS),
     .DEPTH (DEPTH)
   ) u_fifo (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (pd_valid),
-    .push_data (pd_data[$bits(parsed_t)-1:2]),
-    .pop       (packet_go),
-    .head      (stored_head),
-    .not_empty (head_valid),
-    .count     ()
+    .clk        (clk),
+    .rst        (rst),
+    .push       (pd_valid),
+    .push_data  (pd_data[$bits(parsed_t)-1:2]),
+    .push_flags (1'b0),
+    .pop        (packet_go),
+    .head       (stored_head),
+    .head_flags (),
+    .not_empty  (head_valid),
+    .count      ()
   );
 
   // offset[1:0] are not stored, because the parser counts the payload offset in 4-octet steps
@@ -101,6 +111,28 @@ module gtpu_distribute
     end else if (packet_go) begin
       li_op <= OP_PACKET;
       li_data <= head_request;
+    end
+  end
+
+  // lane wake requests
+  // queued counts the descriptors of each lane in the FIFO. A request sent in this cycle
+  // was queued or pushed, or was a command, in the last one, so wake is already high.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_push[lane] = pd_valid && pd_data.lane == 2'(lane);
+      lane_pop[lane] = packet_go && head.lane == 2'(lane);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rst) begin
+        queued[lane] <= '0;
+        wake[lane] <= 1'b0;
+      end else begin
+        queued[lane] <= queued[lane] + QUEUED_BITS'(lane_push[lane]) - QUEUED_BITS'(lane_pop[lane]);
+        wake[lane] <= queued[lane] != '0 || lane_push[lane] || command_wake[lane];
+      end
     end
   end
 

@@ -49,14 +49,16 @@ module gtpu_exception #(
     .WIDTH (128),
     .DEPTH (DEPTH)
   ) u_fifo (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (push),
-    .push_data ({upper_half, lower_half}),
-    .pop       (pop),
-    .head      (head_data),
-    .not_empty (head_valid),
-    .count     ()
+    .clk        (clk),
+    .rst        (rst),
+    .push       (push),
+    .push_data  ({upper_half, lower_half}),
+    .push_flags (1'b0),
+    .pop        (pop),
+    .head       (head_data),
+    .head_flags (),
+    .not_empty  (head_valid),
+    .count      ()
   );
 
   // events for the admission count and the EXCEPTIONS counter, registered for the trip west

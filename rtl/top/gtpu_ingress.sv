@@ -38,6 +38,8 @@ module gtpu_ingress #(
   (* keep *) logic room_after_beat;
   (* keep *) logic take_last_beat;
   (* keep *) logic stay_awake;
+  (* keep *) logic [CLAIM_BITS-1:0] descriptor_plus;
+  (* keep *) logic [CLAIM_BITS-1:0] exception_plus;
 
   // packet framing
   // A beat with hdr_tlast where a first beat is due is the tail of a packet cut by a core
@@ -63,14 +65,16 @@ module gtpu_ingress #(
   assign exception_base = exception_claim
                         - CLAIM_BITS'(descriptor_push)
                         - CLAIM_BITS'(exception_pop);
+  assign descriptor_plus = descriptor_base + 1'b1;
+  assign exception_plus = exception_base + 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       descriptor_claim <= '0;
       exception_claim <= '0;
     end else if (last_beat) begin
-      descriptor_claim <= descriptor_base + 1'b1;
-      exception_claim <= exception_base + 1'b1;
+      descriptor_claim <= descriptor_plus;
+      exception_claim <= exception_plus;
     end else begin
       descriptor_claim <= descriptor_base;
       exception_claim <= exception_base;

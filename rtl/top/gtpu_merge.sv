@@ -42,6 +42,9 @@ module gtpu_merge
   logic [127:0]       queue_head;
   logic [127:0]       lane1_head;
   logic [127:0]       lane3_head;
+  logic               queue_miss;
+  logic               lane1_miss;
+  logic               lane3_miss;
   logic [3:0]         turn_miss;
   logic [3:0]         turn_take;
   logic [3:0]         turn_next;
@@ -94,6 +97,7 @@ module gtpu_merge
     .head_valid    (queue_valid),
     .head_data     (queue_head),
     .head_lane2    (queue_lane2),
+    .head_miss     (queue_miss),
     .next_valid    (queue_next),
     .next_lane2    (queue_next_lane2),
     .credit_return (shared_credit)
@@ -113,6 +117,7 @@ module gtpu_merge
     .pop        (turn_take[1]),
     .head_valid (turn_valid[1]),
     .head_data  (lane1_head),
+    .head_miss  (lane1_miss),
     .next_valid (turn_next[1])
   );
 
@@ -125,6 +130,7 @@ module gtpu_merge
     .pop        (turn_take[3]),
     .head_valid (turn_valid[3]),
     .head_data  (lane3_head),
+    .head_miss  (lane3_miss),
     .next_valid (turn_next[3])
   );
 
@@ -135,10 +141,12 @@ module gtpu_merge
                        | (lane3_head & {128{grant[3]}});
   assign selected_valid = |(turn_valid & grant);
 
-  assign turn_miss[0] = queue_head[127:125] == KIND_MISS;
-  assign turn_miss[1] = lane1_head[127:125] == KIND_MISS;
-  assign turn_miss[2] = turn_miss[0];
-  assign turn_miss[3] = lane3_head[127:125] == KIND_MISS;
+  // Each source keeps its head's kind in a register, so the routing and grant below
+  // start from registers and not from the wide head multiplexers.
+  assign turn_miss[0] = queue_miss;
+  assign turn_miss[1] = lane1_miss;
+  assign turn_miss[2] = queue_miss;
+  assign turn_miss[3] = lane3_miss;
 
   assign selected_miss = |(turn_miss & grant);
 

@@ -1,5 +1,7 @@
 // Record FIFO of one lane with its le_ready register
-module gtpu_record_buffer #(
+module gtpu_record_buffer
+  import gtpu_pkg::*;
+#(
   parameter int DEPTH = 3
 ) (
   input  logic         clk,
@@ -10,6 +12,7 @@ module gtpu_record_buffer #(
   input  logic         pop,
   output logic         head_valid,
   output logic [127:0] head_data,
+  output logic         head_miss,
   output logic         next_valid
 );
 
@@ -23,14 +26,16 @@ module gtpu_record_buffer #(
     .WIDTH (128),
     .DEPTH (DEPTH)
   ) u_fifo (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (le_valid),
-    .push_data (le_data),
-    .pop       (pop),
-    .head      (head_data),
-    .not_empty (head_valid),
-    .count     (count)
+    .clk        (clk),
+    .rst        (rst),
+    .push       (le_valid),
+    .push_data  (le_data),
+    .push_flags (le_data[127:125] == KIND_MISS),
+    .pop        (pop),
+    .head       (head_data),
+    .head_flags (head_miss),
+    .not_empty  (head_valid),
+    .count      (count)
   );
 
   assign count_next = count + COUNT_BITS'(le_valid) - COUNT_BITS'(pop);

@@ -12,6 +12,7 @@ module gtpu_reset_control (
   output logic       core_closing,
   output logic       core_open,
   output logic       top_rst,
+  output logic       east_rst,
   output logic       parser_rst,
   output logic [3:0] lane_rst,
   output logic       reg_clk_enable,
@@ -23,6 +24,8 @@ module gtpu_reset_control (
   logic       reg_reset_synced;
   logic [2:0] core_tail;
   logic       lanes_ready;
+  logic       core_reset_held;
+  logic       partition_reset;
   logic       both_reset;
   logic       both_reset_held;
   logic       reg_reset_pending;
@@ -43,12 +46,14 @@ module gtpu_reset_control (
   );
 
   // core reset window
-  // A lane may register its reset once more, so its ready output can read high for up to
-  // four edges after the synchronizer asserts. We count the core as closing until then,
-  // which also keeps the top's own logic in reset while late lane outputs settle.
+  // A lane that was asleep takes its first clock edge on the third edge after the
+  // synchronizer asserts, since its gate control registers force_open before it opens the
+  // gate. The lane may register its reset once more, so its ready output can read high for
+  // up to five edges. We count the core as closing until then, which also keeps the top's
+  // own logic in reset while late lane outputs settle.
   always_ff @(posedge core_clk) begin
     if (core_reset_synced) begin
-      core_tail <= 3'd4;
+      core_tail <= 3'd5;
     end else if (core_tail != 3'd0) begin
       core_tail <= core_tail - 3'd1;
     end
@@ -62,36 +67,51 @@ module gtpu_reset_control (
 
   assign core_open = !core_closing && lanes_ready;
 
-  // registered core resets, one per partition
+  // registered core resets, one for the top's west side, one for the east strip
+  (* keep *)
   always_ff @(posedge core_clk) begin
     top_rst <= core_closing;
   end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    east_rst <= core_closing;
+  end
+
+  // registered core resets, one per partition
+  // A partition's reset lasts one cycle longer than the synchronizer output. A one-cycle
+  // reset would otherwise be over before the gate of a sleeping partition opens.
+  always_ff @(posedge core_clk) begin
+    core_reset_held <= core_reset_synced;
+  end
+
+  assign partition_reset = core_reset_synced || core_reset_held;
 
   // Each stage is a register of its own, kept apart in synthesis, so that it can be
   // placed beside its partition.
   (* keep *)
   always_ff @(posedge core_clk) begin
-    parser_rst <= core_reset_synced;
+    parser_rst <= partition_reset;
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    lane_rst[0] <= core_reset_synced;
+    lane_rst[0] <= partition_reset;
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    lane_rst[1] <= core_reset_synced;
+    lane_rst[1] <= partition_reset;
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    lane_rst[2] <= core_reset_synced;
+    lane_rst[2] <= partition_reset;
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    lane_rst[3] <= core_reset_synced;
+    lane_rst[3] <= partition_reset;
   end
 
   // reg_clk divider

@@ -2,9 +2,11 @@
 // The crossing's credits count its entries. The bus writes an entry directly through that
 // entry's strobe, and the entry becomes the head only two cycles later, once the registered
 // bus valid has been counted. The merge's registered grant then knows the lane of the next
-// head a cycle ahead from stored lane bits alone. Every pop sends one credit back through
-// a register.
-module gtpu_shared_queue #(
+// head a cycle ahead from stored lane bits alone, and the head's kind is registered from
+// stored bits too. Every pop sends one credit back through a register.
+module gtpu_shared_queue
+  import gtpu_pkg::*;
+#(
   parameter int DEPTH = 4
 ) (
   input  logic             clk,
@@ -17,6 +19,7 @@ module gtpu_shared_queue #(
   output logic             head_valid,
   output logic [127:0]     head_data,
   output logic             head_lane2,
+  output logic             head_miss,
   output logic             next_valid,
   output logic             next_lane2,
   output logic             credit_return
@@ -32,6 +35,8 @@ module gtpu_shared_queue #(
   logic [COUNT_BITS-1:0] count_next;
   logic                  not_empty;
   logic [DEPTH-1:0]      read_select;
+  logic [DEPTH-1:0]      read_select_next;
+  logic [DEPTH-1:0]      stored_miss;
 
   // storage
   always_ff @(posedge clk) begin
@@ -61,7 +66,7 @@ module gtpu_shared_queue #(
       count <= count_next;
       not_empty <= count_next != '0;
       if (pop) begin
-        read_select <= following;
+        read_select <= read_select_next;
       end
       credit_return <= pop;
     end
@@ -77,7 +82,20 @@ module gtpu_shared_queue #(
 
   // lane of the head, now and after this edge
   assign following = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+  assign read_select_next = pop ? following : read_select;
   assign head_lane2 = |(lane2 & read_select);
   assign next_lane2 = pop ? |(lane2 & following) : head_lane2;
+
+  // kind of the head after this edge
+  // An entry written on this edge is not counted until the next one, so stored bits suffice.
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      stored_miss[entry] = storage[entry][127:125] == KIND_MISS;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_miss <= |(stored_miss & read_select_next);
+  end
 
 endmodule

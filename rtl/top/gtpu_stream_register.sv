@@ -23,14 +23,14 @@ module gtpu_stream_register #(
   assign in_ready = !spare_valid;
   assign main_load = !tvalid || tready;
 
+  // tvalid is written without a hold term, so synthesis puts no clock gate in front of it
+  // and tready meets a flop's setup rather than a gate enable's.
   always_ff @(posedge clk) begin
     if (rst || withdraw) begin
       tvalid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      if (main_load) begin
-        tvalid <= spare_valid || in_valid;
-      end
+      tvalid <= spare_valid || in_valid || (tvalid && !tready);
       spare_valid <= !main_load && (spare_valid || in_valid);
     end
   end
@@ -41,8 +41,11 @@ module gtpu_stream_register #(
     end
   end
 
+  // The spare entry takes every record that arrives while the main one is full, whether
+  // or not tready frees it, which keeps tready out of this enable too. spare_data counts
+  // only while spare_valid is set.
   always_ff @(posedge clk) begin
-    if (!main_load && in_valid) begin
+    if (tvalid && in_valid) begin
       spare_data <= in_data;
     end
   end

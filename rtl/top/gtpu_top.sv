@@ -1,8 +1,8 @@
 // Ammonite-GTPU top level: clocks, resets, distribution, merge and register file around
 // the parser and the four session lanes.
 // reg_clk is the output of u_reg_clk_gate, which passes every other core_clk pulse. Each
-// partition runs on its own gate, held open while it is busy, while requests to it are in
-// flight, and throughout a core reset and the lanes' clear that follows.
+// partition runs on its own gate, held open while it is busy, while requests to it wait or
+// are in flight, and throughout a core reset and the lanes' clear that follows.
 module gtpu_top
   import gtpu_pkg::*;
 (
@@ -61,6 +61,7 @@ module gtpu_top
   logic       core_closing;
   logic       core_open;
   logic       top_rst;
+  logic       east_rst;
   logic       parser_rst;
   logic [3:0] lane_rst;
   logic       reg_closing;
@@ -94,7 +95,7 @@ module gtpu_top
   logic [11:0]       timeout;
 
   // distribution and merge
-  logic [3:0]        send;
+  logic [3:0]        lane_wake;
   logic              descriptor_pop;
   logic              exception_valid;
   logic [127:0]      exception_data;
@@ -123,6 +124,7 @@ module gtpu_top
   logic [1:0]        request_lane;
   request_t          request;
   logic              request_sent;
+  logic [3:0]        request_wake;
   logic              outstanding;
   logic              response_pending;
   logic [14:0]       response_status;
@@ -139,6 +141,7 @@ module gtpu_top
     .core_closing   (core_closing),
     .core_open      (core_open),
     .top_rst        (top_rst),
+    .east_rst       (east_rst),
     .parser_rst     (parser_rst),
     .lane_rst       (lane_rst),
     .reg_clk_enable (reg_clk_enable),
@@ -176,7 +179,7 @@ module gtpu_top
     .clk        (core_clk),
     .force_open (!core_open),
     .busy       (lane_busy[0]),
-    .request    (send[0]),
+    .request    (lane_wake[0]),
     .awake      (),
     .open       (lane_open[0])
   );
@@ -192,7 +195,7 @@ module gtpu_top
     .clk        (core_clk),
     .force_open (!core_open),
     .busy       (lane_busy[1]),
-    .request    (send[1]),
+    .request    (lane_wake[1]),
     .awake      (),
     .open       (lane_open[1])
   );
@@ -208,7 +211,7 @@ module gtpu_top
     .clk        (core_clk),
     .force_open (!core_open),
     .busy       (lane_busy[2]),
-    .request    (send[2]),
+    .request    (lane_wake[2]),
     .awake      (),
     .open       (lane_open[2])
   );
@@ -224,7 +227,7 @@ module gtpu_top
     .clk        (core_clk),
     .force_open (!core_open),
     .busy       (lane_busy[3]),
-    .request    (send[3]),
+    .request    (lane_wake[3]),
     .awake      (),
     .open       (lane_open[3])
   );
@@ -287,12 +290,13 @@ module gtpu_top
     .command_op      (request_op),
     .command_lane    (request_lane),
     .command_request (request),
+    .command_wake    (request_wake),
     .command_sent    (request_sent),
     .li_pop          (li_pop),
     .li_valid        (li_valid),
     .li_op           (li_op),
     .li_data         (li_data),
-    .send            (send),
+    .wake            (lane_wake),
     .descriptor_pop  (descriptor_pop),
     .parsed_count    (parsed_count)
   );
@@ -391,7 +395,7 @@ module gtpu_top
     .DEPTH (EXCEPTION_DEPTH)
   ) u_exception (
     .clk             (core_clk),
-    .rst             (top_rst),
+    .rst             (east_rst),
     .pe_valid        (pe_valid),
     .pe_data         (pe_data),
     .pop             (exception_pop),
@@ -407,7 +411,7 @@ module gtpu_top
     .CREDITS (CROSSING_CREDITS)
   ) u_merge (
     .clk                 (core_clk),
-    .rst                 (top_rst),
+    .rst                 (east_rst),
     .core_closing        (core_closing),
     .le_valid            (le_valid),
     .le_data             (le_data),
@@ -473,6 +477,7 @@ module gtpu_top
     .request_lane     (request_lane),
     .request          (request),
     .request_sent     (request_sent),
+    .request_wake     (request_wake),
     .lr_valid         (lr_valid),
     .lr_data          (lr_data),
     .outstanding      (outstanding),
