@@ -118,6 +118,7 @@ $(1)-clean:
 endef
 
 include $(filter-out %/config.mk,$(sort $(wildcard flow/*/*.mk)))
+include eco/eco.mk
 -include checks/checks.mk
 
 # lane through global placement, with its floorplan check; fails on unconstrained endpoints,

@@ -1,0 +1,208 @@
+# Timing ECO rounds: loading, bookkeeping and rerouting shared by the round scripts
+#
+# A round reads RESULTS_DIR/eco_start.odb and eco_start.spef (copies of the routed database
+# that the round starts from) and writes RESULTS_DIR/5_route.odb and .sdc for the flow's
+# finishing stages. ECO_BASE_INSTANCES holds the base's instances, written by round 1 and
+# copied forward, so that every round counts its changes against the base.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# routed database, ECO constraints and extraction at every corner
+proc eco_load { } {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  log_cmd read_db $::env(RESULTS_DIR)/eco_start.odb
+  # port budgets count from the registers' mean clock arrival, as in sign-off
+  set ::clock_tree_built 1
+  log_cmd read_sdc $::env(ECO_SDC)
+  source $::env(LAYER_PARASITICS_FILE)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+  }
+  source $::env(FASTROUTE_TCL)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc eco_figures { stage } {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco %s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+      $stage $corner [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+  puts [format "eco %s: %d slew and %d capacitance violations" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# fill and decap cells, which the round removes and places again
+proc is_fill { inst } {
+  regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]
+}
+
+# name -> {master x y orientation} of every instance but fill and decap
+proc eco_instances { } {
+  set table [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [is_fill $inst] } {
+      continue
+    }
+    dict set table [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $table
+}
+
+proc eco_write_instances { table file_name } {
+  set channel [open $file_name w]
+  dict for {name entry} $table {
+    puts $channel "$name $entry"
+  }
+  close $channel
+}
+
+proc eco_read_instances { file_name } {
+  set table [dict create]
+  set channel [open $file_name]
+  while { [gets $channel line] >= 0 } {
+    dict set table [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+  return $table
+}
+
+# Each net's pins, with their instances' places, so that a changed or moved pin shows.
+proc net_signature { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port:[$bterm getName]"
+  }
+  lsort $pins
+}
+
+proc eco_net_signatures { } {
+  set table [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] } {
+      dict set table [$net getName] [net_signature $net]
+    }
+  }
+  return $table
+}
+
+# Cells that the repair left as they were are LOCKED while the placer legalizes, so only
+# new and resized cells move. The list is returned to set them PLACED again after.
+proc eco_lock_unchanged { start } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $start $name] } {
+      continue
+    }
+    if { [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] unchanged cells locked"
+  return $locked
+}
+
+proc eco_unlock { locked } {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc eco_destroy_wire { net } {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    return 1
+  }
+  return 0
+}
+
+# New nets and nets whose pins changed or moved lose their wires; the rest keep them.
+proc eco_clear_changed_nets { before } {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { [dict exists $before $name] && [dict get $before $name] == [net_signature $net] } {
+      continue
+    }
+    eco_destroy_wire $net
+    incr cleared
+  }
+  puts "eco: $cleared nets with new, changed or moved pins to route"
+  return $cleared
+}
+
+# The router can stop with DRT-1231 on a pin without an access point, on a net that the
+# round did not touch. That net loses its wires too and the router runs again.
+proc eco_detailed_route { args } {
+  set block [ord::get_db_block]
+  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
+    if { ![catch { detailed_route {*}$args } message] } {
+      return
+    }
+    if { ![regexp {No access point for ([^/ ]+)/(\S+)} $message -> inst_name pin_name] } {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    set net [[$inst findITerm $pin_name] getNet]
+    puts "eco: DRT-1231 at $inst_name/$pin_name, net [$net getName] routed again"
+    eco_destroy_wire $net
+  }
+  error "eco: detailed route stopped four times on pins without access"
+}
+
+# Instances added, resized and moved against the base, and their share of its instances.
+proc eco_changes { base } {
+  set current [eco_instances]
+  set added {}
+  set resized {}
+  set moved {}
+  dict for {name entry} $current {
+    if { ![dict exists $base $name] } {
+      lappend added $name
+      continue
+    }
+    set old [dict get $base $name]
+    if { [lindex $old 0] ne [lindex $entry 0] } {
+      lappend resized $name
+    } elseif { [lrange $old 1 end] ne [lrange $entry 1 end] } {
+      lappend moved $name
+    }
+  }
+  set removed 0
+  foreach name [dict keys $base] {
+    if { ![dict exists $current $name] } {
+      incr removed
+    }
+  }
+  set changed [expr { [llength $added] + [llength $resized] + [llength $moved] }]
+  set share [expr { 100.0 * $changed / [dict size $base] }]
+  puts [format "eco changes against the base: %d added, %d resized, %d moved, %d removed; %d of %d instances (%.2f%%, limit 4%%)" \
+    [llength $added] [llength $resized] [llength $moved] $removed $changed [dict size $base] $share]
+  set channel [open $::env(REPORTS_DIR)/eco_changes.txt w]
+  foreach {kind names} [list added $added resized $resized moved $moved] {
+    foreach name [lsort $names] {
+      puts $channel "$kind $name"
+    }
+  }
+  close $channel
+  if { $share > 4.0 } {
+    error "eco: the rounds changed more than 4% of the base's instances"
+  }
+}
+
+proc eco_write { } {
+  log_cmd write_db $::env(RESULTS_DIR)/5_route.odb
+  log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+}

@@ -1,0 +1,2 @@
+# Parser, scan shift at 100 MHz: the base's constraints, which the ECO leaves alone
+source constraints/gtpu_parser_shift.sdc

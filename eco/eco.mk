@@ -1,0 +1,52 @@
+# Timing ECO to 1.0 GHz on the routed databases
+#
+# Round N of a level runs eco/LEVEL/roundN.tcl on a copy of the routed database that it
+# starts from (the base for round 1, else round N-1), in the level's build folder as the
+# flow variant ecoN. The flow's own stages then finish the variant (fill, extraction,
+# reports, GDS). The base's results are only read.
+
+ECO_LEVELS := lane parser top
+
+# eco_round: level $(1), round $(2), starting from variant $(3)
+define eco_round
+$(1)_eco$(2)_RESULTS = $$($(1)_HOME)/results/asap7/gtpu_$(1)/eco$(2)
+$(1)_eco$(2)_ORFS = $$($(1)_ORFS) FLOW_VARIANT=eco$(2)
+
+.PHONY: $(1)-eco$(2)
+$(1)-eco$(2): $$($(1)_HOME)/results/asap7/gtpu_$(1)/$(3)/6_final.odb
+	rm -rf $$($(1)_HOME)/{results,logs,reports,objects}/asap7/gtpu_$(1)/eco$(2)
+	mkdir -p $$($(1)_eco$(2)_RESULTS)
+	cp $$(<D)/6_final.odb $$($(1)_eco$(2)_RESULTS)/eco_start.odb
+	cp $$(<D)/6_final.spef $$($(1)_eco$(2)_RESULTS)/eco_start.spef
+	$(if $(filter base,$(3)),,cp $$(<D)/eco_base_instances.txt $$($(1)_eco$(2)_RESULTS)/)
+	$$($(1)_eco$(2)_ORFS) run RUN_SCRIPT=$(ROOT)/eco/$(1)/round$(2).tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SDC=$(ROOT)/eco/constraints/gtpu_$(1).sdc \
+	  ECO_BASE_INSTANCES=$$($(1)_eco$(2)_RESULTS)/eco_base_instances.txt
+	$$($(1)_eco$(2)_ORFS) do-finish do-gds
+
+# routed timing of each mode at each corner against the ECO constraints
+.PHONY: $(1)-eco$(2)-report
+$(1)-eco$(2)-report:
+	for mode in func shift; do for corner in slow fast; do \
+	  $$($(1)_eco$(2)_ORFS) run RUN_SCRIPT=$(ROOT)/eco/common/report.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_report_$$$${mode}_$$$$corner REPORT_MODE=$$$$mode CORNERS=$$$$corner || exit 1; \
+	done; done
+
+# Hand-off views of the round in WORK/views-ecoN, as LEVEL-views writes the base's: GDS,
+# netlist, SPEF, the ECO constraints, the abstract and a Liberty model of each corner,
+# one corner a session.
+$(1)_eco$(2)_VIEWS = $$($(1)_HOME)/views-eco$(2)
+.PHONY: $(1)-eco$(2)-views
+$(1)-eco$(2)-views:
+	mkdir -p $$($(1)_eco$(2)_VIEWS)
+	cp $$($(1)_eco$(2)_RESULTS)/6_final.gds $$($(1)_eco$(2)_VIEWS)/gtpu_$(1).gds
+	cp $$($(1)_eco$(2)_RESULTS)/6_final.v $$($(1)_eco$(2)_VIEWS)/gtpu_$(1).v
+	cp $$($(1)_eco$(2)_RESULTS)/6_final.spef $$($(1)_eco$(2)_VIEWS)/gtpu_$(1).spef
+	cp $(ROOT)/eco/constraints/gtpu_$(1)_*.sdc $$($(1)_eco$(2)_VIEWS)/
+	for corner in slow typ fast; do \
+	  $$($(1)_eco$(2)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=7_views_$$$$corner \
+	    CORNERS=$$$$corner VIEWS_DIR=$$($(1)_eco$(2)_VIEWS) || exit 1; \
+	done
+endef
+
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_round,$(level),1,base)))
