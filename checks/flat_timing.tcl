@@ -28,8 +28,11 @@ set_propagated_clock [all_clocks]
 # OpenSTA passes a rising edge through an ASAP7 clock gate only on its unconditional arc, and
 # holding SE at 1 by case analysis disables that arc, so no register behind a gate would get
 # a clock. We release scan_en instead, which times the functional paths at the shift clock too.
+# scan_en itself is held in shift, as sign-off holds it, so its own paths to the SE pins
+# have no requirement; the shift paths that it opens keep theirs.
 if { $mode == "shift" } {
   unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 # slack

@@ -31,6 +31,14 @@ if {[llength $sram_cells]} {
   set_timing_derate -cell_delay -early 0.90 $sram_cells
   set_timing_derate -cell_delay -late 1.10 $sram_cells
 }
+# A partition's Liberty view holds each output's latest clock-to-output arrival, without
+# derates, and hold takes it as the earliest. Timed flat, the routed lanes' outputs change
+# 8 to 13 ps before the early-derated view arc (about 6% of a 175 ps arc at FF), so the views'
+# arcs get an early derate of 0.89. Flat, the partitions are netlists and this matches nothing.
+set partition_views [get_lib_cells -quiet {*/gtpu_lane */gtpu_parser}]
+if {[llength $partition_views]} {
+  set_timing_derate -cell_delay -early 0.89 $partition_views
+}
 
 # port budgets
 # Every port gives 40% of the shift period to the tester, counted from the mean clock
