@@ -125,6 +125,15 @@ area is placed standard-cell area in um2.
      - 0
      - 159 (M7.W.2)
      - 3,802
+   * - `top-route-2 <top-route-2.rst>`_
+     - gtpu_top
+     - GDS, whole sign-off (FAIL: setup, hold, slew, clock slew, port skew)
+     - -31.4
+     - -132.2
+     - -11.2 (FF)
+     - 0
+     - 0
+     - 3,818
    * - `top-eco-1 <top-eco-1.rst>`_
      - gtpu_top
      - timing ECO on top-route-1, GDS, partial sign-off (worse; not used)
