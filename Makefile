@@ -42,6 +42,7 @@ LEVELS += $(1)
 $(1)_DESIGN := gtpu_$(1)
 $(1)_WORK ?= build/gtpu_$(1)
 $(1)_CONFIG ?= $(ROOT)/flow/$(1)/config.mk
+$(1)_NUM_CORES ?= $$(NUM_CORES)
 $(1)_HOME = $$(abspath $$($(1)_WORK))
 $(1)_RESULTS = $$($(1)_HOME)/results/asap7/gtpu_$(1)/base
 $(1)_REPORTS = $$($(1)_HOME)/reports/asap7/gtpu_$(1)/base
@@ -49,7 +50,7 @@ $(1)_LOGS = $$($(1)_HOME)/logs/asap7/gtpu_$(1)/base
 $(1)_VIEWS = $$($(1)_HOME)/views
 $(1)_ORFS = $$(MAKE) --no-print-directory -C $(ROOT) -f $$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_HOME) FLOW_VARIANT=base \
-	NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE_CELLS)' $$($(1)_ORFS_ARGS)
+	NUM_CORES=$$($(1)_NUM_CORES) DONT_USE_CELLS='$$(DONT_USE_CELLS)' $$($(1)_ORFS_ARGS)
 $(1)_STAMPS = python3 $(ROOT)/flow/common/stages.py --root $(ROOT) --work $$($(1)_HOME) \
 	--results $$($(1)_RESULTS) --logs $$($(1)_LOGS) \
 	--vars $$($(1)_HOME)/objects/asap7/gtpu_$(1)/base/vars.sh

@@ -19,6 +19,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARSER_VIEWS)/gtpu_parser_fast.li
 # the partitions' layouts, merged into the top's GDS
 export ADDITIONAL_GDS = $(PARSER_VIEWS)/gtpu_parser.gds $(LANE_VIEWS)/gtpu_lane.gds
 
+# parasitics: the top's own layer RC, fitted to its extraction (runs/top-correlation.rst)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
+
 # floorplan: outline from the partitions' sizes, partitions and pins placed by script
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
@@ -33,25 +36,38 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/east_strip.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/east_strip_release.tcl
 
+# repair: the flow's repair_design has no wire length limit and left repeaters about 390 um
+# apart on the top, so long wires are split after placement and again after global route,
+# with margins for the spread between estimate and extraction on single nets (about 30%)
+export PRE_RESIZE_TCL = $(TOP_FLOW)/long_nets.tcl
+export LONG_NET_MAX_UM = 150
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
 # clock tree
-# Our own registers get the builder's tree, whose gates and ungated leaves are then balanced
-# one by one. The partition clock gates and the reg_clk divider's gate are taken off the
-# clock before it (pre_cts.tcl) and fed afterwards from a trunk of BUFx24, each branch
-# padded so that its registers line up with ours (post_cts.tcl).
+# Our own trunk from the core_clk port feeds the partition clock gates through a hub and a
+# branch buffer for each column of gates, and a spine of its own along the hub's line feeds
+# a tap for each tile of the top's own gates and ungated registers (pre_cts.tcl). The
+# builder then grows a small tree under each tap and each gated net only. Its own tree from
+# the port, with its delay buffers, had spread the top's registers over 136 ps (top-route-2).
+# Afterwards every gate and leaf is padded to one goal, and each partition's pin is padded
+# to meet ours within its 290 ps (post_cts.tcl).
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export CTS_GATE_CELL = ICGx4_ASAP7_75t_L
 # The tree's root nets go without the double-spacing rule: in the central crossing, global
 # route spent 45 minutes dropping that rule one net at a time and still had overflow.
-# The builder's own delay buffers, which lined its gated and free branches up with the
-# slowest, put 60 to 90 ps on every register and the partitions' pins at 332 to 341 ps;
-# post_cts.tcl balances the branches itself, so none are inserted.
 export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -buf_list BUFx24_ASAP7_75t_L -sink_clustering_enable \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -macro_clustering_size 12 \
-  -macro_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none -delay_buffer_derate 0
+  -sink_clustering_size 32 -sink_clustering_max_diameter 50 -repair_clock_nets -apply_ndr none \
+  -no_insertion_delay
 export CTS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_TAP_TILE_UM = 60
+export CTS_FEED_STEP_UM = 70
+export CTS_LEAF_SPARE_PERCENT = 10
+export CTS_GOAL_MAX_PS = 550
 export CTS_BALANCE_TOLERANCE_PS = 5
+export CTS_DELAY_STEP_PS = 26
 export CTS_LEAF_TOLERANCE_PS = 25
 export CTS_TAP_BUFFER_PS = 25
 export CTS_TAP_WIRE_PS_PER_UM = 0.35
@@ -59,6 +75,13 @@ export CTS_TAP_TRIALS = 3
 # The top's insertion to a partition's clock pin is at most 300 ps; 10 ps are left for the
 # difference between placed and routed clock wires.
 export CTS_PIN_MAX_PS = 290
+export REPAIR_MAX_BUFFER_PERCENT = 35
+
+# global route: timing-critical nets take the low-resistance upper layers, since no
+# per-net layer range exists, and the long wires are split again on the router's wires
+export ENABLE_RESISTANCE_AWARE = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 10 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/long_nets.tcl
 
 # finishing: post_cts.tcl names each delay cell and its output net alike, which a Verilog
 # netlist cannot hold, so the nets are renamed before the final netlist is written

@@ -3,34 +3,7 @@
 set block [ord::get_db_block]
 global trunk_gates
 
-proc um { value } {
-  ord::dbu_to_microns $value
-}
-
-proc centre { box } {
-  list [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-# Late arrival of a clock's rising edge at a pin, in ps, or "" where that clock does not
-# reach it. A reg_clk register's pin is reached by core_clk too, so the clock is named.
-proc rising_arrival { pin clock } {
-  sta::worst_slack_cmd max
-  set latest ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { [regexp {\S+ (\S+) \^ \(clock prop} [$path tag] -> name] && $name eq $clock } {
-      if { $latest eq "" || [$path arrival] > $latest } {
-        set latest [$path arrival]
-      }
-    }
-  }
-  $paths finish
-  if { $latest eq "" } {
-    return ""
-  }
-  expr { $latest * 1e12 }
-}
+source $::env(GTPU_ROOT)/flow/common/clock_procs.tcl
 
 proc mean_arrival { pins clock } {
   set arrivals {}
@@ -44,18 +17,6 @@ proc mean_arrival { pins clock } {
     error "no arrival of $clock at [get_full_name [lindex $pins 0]] and the rest"
   }
   expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }
-}
-
-proc clock_buffer { name master location input } {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  $inst setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
-  $inst setPlacementStatus PLACED
-  return $output
 }
 
 # a buffer in front of some loads of one net, beside the first load or beside the net's
@@ -84,7 +45,8 @@ proc pad { pins clock loads prefix master beside target { ceiling "" } } {
   set step 0
   set count 0
   while { $arrival < $target - $::env(CTS_BALANCE_TOLERANCE_PS) } {
-    if { $ceiling ne "" && $step > 0 && $arrival + $step > $ceiling } {
+    set guess [expr { $step > 0 ? $step : $::env(CTS_DELAY_STEP_PS) }]
+    if { $ceiling ne "" && $arrival + $guess > $ceiling } {
       break
     }
     set cells [expr { $step > 0 ? max(1, int(($target - $arrival) / $step)) : 1 }]
@@ -126,69 +88,14 @@ proc clock_registers { clock } {
   return $pins
 }
 
-proc loads_of { net } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# root
-# The root stands at the core_clk port, at the foot of the central channel, and our own
-# tree hangs on it. The trunk runs up the channel to a hub level with the partitions'
-# clock pins.
-set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks core_clk] sources] 0]]]
-set port_net [$clock_port getNet]
-set port_location [centre [[lindex [$clock_port getBPins] 0] getBBox]]
-set core [$block getCoreArea]
-set root_location [list [lindex $port_location 0] [expr { [um [$core yMin]] + 1.0 }]]
-set tree_loads [loads_of $port_net]
-set root_net [clock_buffer clock_root $::env(CTS_TRUNK_BUFFER) $root_location $port_net]
-foreach iterm $tree_loads {
-  $iterm disconnect
-  $iterm connect $root_net
-}
-
-# trunk
-set partition_heights {}
-foreach entry $trunk_gates {
-  lassign $entry kind name gate_name pin_name
-  if { $kind eq "partition" } {
-    lappend partition_heights [lindex [centre [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]] 1]
-  }
-}
-set hub_y [expr { [tcl::mathop::+ {*}$partition_heights] / [llength $partition_heights] }]
-set hub_x [lindex $port_location 0]
-set hub_net [clock_buffer clock_hub $::env(CTS_TRUNK_BUFFER) [list $hub_x $hub_y] $root_net]
-
-# A branch buffer on the hub's line for each column of partition gates, chained outwards
-# from the hub on each side. Gates within a few microns in x share one, as lanes 0 and 2 do.
-set columns {}
-foreach entry $trunk_gates {
-  lassign $entry kind name gate_name pin_name
-  if { $kind eq "partition" } {
-    dict lappend columns [expr { round([lindex [centre [[$block findInst $gate_name] getBBox]] 0] / 4.0) }] $entry
-  }
-}
-set sides [dict create west {} east {}]
-dict for {column entries} $columns {
-  set gate_x [lindex [centre [[$block findInst [lindex $entries 0 2]] getBBox]] 0]
-  set side [expr { $gate_x < $hub_x ? "west" : "east" }]
-  dict lappend sides $side [list [expr { abs($gate_x - $hub_x) }] $gate_x $entries]
-}
-dict for {side branches} $sides {
-  set source $hub_net
-  set index 0
-  foreach branch [lsort -real -index 0 $branches] {
-    lassign $branch distance gate_x entries
-    set source [clock_buffer clock_${side}_$index $::env(CTS_TRUNK_BUFFER) [list $gate_x $hub_y] $source]
-    foreach entry $entries {
-      [[$block findInst [lindex $entry 2]] findITerm CLK] connect $source
-    }
-    incr index
+# trunk and taps, built before the tree (pre_cts.tcl)
+set root [$block findInst clock_root]
+set root_net [[$root findITerm Y] getNet]
+set root_location [centre [$root getBBox]]
+set taps {}
+foreach inst [$block getInsts] {
+  if { [string match clock_tap_* [$inst getName]] } {
+    lappend taps [[$inst findITerm Y] getNet]
   }
 }
 
@@ -221,12 +128,9 @@ unset_clock_latency $partition_pins
 set_propagated_clock [all_clocks]
 
 # gates and leaves
-# The builder keeps the ungated registers' tree in the central channel, so leaves far from
-# it (the distribution's credits, the reset synchronizers) came up to 90 ps late on long
-# repaired wires, and others 50 ps early. Each clock gate and each ungated leaf is therefore
-# balanced on its own: a late leaf is fed from the ungated net that times nearest below the
-# mean, and early ones are padded. Late gates are left, since a long tap to a gate came out
-# later than the builder's own feed.
+# Each clock gate and each ungated leaf is balanced on its own against the goal: a late leaf
+# is fed from the ungated net that times nearest below the goal, and early ones are padded.
+# Late gates are left, since a long tap to a gate came out later than its own feed.
 proc buffer_output { iterm } {
   set inst [$iterm getInst]
   if { ![string match BUF* [[$inst getMaster] getName]] } {
@@ -272,10 +176,6 @@ proc registers_below { net registers } {
   return $pins
 }
 
-proc distance { from to } {
-  expr { abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1]) }
-}
-
 # buffers left without loads, from a net upwards; returns the names of the nets removed
 proc prune { net } {
   set removed {}
@@ -294,7 +194,7 @@ proc prune { net } {
 }
 
 # the ungated tops of each clock's tree
-set domain_tops [dict create core_clk [lmap iterm $tree_loads { [[$iterm getInst] findITerm Y] getNet }]]
+set domain_tops [dict create core_clk $taps]
 foreach entry $trunk_gates {
   lassign $entry kind name gate_name pin_name
   if { $kind eq "divided" } {
@@ -302,7 +202,29 @@ foreach entry $trunk_gates {
   }
 }
 
+# Each partition's registers sit behind its clock pin by the insertion that its slow view
+# gives, taken here as the middle of its range. The goal for every register is the latest of
+# the partitions' registers with their pins as the trunk left them, or of our own gates and
+# leaves less the latest CTS_LEAF_SPARE_PERCENT of our registers, whichever is later, but
+# no later than CTS_GOAL_MAX_PS, which keeps the flat insertion within its 595 ps.
+source $::env(GTPU_ROOT)/flow/top/partition_views.tcl
 estimate_parasitics -placement
+set partitions {}
+set goal 0
+foreach entry $trunk_gates {
+  lassign $entry kind name gate_name pin_name
+  if { $kind eq "partition" } {
+    set pin [get_pins $pin_name]
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    lassign [view_tree_paths [$master getName] [get_property $pin lib_pin_name] $::env(SLOW_LIB_FILES)] \
+      shortest longest
+    set offset [expr { ($shortest + $longest) / 2 }]
+    set natural [mean_arrival $pin core_clk]
+    dict set partitions $name [dict create pin $pin gate $gate_name offset $offset natural $natural]
+    set goal [expr { max($goal, $natural + $offset) }]
+  }
+}
+
 set index 0
 dict for {clock tops} $domain_tops {
   # register clock pins by their database pins
@@ -310,7 +232,6 @@ dict for {clock tops} $domain_tops {
   foreach pin [clock_registers $clock] {
     dict set registers [sta::sta_to_db_pin $pin] $pin
   }
-  set mean [mean_arrival [dict values $registers] $clock]
   set tolerance $::env(CTS_LEAF_TOLERANCE_PS)
   set ungated {}
   foreach top $tops {
@@ -339,6 +260,28 @@ dict for {clock tops} $domain_tops {
     }
   }
 
+  if { $clock eq "core_clk" } {
+    set timed {}
+    foreach unit $units {
+      lappend timed [list [mean_arrival [lindex $unit 2] $clock] [llength [lindex $unit 2]]]
+    }
+    set total [tcl::mathop::+ {*}[lmap unit $timed { lindex $unit 1 }]]
+    set counted 0
+    foreach unit [lsort -real -index 0 $timed] {
+      incr counted [lindex $unit 1]
+      if { $counted >= $total * (100 - $::env(CTS_LEAF_SPARE_PERCENT)) / 100.0 } {
+        break
+      }
+    }
+    puts [format "cts: partitions' registers at %.1f ps, %.0f%% of ours by %.1f ps" $goal \
+      [expr { 100 - $::env(CTS_LEAF_SPARE_PERCENT) }] [lindex $unit 0]]
+    set goal [expr { min(max($goal, [lindex $unit 0]), $::env(CTS_GOAL_MAX_PS)) }]
+    set mean $goal
+  } else {
+    set mean [mean_arrival [dict values $registers] $clock]
+  }
+
+  set early {}
   foreach unit $units {
     lassign $unit unit_name loads pins
     set before [mean_arrival $pins $clock]
@@ -350,7 +293,7 @@ dict for {clock tops} $domain_tops {
     if { $before > $mean } {
       set net [[lindex $loads 0] getNet]
       if { [string match ICG* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
-        puts [format "cts: %s of %s, %d registers, %.1f ps against the mean %.1f ps" \
+        puts [format "cts: %s of %s, %d registers, %.1f ps against the aim %.1f ps" \
           $unit_name $clock [llength $pins] $before $mean]
         continue
       }
@@ -402,7 +345,7 @@ dict for {clock tops} $domain_tops {
         odb::dbInst_destroy [$block findInst $tap_name]
         odb::dbNet_destroy $tap_net
         estimate_parasitics -placement
-        puts [format "cts: %s of %s, %d registers, %.1f ps against the mean %.1f ps, no better net" \
+        puts [format "cts: %s of %s, %d registers, %.1f ps against the aim %.1f ps, no better net" \
           $unit_name $clock [llength $pins] $before $mean]
         continue
       }
@@ -416,58 +359,76 @@ dict for {clock tops} $domain_tops {
       set loads [list $tap_input]
     }
 
-    lassign [pad $pins $clock $loads ${unit_name}_clock_delay $::env(CTS_TRUNK_BUFFER) load $mean] arrival count
-    puts [format "cts: %s of %s, %d registers, %.1f ps,%s %d delay cells, %.1f ps at the mean %.1f ps" \
-      $unit_name $clock [llength $pins] $before $note $count $arrival $mean]
+    lappend early [list $unit_name $loads $pins $before $note]
+  }
+
+  # Early units are padded together, each by a first guess of cells from CTS_DELAY_STEP_PS and
+  # then on the new arrivals, since one timing update takes seconds at this size.
+  set counts {}
+  set pending $early
+  for { set pass 0 } { $pass < 4 && [llength $pending] > 0 } { incr pass } {
+    set next {}
+    foreach unit $pending {
+      lassign $unit unit_name loads pins before
+      set arrival [expr { $pass == 0 ? $before : [mean_arrival $pins $clock] }]
+      if { $arrival >= $mean - $::env(CTS_BALANCE_TOLERANCE_PS) } {
+        continue
+      }
+      set cells [expr { max(1, int(($mean - $arrival) / $::env(CTS_DELAY_STEP_PS) + 0.5)) }]
+      set count [expr { [dict exists $counts $unit_name] ? [dict get $counts $unit_name] : 0 }]
+      for { set i 0 } { $i < $cells } { incr i } {
+        set loads [list [insert_clock_buffer $loads ${unit_name}_clock_delay_$count $::env(CTS_TRUNK_BUFFER) load]]
+        incr count
+      }
+      dict set counts $unit_name $count
+      lappend next [list $unit_name $loads $pins $before]
+    }
+    estimate_parasitics -placement
+    set pending $next
+  }
+  foreach unit $early {
+    lassign $unit unit_name loads pins before note
+    set count [expr { [dict exists $counts $unit_name] ? [dict get $counts $unit_name] : 0 }]
+    puts [format "cts: %s of %s, %d registers, %.1f ps,%s %d delay cells, %.1f ps at the aim %.1f ps" \
+      $unit_name $clock [llength $pins] $before $note $count [mean_arrival $pins $clock] $mean]
   }
 }
 
 # branches
-# Each partition's registers sit behind its clock pin by the insertion that its slow view
-# gives, taken here as the middle of its range, so the pin is aimed at our registers' mean
-# less that. Every branch is padded up to the latest.
-source $::env(GTPU_ROOT)/flow/top/partition_views.tcl
+# Our gates and leaves now stand at the goal. The reg_clk tree is padded up to it as a whole,
+# and each partition's pin up to the goal less its registers' insertion. A partition's clock
+# pin may take at most CTS_PIN_MAX_PS; where the balance would put it later, the pin stops
+# there and the partition's registers stand that much before ours.
+estimate_parasitics -placement
 set branches {}
-dict set branches core_clk [dict create pins [clock_registers core_clk] clock core_clk offset 0 \
-  feed $tree_loads prefix clock_tree_delay master $::env(CTS_TRUNK_BUFFER) beside driver]
 foreach entry $trunk_gates {
   lassign $entry kind name gate_name pin_name
   if { $kind eq "divided" } {
     dict set branches $name [dict create pins [clock_registers $name] clock $name offset 0 \
-      feed [list [dict get $divided_feeds $name]] prefix ${name}_delay master $::env(CTS_DELAY_BUFFER) beside load]
+      feed [list [dict get $divided_feeds $name]] prefix ${name}_delay master $::env(CTS_DELAY_BUFFER) \
+      target $goal ceiling ""]
   } else {
-    set pin [get_pins $pin_name]
-    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    lassign [view_tree_paths [$master getName] [get_property $pin lib_pin_name] $::env(SLOW_LIB_FILES)] \
-      shortest longest
-    dict set branches $name [dict create pins $pin clock core_clk offset [expr { ($shortest + $longest) / 2 }] \
-      feed [list [[$block findInst $gate_name] findITerm CLK]] prefix ${name}_clock_delay \
-      master $::env(CTS_DELAY_BUFFER) beside load]
+    set partition [dict get $partitions $name]
+    dict set branches $name [dict create pins [dict get $partition pin] clock core_clk \
+      offset [dict get $partition offset] feed [list [[$block findInst $gate_name] findITerm CLK]] \
+      prefix ${name}_clock_delay master $::env(CTS_DELAY_BUFFER) \
+      target [expr { min($goal - [dict get $partition offset], $::env(CTS_PIN_MAX_PS)) }] \
+      ceiling $::env(CTS_PIN_MAX_PS)]
   }
 }
-
-estimate_parasitics -placement
-set goal 0
 dict for {name branch} $branches {
-  set arrival [mean_arrival [dict get $branch pins] [dict get $branch clock]]
-  dict set branches $name natural $arrival
-  set goal [expr { max($goal, $arrival + [dict get $branch offset]) }]
-}
-# A partition's clock pin may take at most CTS_PIN_MAX_PS. Where the balance would put it
-# later, the pin stops there and the partition's registers stand that much before ours,
-# which stays inside the lane's own spread of arrivals.
-dict for {name branch} $branches {
-  set target [expr { $goal - [dict get $branch offset] }]
-  set ceiling ""
-  if { [dict get $branch offset] > 0 } {
-    set ceiling $::env(CTS_PIN_MAX_PS)
-    set target [expr { min($target, $ceiling) }]
-  }
+  set natural [mean_arrival [dict get $branch pins] [dict get $branch clock]]
   lassign [pad [dict get $branch pins] [dict get $branch clock] [dict get $branch feed] [dict get $branch prefix] \
-    [dict get $branch master] [dict get $branch beside] $target $ceiling] arrival count
+    [dict get $branch master] load [dict get $branch target] [dict get $branch ceiling]] arrival count
   puts [format "cts: %-10s %7.1f ps, %2d delay cells, %7.1f ps at the target %7.1f ps (inside %.1f ps)" \
-    $name [dict get $branch natural] $count $arrival $target [dict get $branch offset]]
+    $name $natural $count $arrival [dict get $branch target] [dict get $branch offset]]
 }
 detailed_placement
 
+# Hold repair after the tree pads about 3,600 scan and functional endpoints of the top,
+# which is more buffers than repair_timing allows by default (20% of the instances).
+rename repair_timing_helper flow_repair_timing_helper
+proc repair_timing_helper { args } {
+  flow_repair_timing_helper -max_buffer_percent $::env(REPAIR_MAX_BUFFER_PERCENT) {*}$args
+}
 source $::env(GTPU_ROOT)/flow/common/post_cts.tcl

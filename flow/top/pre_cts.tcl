@@ -67,3 +67,136 @@ foreach clock [all_clocks] {
     puts "cts: [get_full_name $clock] gate [$gate getName] taken off the clock"
   }
 }
+
+source $::env(GTPU_ROOT)/flow/common/clock_procs.tcl
+
+# trunk
+# The root stands at the core_clk port, at the foot of the central channel. The trunk runs up
+# the channel to a hub level with the partitions' clock pins, and a branch buffer on the hub's
+# line serves each column of partition gates, chained outwards from the hub on each side.
+# Gates within a few microns in x share one, as lanes 0 and 2 do.
+set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks core_clk] sources] 0]]]
+set port_net [$clock_port getNet]
+set port_location [centre [[lindex [$clock_port getBPins] 0] getBBox]]
+set core [$block getCoreArea]
+set root_location [list [lindex $port_location 0] [expr { [um [$core yMin]] + 1.0 }]]
+set sinks [loads_of $port_net]
+set root_net [clock_buffer clock_root $::env(CTS_TRUNK_BUFFER) $root_location $port_net]
+
+set partition_heights {}
+foreach entry $trunk_gates {
+  lassign $entry kind name gate_name pin_name
+  if { $kind eq "partition" } {
+    lappend partition_heights [lindex [centre [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]] 1]
+  }
+}
+set hub_y [expr { [tcl::mathop::+ {*}$partition_heights] / [llength $partition_heights] }]
+set hub_x [lindex $port_location 0]
+set hub_net [clock_buffer clock_hub $::env(CTS_TRUNK_BUFFER) [list $hub_x $hub_y] $root_net]
+
+set columns {}
+foreach entry $trunk_gates {
+  lassign $entry kind name gate_name pin_name
+  if { $kind eq "partition" } {
+    dict lappend columns [expr { round([lindex [centre [[$block findInst $gate_name] getBBox]] 0] / 4.0) }] $entry
+  }
+}
+set sides [dict create west {} east {}]
+dict for {column entries} $columns {
+  set gate_x [lindex [centre [[$block findInst [lindex $entries 0 2]] getBBox]] 0]
+  set side [expr { $gate_x < $hub_x ? "west" : "east" }]
+  dict lappend sides $side [list [expr { abs($gate_x - $hub_x) }] $gate_x $entries]
+}
+dict for {side branches} $sides {
+  set source $hub_net
+  set index 0
+  foreach branch [lsort -real -index 0 $branches] {
+    lassign $branch gap gate_x entries
+    set source [clock_buffer clock_${side}_$index $::env(CTS_TRUNK_BUFFER) [list $gate_x $hub_y] $source]
+    foreach entry $entries {
+      [[$block findInst [lindex $entry 2]] findITerm CLK] connect $source
+    }
+    incr index
+  }
+}
+
+# taps
+# The top's own clock gates and ungated registers are grouped by tile. Each tile gets a tap
+# buffer at its sinks' centre, fed from the nearest trunk buffer through repeaters, and the
+# builder grows a small tree under each tap only. Its own tree from the port had put the east
+# strip 140 ps after the central channel.
+set tile $::env(CTS_TAP_TILE_UM)
+set tiles {}
+foreach iterm $sinks {
+  lassign [centre [[$iterm getInst] getBBox]] x y
+  dict lappend tiles [list [expr { int($x / $tile) }] [expr { int($y / $tile) }]] $iterm
+}
+set centres {}
+dict for {key iterms} $tiles {
+  set points [lmap iterm $iterms { centre [[$iterm getInst] getBBox] }]
+  dict set centres $key [list [expr { [tcl::mathop::+ {*}[lmap xy $points { lindex $xy 0 }]] / [llength $points] }] \
+    [expr { [tcl::mathop::+ {*}[lmap xy $points { lindex $xy 1 }]] / [llength $points] }]]
+}
+
+# The taps hang on a spine of their own along the hub's line, from a buffer beside the hub
+# out to the furthest tap on each side, so that they load neither the hub nor the branch
+# buffers that time the partitions. Fed from those, the east strip came 60 ps late.
+set spine_net [clock_buffer clock_spine $::env(CTS_TRUNK_BUFFER) [list [expr { $hub_x + 1.0 }] $hub_y] $root_net]
+set feeders [list [list $root_net $root_location] [list $spine_net [list $hub_x $hub_y]]]
+set tap_xs [lmap point [dict values $centres] { lindex $point 0 }]
+foreach side {west east} sign {-1 1} furthest [list [tcl::mathfunc::min {*}$tap_xs] [tcl::mathfunc::max {*}$tap_xs]] {
+  set steps [expr { int(ceil(abs($furthest - $hub_x) / $::env(CTS_FEED_STEP_UM))) }]
+  set source $spine_net
+  for { set k 1 } { $k <= $steps } { incr k } {
+    set x [expr { $hub_x + $sign * min($k * $::env(CTS_FEED_STEP_UM), abs($furthest - $hub_x)) }]
+    set source [clock_buffer clock_spine_${side}_$k $::env(CTS_TRUNK_BUFFER) [list $x $hub_y] $source]
+    lappend feeders [list $source [list $x $hub_y]]
+  }
+}
+
+set clock_nets {}
+set index 0
+dict for {key iterms} $tiles {
+  set point [dict get $centres $key]
+  set nearest [lindex [lsort -real -index 0 [lmap feeder $feeders {
+    list [distance [lindex $feeder 1] $point] {*}$feeder }]] 0]
+  lassign $nearest length source from
+  # Taps leave the spine through one drop buffer at each of its points, so that a spine
+  # buffer drives only the next one and its drop.
+  set drop [$block findInst clock_drop_[$source getName]]
+  if { $drop == "NULL" } {
+    set source [clock_buffer clock_drop_[$source getName] $::env(CTS_TRUNK_BUFFER) \
+      [list [expr { [lindex $from 0] + 1.0 }] [expr { [lindex $from 1] + 1.0 }]] $source]
+  } else {
+    set source [[$drop findITerm Y] getNet]
+  }
+  set repeaters [expr { int(ceil($length / $::env(CTS_FEED_STEP_UM))) - 1 }]
+  for { set k 1 } { $k <= $repeaters } { incr k } {
+    set share [expr { double($k) / ($repeaters + 1) }]
+    set location [list [expr { [lindex $from 0] + $share * ([lindex $point 0] - [lindex $from 0]) }] \
+      [expr { [lindex $from 1] + $share * ([lindex $point 1] - [lindex $from 1]) }]]
+    set source [clock_buffer clock_feed_${index}_$k $::env(CTS_TRUNK_BUFFER) $location $source]
+  }
+  set tap_net [clock_buffer clock_tap_$index $::env(CTS_TRUNK_BUFFER) $point $source]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend clock_nets [$tap_net getName]
+  puts [format "cts: tap %d at %.1f %.1f, %d sinks, %d repeaters from %.1f %.1f" $index {*}$point \
+    [llength $iterms] $repeaters {*}$from]
+  incr index
+}
+
+# the builder's nets: the taps and every gated net but the partitions'
+set partition_gates [lmap entry $trunk_gates { expr { [lindex $entry 0] eq "partition" ? [lindex $entry 2] : [continue] } }]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $partition_gates [$inst getName]] < 0 } {
+    set net [[$inst findITerm GCLK] getNet]
+    if { $net != "NULL" } {
+      lappend clock_nets [$net getName]
+    }
+  }
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $clock_nets]]
+puts "cts: the builder grows [llength $clock_nets] nets"

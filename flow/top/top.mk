@@ -1,7 +1,8 @@
 # top level, over the hardened parser and lanes
 #
 # The partitions' abstracts must exist first: PARSER_VIEWS and LANE_VIEWS (flow/top/config.mk)
-# name their folders.
+# name their folders. The thread count is fixed so that its runs repeat exactly.
+top_NUM_CORES = 12
 $(eval $(call orfs_level,top))
 
 # global route of the placed top, and the load of its channels
