@@ -342,8 +342,9 @@ package gtpu_bench_pkg;
 
       sample_axi();
 
-      // the model forgets whatever the rising edge after the reset took effect still let in
-      if (!core_pin && cycle >= core_fall_cycle + 2 && !core_model_reset_done) begin
+      // the model forgets whatever the rising edge after the reset took effect still let in,
+      // also after a pulse that is over before the synchronizer has passed it on
+      if (cycle >= core_fall_cycle + 2 && !core_model_reset_done) begin
         model.core_reset(cycle);
         desc_waiting = 1'b0;
         exc_waiting = 1'b0;
@@ -439,18 +440,18 @@ package gtpu_bench_pkg;
     endfunction
 
     task automatic check_resets();
-      if (!core_pin && cycle >= core_fall_cycle + 3) begin
+      if (cycle >= core_fall_cycle + 3 && (!core_pin || cycle <= core_rise_cycle + 2)) begin
         if (hdr_tready || desc_tvalid || exc_tvalid)
           $error("cycle %0d: core reset asserted but hdr_tready %0d desc_tvalid %0d exc_tvalid %0d",
                  cycle, hdr_tready, desc_tvalid, exc_tvalid);
         if (cycle >= core_fall_cycle + 4 && (axil_awready || axil_wready || axil_arready))
           $error("cycle %0d: core reset asserted but an AXI4-Lite ready is high", cycle);
       end
-      if (core_pin && cycle < core_rise_cycle + 256) begin
+      if (core_pin && cycle < core_rise_cycle + 256 && cycle >= core_fall_cycle + 3) begin
         if (hdr_tready)
           $error("cycle %0d: hdr_tready rose %0d cycles after the core reset, before the lanes can have cleared",
                  cycle, cycle - core_rise_cycle);
-        if (axil_awready || axil_wready || axil_arready)
+        if (cycle >= core_fall_cycle + 4 && (axil_awready || axil_wready || axil_arready))
           $error("cycle %0d: AXI4-Lite ready %0d cycles after the core reset, before the lanes can have cleared",
                  cycle, cycle - core_rise_cycle);
       end
@@ -792,10 +793,15 @@ package gtpu_bench_pkg;
     function automatic logic [15:0] push_packet(input packet_spec_t spec, input int gap = 0,
                                                 input logic [15:0] handle = 16'd0);
       packet_t pkt;
-      beat_t first;
-      beat_t second;
       spec.handle = (handle == 16'd0) ? new_handle() : handle;
       pkt = gen.build(spec);
+      push_built(pkt, spec.teid, gap);
+      return spec.handle;
+    endfunction
+
+    function automatic void push_built(input packet_t pkt, input logic [31:0] teid, input int gap = 0);
+      beat_t first;
+      beat_t second;
       first = '0;
       first.data = pkt.seg[511:0];
       first.user = pkt.user;
@@ -806,14 +812,13 @@ package gtpu_bench_pkg;
       second.user = gen.word();
       second.last = !pkt.framing;
       second.counted = 1'b1;
-      second.teid = spec.teid;
+      second.teid = teid;
       source.push_back(first);
       source.push_back(second);
-      if (queued.exists(spec.teid))
-        queued[spec.teid]++;
+      if (queued.exists(teid))
+        queued[teid]++;
       else
-        queued[spec.teid] = 1;
-      return spec.handle;
+        queued[teid] = 1;
     endfunction
 
     // a G-PDU with a realistic spread of outer headers and extensions
@@ -2123,6 +2128,68 @@ package gtpu_bench_pkg;
       reg_check(REG_STATUS);
       final_checks(1);
       expect_seen(kinds_seen[KIND_DROP] >= 2, "two drop records");
+      long_count(1);
+    endtask
+
+    // One session of the lane holds seven packets and releases them with the expected one,
+    // until the lane has released 2^19 handles, so that its counters carry into bit 19. The
+    // packet is built once and only its sequence number and handle change, to keep the run
+    // short. Handles come back every 1,024 packets, long after their records were checked.
+    localparam int LONG_HANDLES = 1024;
+    localparam int LONG_GROUPS = (1 << 19) / 7 + 1;
+    // IPv4 without options, so UDP starts at byte 20 and GTP-U at byte 28
+    localparam int SEQUENCE_BYTE = 36;
+
+    function automatic void push_numbered(input packet_t pkt, input logic [31:0] teid, input logic [15:0] seq,
+                                          input logic [15:0] handle);
+      pkt.seg[8*SEQUENCE_BYTE +: 8] = seq[15:8];
+      pkt.seg[8*(SEQUENCE_BYTE + 1) +: 8] = seq[7:0];
+      pkt.user[15:0] = handle;
+      push_built(pkt, teid);
+    endfunction
+
+    task automatic long_count(input int lane);
+      logic [31:0] teid;
+      logic [15:0] handles[LONG_HANDLES];
+      logic [15:0] expected;
+      logic [31:0] released;
+      logic [1:0] resp;
+      packet_t pkt;
+      int next;
+      longint start;
+      teid = fresh_teid(lane);
+      install(teid);
+      for (int i = 0; i < LONG_HANDLES; i++)
+        handles[i] = new_handle();
+      pkt = gen.build(gpdu(teid, 16'd0, 16'd0));
+      desc_ready_percent = 100;
+      exc_ready_percent = 100;
+      cycle_limit = cycle + 18 * LONG_GROUPS + 30000;
+      start = cycle;
+
+      // the first packet sets the expected number
+      expected = next_seq[teid];
+      push_numbered(pkt, teid, expected, handles[0]);
+      expected = expected + 16'd1;
+      next = 1;
+
+      // seven held, then the expected one releases them
+      for (int group = 0; group < LONG_GROUPS; group++) begin
+        wait_source_below(4);
+        for (int k = 1; k <= 8; k++) begin
+          push_numbered(pkt, teid, expected + 16'(k % 8), handles[next]);
+          next = (next + 1) % LONG_HANDLES;
+        end
+        expected = expected + 16'd8;
+      end
+      next_seq[teid] = expected;
+      drain(4000);
+      $display("long count: %0d groups in %0d cycles", LONG_GROUPS, cycle - start);
+
+      read_counters(lane, 0);
+      read_counters(lane, 1);
+      reg_read_raw(REG_RESULT_LO, released, resp);
+      expect_seen(released >= 32'(1 << 19), "2^19 released handles in one lane");
     endtask
 
     //------------------------------------------------------------------
@@ -2165,6 +2232,7 @@ package gtpu_bench_pkg;
     task automatic test_core_reset();
       logic [31:0] idle_teid;
       logic [31:0] t[0:5];
+      logic [31:0] lane_teid[0:3];
       logic [31:0] status;
       logic [31:0] data;
       logic [1:0] resp;
@@ -2266,6 +2334,35 @@ package gtpu_bench_pkg;
       reg_check(REG_CMD_STATUS);
       reg_check(REG_STATUS);
       wait_source_empty(1000);
+
+      // a one-cycle reset while lane 2 catches up and lane 3 sleeps, then a read in the first
+      // cycle after
+      sessions.delete();
+      next_seq.delete();
+      install(idle_teid);
+      void'(send_next(idle_teid));
+      drain(500);
+      forget(idle_teid);
+      for (int i = 0; i < 4; i++) begin
+        lane_teid[i] = fresh_teid(2);
+        install(lane_teid[i]);
+      end
+      desc_ready_percent = 0;
+      fill_lane_until_stalled(2);
+      desc_ready_percent = 100;
+      wait_cycles(4);
+      core_reset_assert();
+      wait_cycles(1);
+      core_reset_release();
+      reg_read_raw(REG_ID, data, resp);
+      if (data !== ID_VALUE || resp !== RESP_OKAY)
+        $error("cycle %0d: ID read right after the one-cycle core reset gave %h, %0d", cycle, data, resp);
+      $display("core reset 4: one cycle long, the register read completed %0d cycles after release",
+               cycle - core_rise_cycle);
+      wait_source_empty(1000);
+      read_context(lane_teid[0]);
+      read_context(idle_teid);
+
       sessions.delete();
       next_seq.delete();
       for (int i = 0; i < 3; i++)
