@@ -116,6 +116,15 @@ area is placed standard-cell area in um2.
      - 0
      - 0
      - 3,211
+   * - `lane-route-4 <lane-route-4.rst>`_
+     - gtpu_lane
+     - GDS, whole sign-off (PASS)
+     - +100.9
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 3,200
    * - `top-route-1 <top-route-1.rst>`_
      - gtpu_top
      - GDS, whole sign-off (FAIL: setup, slew, clock slew, M7 width)

@@ -37,3 +37,7 @@ export POST_CTS_TCL = $(GTPU_ROOT)/flow/lane/clock_tree.tcl
 
 # hand-off views
 export VIEWS_SDC = $(GTPU_ROOT)/constraints/gtpu_lane_views.sdc
+
+# finishing: clock_tree.tcl names each SRAM delay cell and its output net alike, which a
+# Verilog netlist cannot hold, so the nets are renamed before the final netlist is written
+export PRE_FINAL_REPORT_TCL = $(COMMON)/unique_names.tcl

@@ -78,11 +78,15 @@ routing, where global route's estimate of them has to match their extraction.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2d4a16d, the last commit that changed `rtl/`. Every level
-was taken to GDS on it (parser-route-2, lane-route-3, top-route-1), and what those runs
-left open lies in the layout and the clock trees, not in the RTL. A later change to
-`rtl/` needs a reason from a report, a review row or a failing test, named in its commit
-message, and the levels it touches are routed and signed off again.
+The RTL was frozen at commit 2d4a16d, on which every level was first taken to GDS
+(parser-route-2, lane-route-3, top-route-1). One change has been made since: commit
+1546480 registers each long link of the top (the gate controls' wake and force_open, the
+FIFOs' head kinds and `not_empty` terms, the east strip's reset), for the setup misses of
+top-route-1 and top-route-2, with review rows U1 to U6 in doc/design_review.rst. It moves
+`hdr_tready` one cycle and the AXI4-Lite readies two cycles later after a core reset. The
+partitions' RTL is unchanged. A later change to `rtl/` needs a reason from a report, a
+review row or a failing test, named in its commit message, and the levels it touches are
+routed and signed off again.
 
 ## Repository
 
