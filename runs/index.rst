@@ -152,3 +152,12 @@ area is placed standard-cell area in um2.
      - 0
      - not run
      - see record
+   * - `eco1-partitions <eco1-partitions.rst>`_
+     - gtpu_lane, gtpu_parser
+     - ECO round 1 at 1.0 GHz, partial sign-off (no change needed)
+     - +59.2 / +142.7
+     - 0
+     - +9.5 / +7.9 (FF)
+     - 0
+     - not run
+     - unchanged

@@ -19,8 +19,8 @@ gtpu_lane,wire_length_um,128101
 gtpu_parser,bench_cycles_per_packet,2
 gtpu_parser,bench_lane_cycles_per_descriptor,1
 gtpu_parser,bench_lane_cycles_per_descriptor_with_read,1
-gtpu_parser,bench_workload_end_ns,4228
-gtpu_parser,bench_workload_start_ns,1724
+gtpu_parser,bench_workload_end_ns,4230
+gtpu_parser,bench_workload_start_ns,1726
 gtpu_parser,cell_area_um2,3615.48
 gtpu_parser,core_area_um2,6130.89
 gtpu_parser,die_area_um2,6826.06
@@ -28,7 +28,7 @@ gtpu_parser,excepted_endpoints,0
 gtpu_parser,exceptions,2
 gtpu_parser,hold_slack_ns,0.007885
 gtpu_parser,period_ns,1.0417
-gtpu_parser,power_mw,5.51074
+gtpu_parser,power_mw,5.50424
 gtpu_parser,setup_slack_ns,0.176775
 gtpu_parser,synth_cells,17939
 gtpu_parser,timed_endpoints,20946
