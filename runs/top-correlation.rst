@@ -28,8 +28,8 @@ The run takes about three minutes at one thread, and names its report after
 
 .. code-block:: text
 
-   make top-correlation top_ORFS_ARGS="LAYER_PARASITICS_FILE=$PWD/flow/common/parasitics.tcl CORRELATION_STEM=5_9_correlation_before"
-   make top-correlation top_ORFS_ARGS="LAYER_PARASITICS_FILE=$PWD/flow/top/parasitics.tcl CORRELATION_STEM=5_9_correlation_after"
+   make top-correlation CORRELATION_RC=$PWD/flow/common/parasitics.tcl CORRELATION_STEM=5_9_correlation_before
+   make top-correlation CORRELATION_STEM=5_9_correlation_after
 
 Before: the platform's layer RC
 -------------------------------
@@ -232,4 +232,43 @@ The clock nets were not correlated here. Global route also takes ten short nets 
 
 Only the 415 clock-tree load cells and two dangling parser pins have no extracted
 parasitics on the global-routed netlist, once the nets are renamed as for the final
-netlist. No flow or sign-off run has been made with the new settings yet.
+netlist.
+
+After: top-route-3
+------------------
+
+top-route-3 ran with the top's RC file, the long-wire split after placement (738 buffers
+in 354 nets) and after global route (89 buffers in 81 nets), and resistance-aware global
+route. The same script on its ``5_1_grt.odb`` against its ``6_final.spef``
+(``make top-correlation CORRELATION_STEM=5_9_correlation_after``):
+
+.. list-table:: The 50 longest nets, estimate against extraction
+   :header-rows: 1
+
+   * - Figure
+     - top-route-2, platform RC
+     - top-route-3, top RC
+   * - Longest signal net
+     - 642 um
+     - 407 um
+   * - R, mean error (nets within 10%)
+     - +10.9% (36 of 50)
+     - -0.8% (49 of 50)
+   * - C, mean error (nets within 10%)
+     - -7.7% (24)
+     - +13.7% (24)
+   * - Wire delay, mean error (nets within 10%)
+     - -12.4% (18)
+     - -5.6% (18 of 47)
+   * - Sum of wire delay, estimate against extraction
+     -
+     - 2,083.7 against 2,268.0 ps
+
+Resistance now agrees within 10% on all but one net. Capacitance reads high on M2, M3 and
+M5 (0.160 against 0.129, 0.219 against 0.183, 0.235 against 0.179 fF/um on the 200
+longest nets), where top-route-3's long nets have fewer neighbours than top-route-2's, and
+the estimate stays on the safe side there. The wire delay of single nets still differs by
+up to 49%, since extraction puts coupling at segment ends. The three longest nets are
+constant (``test_mode`` and two nets behind it), which repair leaves alone. On the whole
+design the flow read setup +3.5 ps after its repair at global route, and the extracted
+design reads -64.9 ps, on paths that the estimate could not mend (see top-route-3).

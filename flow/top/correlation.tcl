@@ -251,9 +251,9 @@ foreach item $sample {
     }
   }
   foreach value {d_est d_ext} {
-    if {[set $value] eq ""} { set $value nan }
+    set $value [expr {[set $value] eq "" ? "-" : [format %.1f [set $value]]}]
   }
-  append text [format " %7.1f %7.1f | %7.0f %7.1f %7.1f | %7.0f %7.1f %7.1f | %s" \
+  append text [format " %7.1f %7.1f | %7.0f %7.1f %7s | %7.0f %7.1f %7s | %s" \
     $routed_total [sum $guided_lengths] $r_est $c_est $d_est $r_ext $c_ext $d_ext [join $ratio " "]]
   line $text
 }

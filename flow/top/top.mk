@@ -39,7 +39,12 @@ top-eco: top-finish
 	  ECO_SPEF=$(top_RESULTS)/6_final.spef ECO_RESULTS=$(top_ECO_RESULTS) ECO_REROUTE_ALL=1
 	$(top_ORFS) FLOW_VARIANT=eco do-finish do-gds
 
-# global-route estimate of the top's longest nets against their extraction
+# global-route estimate of the top's longest nets against their extraction, on a finished
+# top. It does not depend on top-finish: make passes variables given on its command line to
+# the stage runs too, which would change the flow's variables and rerun every stage.
+CORRELATION_STEM ?= 5_9_correlation
+CORRELATION_RC ?= $(ROOT)/flow/top/parasitics.tcl
 .PHONY: top-correlation
-top-correlation: top-finish
-	$(top_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/correlation.tcl RUN_LOG_NAME_STEM=5_9_correlation
+top-correlation:
+	$(top_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/correlation.tcl RUN_LOG_NAME_STEM=$(CORRELATION_STEM) \
+	  CORRELATION_STEM=$(CORRELATION_STEM) LAYER_PARASITICS_FILE=$(CORRELATION_RC)
