@@ -243,8 +243,11 @@ wire (about 475 um, 330 ps buffered).
        synchronizer output, and the core counts as closing for five cycles after it
        instead of four, so ``core_open`` stays low until a lane that was asleep has
        lowered ``ready``.
-     - ``+test=core_reset`` (lane 3 asleep at the reset), ``+test=reg_reset``, the
-       four-state reset simulation. A reset across a single edge has no bench run yet
+     - ``+test=core_reset`` (lane 3 asleep at the reset, then a reset of one cycle with
+       lane 3 asleep and lane 2 catching up, after which both lanes' sessions must be
+       gone), ``+test=reg_reset``, the four-state reset simulation. Without the stretch
+       the one-cycle reset leaves the sleeping lane's session in place and the bench
+       fails
    * - U3
      - After U2 the partitions leave a core reset one cycle later and the lanes finish
        their clear one cycle later. ``hdr_tready`` opens one cycle later and the

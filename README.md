@@ -10,9 +10,9 @@ stream beside them. Software installs sessions and reads counters over AXI4-Lite
 south edge. The block takes one packet every two cycles at 0.96 GHz, and is to reach
 1.0 GHz by a timing ECO.
 
-![top level routed](runs/img/top-route-1.png)
+![top level routed](runs/img/top-route-3.png)
 
-*The top level routed (run top-route-1): the parser on the west edge, the four lanes in a
+*The top level routed (run top-route-3): the parser on the west edge, the four lanes in a
 2 x 2 array, the top's own cells in the channels and the east strip.*
 
 | Level | Instances | Cells, synthesis | Macros |
@@ -24,9 +24,9 @@ south edge. The block takes one packet every two cycles at 0.96 GHz, and is to r
 ## Targets and results
 
 Figures come from the runs named beside them (records in runs/) or from the sign-off
-command's function checks on commit 2d4a16d, which added the registered four-lane merge
-(`signoff run ... --only lock,design,bench,coverage,mutants`). SRAM timing rests on
-typical-only views and is an estimate.
+command's function checks. The current databases are parser-route-2, lane-route-4 and
+top-route-3, on commit 1546480's RTL. SRAM timing rests on typical-only views and is an
+estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,44 +37,47 @@ typical-only views and is an estimate.
 | Setup WNS at SS after placement, lane | no worse than -52 ps | +183.5 ps | lane-place-1 |
 | Setup WNS at SS after placement, parser | no worse than -52 ps | +255.7 ps | parser-place-1 |
 | Setup WNS at SS after placement, top | no worse than -52 ps | -30.9 ps | top-place-4 |
-| Utilization, lane | 54% | 53.66% | lane-place-1 |
+| Utilization, lane | 54% | 56.1% routed | lane-route-4 |
 | Utilization, parser | 52% | 51.92% | parser-place-1 |
-| Top outline | 2:1, channels of at most 12 um | 447.12 x 223.56 um, channels 11.88 to 11.96 um | top-place-1, top-place-4 |
-| Mid channel (finding R7) | no overflow | 0 overflow; 112 and 208 nets across its halves | top-place-4 |
-| Flops behind clock gates | at least 90% | lane 98.8%, parser 99.7%, top 97.8% | lane-place-1, parser-place-1, top-place-4 |
-| SLVT share | at most 35% | lane 4.4%, parser 11.1%, top 6.8% | lane-place-1, parser-place-1, top-place-4 |
-| Partition insertion delay | 250 ps | parser 226.2 ps, lane 229.4 ps at SS | parser-route-2, lane-route-3 |
-| Top insertion to each partition clock pin | 300 ps | 270.5 to 281.2 ps at SS | top-route-1 (flat timing) |
-| Clock skew | 100 ps | parser 22.9 ps, lane 90.8 ps (each partition alone); flat 124.9 ps at SS, 99.1 ps at FF (missed) | parser-route-2, lane-route-3, top-route-1 (flat timing) |
-| Flat core_clk insertion delay | 595 ps | 547.3 ps at SS | top-route-1 (flat timing) |
-| Setup and hold after routing, SS and FF, both modes | 0 ps | parser +176.8 / +7.9 ps; lane +97.1 / +9.5 ps; top -99.1 / +0.3 ps (missed) | parser-route-2, lane-route-3, top-route-1 |
-| Flat setup and hold | 0 ps | setup -99.4 ps at SS, hold -49.9 ps at FF in shift (missed) | top-route-1 (flat timing) |
-| Idle against full-load standard-cell power | at most 15% | 11.3% (2.956 of 26.084 mW) | top-route-1 (idle power) |
-| Whole sign-off | SIGNOFF PASS | parser PASS; lane PASS; top FAIL (setup, slew, clock slew) | parser-route-2, lane-route-3, top-route-1 |
-| Coverage, lines and branches | 90% | lane 100/99.5%, parser 100/100%, top 99.5/99.0% | sign-off coverage check |
-| Mutants caught (own bench at a release) | 26 of 30, 14 of 20 in control | top 27 and 19, lane 27 and 19 (top bench alone), parser 30 and 17 | sign-off mutants check |
+| Top outline | 2:1, channels of at most 12 um | 447.12 x 223.56 um, channels 11.88 to 11.96 um | top-place-1, top-route-3 |
+| Flops behind clock gates | at least 90% | lane 98.8%, parser 99.7%, top 97.0% | top-route-3 (gating check) |
+| SLVT share | at most 35% | top 4.8% | top-route-3 (SLVT check) |
+| Partition insertion delay | 250 ps | parser 226.2 ps, lane 211.4 ps at SS | parser-route-2, lane-route-4 |
+| Top insertion to each partition clock pin | 300 ps | 245.0 to 263.9 ps at SS | top-route-3 (flat timing) |
+| Clock skew | 100 ps | parser 22.9 ps, lane 38.3 ps (each alone); flat 251.8 ps at SS, 166.5 ps at FF (missed) | parser-route-2, lane-route-4, top-route-3 (flat timing) |
+| Flat core_clk insertion delay | 595 ps | 563.7 ps at SS | top-route-3 (flat timing) |
+| Setup and hold after routing, SS and FF, both modes | 0 ps | parser +176.8 / +7.9 ps; lane +100.9 / +9.5 ps; top -64.9 ps setup (missed), hold met | parser-route-2, lane-route-4, top-route-3 |
+| Flat setup and hold | 0 ps | setup -83.2 ps at SS, hold -26.0 ps at FF (missed) | top-route-3 (flat timing) |
+| Idle against full-load standard-cell power | at most 15% | IDLE_FIGURE | IDLE_RUN |
+| Whole sign-off | SIGNOFF PASS | parser PASS; lane PASS; top TOP_VERDICT | parser-route-2 (signed off again on 1546480), lane-route-4, top-route-3 |
+| Timing ECO to 1.0 GHz, partitions | setup and hold met | lane +59.2 / +9.5 ps, parser +142.7 / +7.9 ps with no change (partial sign-off) | eco1-partitions |
+| Coverage, lines and branches | 90% | top 99.56% lines | sign-off coverage check |
+| Mutants caught (own bench at a release) | 26 of 30, 14 of 20 in control | top 27 and 18 on 1546480 | sign-off mutants check |
 
 ## Status
 
-Closed: the specification and interface (doc/), the review table (rows R1 to R15, S1 to
-S6 and T1 to T4), the Murphi models of the lane (`make -C model`, outside CI), the RTL of
-every unit at full size, the reference model and the top testbench (twelve runs, all
-passing at every level, with coverage and mutants over their bars, the lane's by the top
-bench alone), the lane testbench, the merge unit testbench, placement of every level
-within 5% of the period at SS, and every level routed to GDS. Both partitions pass the
-whole sign-off in both modes (SIGNOFF PASS: parser-route-2, lane-route-3, and again on
-their rebuild for top-route-1). The own checks run on the routed hierarchy (top-route-1):
-xprop, utilization, gating, SLVT, the twelve-chain scan shift and idle power pass.
+The design is not signed off: the top fails its whole sign-off, and flat timing fails.
 
-Open: the top's whole sign-off fails (top-route-1) on setup at SS (-99.1 ps), signal slew
-(236 pins over 320 ps at SS), one pin's capacitance, clock slew at TT (159.1 ps, 64 pins)
-and the width of its M7 supply straps (drc M7.W.2); flat timing fails on setup, on hold
-across the lane-to-merge edge and on skew at SS (124.9 ps), which the top's slow own tree
-sets. Each is listed in signoff/pending. The straps are now drawn within the rule, so the
-top runs again from its floorplan. A timing ECO of the routed top (`make top-eco`,
-top-eco-1) made every figure worse (setup -204.7 ps, 321 slew pins), since the nets it
-routed again came out longer than before; the long nets have to be mended before
-routing, where global route's estimate of them has to match their extraction.
+Closed: the specification and interface (doc/), the review table (rows R1 to R15, S1 to
+S6, T1 to T4 and U1 to U6), the Murphi models of the lane (`make -C model`, outside CI),
+the RTL of every unit at full size, the reference model and the top testbench (twelve
+runs, passing at every level, with coverage and mutants over their bars), the lane
+testbench, the merge unit testbench, and every level routed to GDS. Both partitions pass
+the whole sign-off in both modes on the current RTL and bench (SIGNOFF PASS: parser-route-2,
+lane-route-4). The lane's own skew is 38.3 ps at SS (lane-route-4, from 87.4 ps). On the
+top, hold, capacitance, clock slew, port skew and the M7 strap width now pass
+(top-route-3). The own checks xprop, utilization and channels, gating, SLVT and partition
+clock pins pass on the routed hierarchy (top-route-3). The timing ECO's first round meets
+1.0 GHz on both partitions without a change (eco1-partitions, partial sign-off).
+
+Open, each in signoff/pending with its figure: the top's setup at SS (-64.9 ps, from the
+east strip's reset register placed in the south-west), the output budget of `scan_out[10]`
+(-24.4 ps), 23 slew pins on the constant net behind `test_mode`, and flat timing (setup
+-83.2 ps, hold -26.0 ps at FF at a port, skew 251.8 ps at SS). The top's own registers
+now lie within 77 ps of each other, but 25 to 150 ps after the partitions' registers,
+whose clock pins may take at most 300 ps; runs/top-route-3.rst lists what the next
+attempt changes. The ECO of the top, the whole ECO sign-off, the hand-off views and the
+release are not done.
 
 ## RTL freeze
 
@@ -98,7 +101,8 @@ routed and signed off again.
 | constraints/ | SDC by level and mode |
 | flow/ | ORFS settings and hooks by level, the floorplan check and the CI targets |
 | checks/ | Own checks for targets that the sign-off command does not measure |
-| signoff/ | Sign-off configuration, locked limits and the pending list |
+| eco/ | Timing ECO to 1.0 GHz: constraints by level and mode, round scripts, make fragment |
+| signoff/ | Sign-off configuration (the levels' and their ECO's), locked limits and the pending list |
 | designs/ | Design description of each level for the sign-off command |
 | doc/ | Plan (the specification), interface, design review, models, integration notes |
 | runs/ | Run table, records and pictures |
@@ -118,3 +122,7 @@ flow through placement with its constraint gate and floorplan check, early sign-
 the lane (placed), the parser (synthesized) and the top (synthesized with the partitions
 as black boxes from their RTL, so that paths through them are not judged there), the
 merge unit testbench and the four-state reset check.
+
+`make signoff` rebuilds every level from a clean checkout and signs each off, followed by
+the own checks. Each level runs at a fixed thread count (lane 6, parser 4, top 12, set in
+its `flow/LEVEL/*.mk`), so that a rebuild repeats the recorded run.
