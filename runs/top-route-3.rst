@@ -87,7 +87,53 @@ merge's clock gate enables and the crossing's ``bus_write`` registers:
 in the east strip, far from its pin on the south edge. Two gate enables in the
 distribution and the exception FIFO miss by 22.2 and 18.1 ps.
 
-OWN_CHECKS
+Own checks on the routed hierarchy
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure
+   * - flat timing, setup func SS
+     - FAIL
+     - -83.2 ps (the ``east_rst`` paths above); +135.6 ps at FF
+   * - flat timing, hold func FF
+     - FAIL
+     - -26.0 ps, ``desc_tready`` to ``u_merge.u_desc_register.tvalid``: flat timing counts
+       the port budgets from the mean arrival over every register, the sign-off from the
+       top's own; hold at SS +2.1 ps
+   * - flat timing, shift SS and FF
+     - PASS, FAIL
+     - hold +35.2 ps at SS, -0.1 ps at FF; setup met
+   * - flat skew, SS and FF
+     - FAIL
+     - 251.8 ps at SS and 166.5 ps at FF, from a lockup latch at the crossing to a shared
+       queue register
+   * - flat insertion delay
+     - PASS
+     - 563.7 ps at SS, 374.9 ps at FF (595 allowed)
+   * - partition clock pins
+     - PASS
+     - 245.0 to 263.9 ps at SS (300 allowed)
+   * - scan shift, twelve chains
+     - PASS
+     - 12 of 12 chains shift, 2,756 flops in the top's longest
+   * - idle power
+     - FAIL
+     - 6.524 mW idle, 20.0% of 32.564 mW at full load (15% allowed; 11.3% in top-route-1).
+       By reasoning, most of the rise comes from the 345 BUFx24 delay cells that pad the
+       top's gates in front of them, where they toggle when idle
+   * - gating, SLVT
+     - PASS
+     - top 97.0% of flops gated, 4.8% SLVT
+   * - utilization, channels, four-state
+     - PASS
+     - widest channel 11.96 um; no control output unknown after either reset order
+
+68 of the top's 12,508 timed endpoints have less than 45 ps of setup slack at SS in func,
+the work list of a 1.0 GHz ECO; the lane and the parser have none.
 
 What the next attempt changes
 -----------------------------
@@ -103,3 +149,5 @@ What the next attempt changes
   tree that sits about 35 ps later, with the pins aimed at 300 ps as routed, would put the
   lanes' registers at about 505 to 545 ps, within the top's 486 to 564 ps.
 - Pad the five crossing write-pointer registers with the rest.
+- Pad each clock gate behind the gate, on its gated net, rather than in front of it, so
+  that the delay cells stop with the clock when the gate closes.
