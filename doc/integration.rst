@@ -102,7 +102,9 @@ latency, so that their clock arrives when the block's port registers see it (the
 at the block's ``core_clk`` pin plus the latency below). A difference moves time from one
 side of the boundary to the other. The latencies are measured from the block's
 ``core_clk`` pin in the sign-off timing run. The clock tree is frozen in the ECO, and A0
-and B0 share these figures.
+and B0 share these figures. The figures below are the mean arrival at the port registers
+in the sign-off run of top-route-3, the latest routed top. That database does not close
+yet, so the A0 figures will replace them.
 
 .. list-table::
    :header-rows: 1
@@ -110,20 +112,20 @@ and B0 share these figures.
 
    * - Corner
      - Conditions
-     - ``core_clk`` port registers, ps (from run: sign-off timing)
-     - ``reg_clk`` port registers, ps (from run: sign-off timing)
+     - ``core_clk`` port registers, ps (top-route-3, sign-off timing)
+     - ``reg_clk`` port registers, ps (top-route-3, sign-off timing)
    * - SS
      - 0.63 V, 100 C
-     -
-     -
+     - 500.8
+     - 501.0
    * - TT
      - 0.70 V, 25 C
-     -
-     -
+     - 393.1
+     - 393.0
    * - FF
      - 0.77 V, 0 C
-     -
-     -
+     - 331.2
+     - 330.5
 
 Layers and power
 ----------------

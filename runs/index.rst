@@ -143,6 +143,15 @@ area is placed standard-cell area in um2.
      - 0
      - 0
      - 3,818
+   * - `top-route-3 <top-route-3.rst>`_
+     - gtpu_top
+     - GDS, whole sign-off (FAIL: setup, output setup, slew)
+     - -64.9
+     - -269.6
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 4,330
    * - `top-eco-1 <top-eco-1.rst>`_
      - gtpu_top
      - timing ECO on top-route-1, GDS, partial sign-off (worse; not used)

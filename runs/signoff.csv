@@ -36,18 +36,18 @@ gtpu_parser,wire_length_um,120414
 gtpu_top,bench_cycles_per_packet,2
 gtpu_top,bench_lane_cycles_per_descriptor,1
 gtpu_top,bench_lane_cycles_per_descriptor_with_read,1
-gtpu_top,bench_workload_end_ns,4228
-gtpu_top,bench_workload_start_ns,1724
-gtpu_top,cell_area_um2,3817.82
+gtpu_top,bench_workload_end_ns,4230
+gtpu_top,bench_workload_start_ns,1726
+gtpu_top,cell_area_um2,4329.9
 gtpu_top,core_area_um2,98754.4
 gtpu_top,die_area_um2,99475.8
-gtpu_top,excepted_endpoints,356
+gtpu_top,excepted_endpoints,358
 gtpu_top,exceptions,6
-gtpu_top,hold_slack_ns,-0.011241
+gtpu_top,hold_slack_ns,0.008124
 gtpu_top,max_delays_ns,11.0417
 gtpu_top,period_ns,1.0417
-gtpu_top,power_mw,280.533
-gtpu_top,setup_slack_ns,-0.031407
-gtpu_top,synth_cells,12160
-gtpu_top,timed_endpoints,24823
-gtpu_top,wire_length_um,346933
+gtpu_top,power_mw,286.147
+gtpu_top,setup_slack_ns,-0.064853
+gtpu_top,synth_cells,12596
+gtpu_top,timed_endpoints,25013
+gtpu_top,wire_length_um,340870

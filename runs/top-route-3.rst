@@ -19,7 +19,46 @@ changes four things at their causes:
 .. image:: img/top-route-3.png
    :width: 420
 
-SIGNOFF_VERDICT
+Sign-off
+--------
+
+The sign-off command's whole run (``signoff run signoff/gtpu_top.toml --record``, 90
+minutes, drc last) gives **SIGNOFF FAIL** on slack and electrical. Against top-route-2,
+hold, capacitance, clock slew, port skew and levels now pass, and the slew misses fall
+from 232 pins to 23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure
+   * - slack, setup func SS
+     - FAIL
+     - -64.9 ps, ``u_reset_control.east_rst`` to the enable of ``clone_1__18554_``; 9 of
+       12,197 endpoints, 220.3 ps in all
+   * - slack, output setup func SS
+     - FAIL
+     - -24.4 ps at ``scan_out[10]``, from ``u_merge.u_shared_queue.storage[0][291]``
+   * - slack, hold
+     - PASS
+     - +8.1 ps at FF in both modes
+   * - electrical
+     - FAIL
+     - slew at SS: 23 pins over 320 ps, worst 1,056 ps at ``_16354_/A1`` on the constant
+       net behind ``test_mode`` (an INVx1 driving 407 um); capacitance passes
+   * - clocks
+     - PASS (the check reported FAIL only on pending rows that no longer matched)
+     - port skew 26.2 ps (52.1 allowed), clock slew 30.0 ps at TT; mean arrival at the
+       port registers 500.8 ps at SS
+   * - drc, lvs, levels, goals
+     - PASS
+     - no marker; the partitions' sign-off reports match; outline 99,476 um2
+   * - the other checks
+     - PASS
+     - IR drop 1.09% (7.6 mV), power 286.1 mW, equivalence, bench, gate-level simulation
+       (1,194 s with the new bench), coverage, mutants, crossings and the rest
+
 
 Clock tree
 ----------

@@ -48,8 +48,8 @@ estimate.
 | Flat core_clk insertion delay | 595 ps | 563.7 ps at SS | top-route-3 (flat timing) |
 | Setup and hold after routing, SS and FF, both modes | 0 ps | parser +176.8 / +7.9 ps; lane +100.9 / +9.5 ps; top -64.9 ps setup (missed), hold met | parser-route-2, lane-route-4, top-route-3 |
 | Flat setup and hold | 0 ps | setup -83.2 ps at SS, hold -26.0 ps at FF (missed) | top-route-3 (flat timing) |
-| Idle against full-load standard-cell power | at most 15% | IDLE_FIGURE | IDLE_RUN |
-| Whole sign-off | SIGNOFF PASS | parser PASS; lane PASS; top TOP_VERDICT | parser-route-2 (signed off again on 1546480), lane-route-4, top-route-3 |
+| Idle against full-load standard-cell power | at most 15% | 20.0% (6.524 of 32.564 mW, missed; 11.3% in top-route-1) | top-route-3 (idle power) |
+| Whole sign-off | SIGNOFF PASS | parser PASS; lane PASS; top FAIL (setup, output setup, slew) | parser-route-2 (signed off again on 1546480), lane-route-4, top-route-3 |
 | Timing ECO to 1.0 GHz, partitions | setup and hold met | lane +59.2 / +9.5 ps, parser +142.7 / +7.9 ps with no change (partial sign-off) | eco1-partitions |
 | Coverage, lines and branches | 90% | top 99.56% lines | sign-off coverage check |
 | Mutants caught (own bench at a release) | 26 of 30, 14 of 20 in control | top 27 and 18 on 1546480 | sign-off mutants check |
@@ -65,15 +65,17 @@ runs, passing at every level, with coverage and mutants over their bars), the la
 testbench, the merge unit testbench, and every level routed to GDS. Both partitions pass
 the whole sign-off in both modes on the current RTL and bench (SIGNOFF PASS: parser-route-2,
 lane-route-4). The lane's own skew is 38.3 ps at SS (lane-route-4, from 87.4 ps). On the
-top, hold, capacitance, clock slew, port skew and the M7 strap width now pass
-(top-route-3). The own checks xprop, utilization and channels, gating, SLVT and partition
-clock pins pass on the routed hierarchy (top-route-3). The timing ECO's first round meets
+top, hold, capacitance, clock slew, port skew, DRC and the M7 strap width now pass
+(top-route-3). The own checks xprop, utilization and channels, gating, SLVT, the twelve
+scan chains, flat insertion and the partition clock pins pass on the routed hierarchy
+(top-route-3). The timing ECO's first round meets
 1.0 GHz on both partitions without a change (eco1-partitions, partial sign-off).
 
 Open, each in signoff/pending with its figure: the top's setup at SS (-64.9 ps, from the
 east strip's reset register placed in the south-west), the output budget of `scan_out[10]`
-(-24.4 ps), 23 slew pins on the constant net behind `test_mode`, and flat timing (setup
--83.2 ps, hold -26.0 ps at FF at a port, skew 251.8 ps at SS). The top's own registers
+(-24.4 ps), 23 slew pins on the constant net behind `test_mode`, flat timing (setup
+-83.2 ps, hold -26.0 ps at FF at a port, skew 251.8 ps at SS) and idle power (20.0%
+against 15%). The top's own registers
 now lie within 77 ps of each other, but 25 to 150 ps after the partitions' registers,
 whose clock pins may take at most 300 ps; runs/top-route-3.rst lists what the next
 attempt changes. The ECO of the top, the whole ECO sign-off, the hand-off views and the
