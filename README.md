@@ -63,23 +63,22 @@ S6, T1 to T4 and U1 to U6), the Murphi models of the lane (`make -C model`, outs
 the RTL of every unit at full size, the reference model and the top testbench (twelve
 runs, passing at every level, with coverage and mutants over their bars), the lane
 testbench, the merge unit testbench, and every level routed to GDS. Both partitions pass
-the whole sign-off in both modes on the current RTL and bench (SIGNOFF PASS: parser-route-2,
-lane-route-4). The lane's own skew is 38.3 ps at SS (lane-route-4, from 87.4 ps). On the
-top, hold, capacitance, clock slew, port skew, DRC and the M7 strap width now pass
-(top-route-3). The own checks xprop, utilization and channels, gating, SLVT, the twelve
-scan chains, flat insertion and the partition clock pins pass on the routed hierarchy
-(top-route-3). The timing ECO's first round meets
-1.0 GHz on both partitions without a change (eco1-partitions, partial sign-off).
+the whole sign-off in both modes on the current RTL and bench (SIGNOFF PASS: parser-
+route-2, lane-route-4). The lane's own skew is 38.3 ps at SS (lane-route-4, from 87.4
+ps). On the top, hold, capacitance, clock slew, port skew, DRC and the M7 strap width now
+pass (top-route-3). The own checks xprop, utilization and channels, gating, SLVT, the
+twelve scan chains, flat insertion and the partition clock pins pass on the routed
+hierarchy (top-route-3). The timing ECO's first round meets 1.0 GHz on both partitions
+without a change (eco1-partitions, partial sign-off).
 
 Open, each in signoff/pending with its figure: the top's setup at SS (-64.9 ps, from the
-east strip's reset register placed in the south-west), the output budget of `scan_out[10]`
-(-24.4 ps), 23 slew pins on the constant net behind `test_mode`, flat timing (setup
--83.2 ps, hold -26.0 ps at FF at a port, skew 251.8 ps at SS) and idle power (20.0%
-against 15%). The top's own registers
-now lie within 77 ps of each other, but 25 to 150 ps after the partitions' registers,
-whose clock pins may take at most 300 ps; runs/top-route-3.rst lists what the next
-attempt changes. The ECO of the top, the whole ECO sign-off, the hand-off views and the
-release are not done.
+east strip's reset register placed in the south-west), the output budget of
+`scan_out[10]` (-24.4 ps), 23 slew pins on the constant net behind `test_mode`, flat
+timing (setup -83.2 ps, hold -26.0 ps at FF at a port, skew 251.8 ps at SS) and idle
+power (20.0% against 15%). The top's own registers now lie within 77 ps of each other,
+but 25 to 150 ps after the partitions' registers, whose clock pins may take at most 300
+ps; runs/top-route-3.rst lists what the next attempt changes. The ECO of the top, the
+whole ECO sign-off, the hand-off views and the release are not done.
 
 ## RTL freeze
 
