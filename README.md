@@ -63,13 +63,13 @@ S6, T1 to T4 and U1 to U6), the Murphi models of the lane (`make -C model`, outs
 the RTL of every unit at full size, the reference model and the top testbench (twelve
 runs, passing at every level, with coverage and mutants over their bars), the lane
 testbench, the merge unit testbench, and every level routed to GDS. Both partitions pass
-the whole sign-off in both modes on the current RTL and bench (SIGNOFF PASS: parser-
-route-2, lane-route-4). The lane's own skew is 38.3 ps at SS (lane-route-4, from 87.4
-ps). On the top, hold, capacitance, clock slew, port skew, DRC and the M7 strap width now
-pass (top-route-3). The own checks xprop, utilization and channels, gating, SLVT, the
-twelve scan chains, flat insertion and the partition clock pins pass on the routed
-hierarchy (top-route-3). The timing ECO's first round meets 1.0 GHz on both partitions
-without a change (eco1-partitions, partial sign-off).
+the whole sign-off in both modes on the current RTL and bench (SIGNOFF PASS:
+parser-route-2, lane-route-4). The lane's own skew is 38.3 ps at SS (lane-route-4, from
+87.4 ps). On the top, hold, capacitance, clock slew, port skew, DRC and the M7 strap
+width now pass (top-route-3). The own checks xprop, utilization and channels, gating,
+SLVT, the twelve scan chains, flat insertion and the partition clock pins pass on the
+routed hierarchy (top-route-3). The timing ECO's first round meets 1.0 GHz on both
+partitions without a change (eco1-partitions, partial sign-off).
 
 Open, each in signoff/pending with its figure: the top's setup at SS (-64.9 ps, from the
 east strip's reset register placed in the south-west), the output budget of
