@@ -140,7 +140,7 @@ dict for {key iterms} $tiles {
 
 # The taps hang on a spine of their own along the hub's line, from a buffer beside the hub
 # out to the furthest tap on each side, so that they load neither the hub nor the branch
-# buffers that time the partitions. Fed from those, the east strip came 60 ps late.
+# buffers that time the partitions.
 set spine_net [clock_buffer clock_spine $::env(CTS_TRUNK_BUFFER) [list [expr { $hub_x + 1.0 }] $hub_y] $root_net]
 set feeders [list [list $root_net $root_location] [list $spine_net [list $hub_x $hub_y]]]
 set tap_xs [lmap point [dict values $centres] { lindex $point 0 }]
