@@ -446,6 +446,52 @@ dict for {inst_name chain} $chains {
 }
 set ::gtpu_sram_clocks {}
 
+# root delay
+# In the flat hierarchy the top's registers stood 25 to 150 ps after the lanes' (top-route-3:
+# top 487 to 564 ps, lanes 414 to 460 ps at SS), and the top's tree may take at most 300 ps
+# to a lane's clock pin. So the lane's whole tree is moved later by delay buffers between
+# the clock port and its two trees, beside the port, until the chain's delay comes within
+# half a buffer's step of CTS_ROOT_DELAY_PS. The plan gives a partition 250 ps
+# from its clock pin to its registers; the lane took 173 to 211 ps at SS (lane-route-4).
+set port_net [$port_bterm getNet]
+set port_box [[lindex [$port_bterm getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set root_x [expr { max([$core xMin], min([$core xMax] - [ord::microns_to_dbu 2.0], ([$port_box xMin] + [$port_box xMax]) / 2)) }]
+set root_y [expr { max([$core yMin], min([$core yMax] - [ord::microns_to_dbu 2.0], ([$port_box yMin] + [$port_box yMax]) / 2)) }]
+set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_DELAY_CELL)]
+# The delay is measured from the chain's input to the port net's former loads, since the
+# first buffer also takes their load off the port's driver, which the budgets' driving cell
+# models here and the top's clock gate drives in the hierarchy.
+set root_loads [loads $port_net]
+set root_pins [get_pins [lmap iterm $root_loads { expr { "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" } }]]
+set root_delay 0.0
+set root_step 0.0
+set root_count 0
+while { $root_delay + ($root_step > 0 ? $root_step : 20.0) / 2 < $::env(CTS_ROOT_DELAY_PS) } {
+  set stage [odb::dbInst_create $block $root_master "clock_root_delay_$root_count"]
+  set net [odb::dbNet_create $block "clock_root_delay_$root_count"]
+  $net setSigType CLOCK
+  foreach iterm $root_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$stage findITerm Y] connect $net
+  [$stage findITerm A] connect $port_net
+  $stage setLocation $root_x $root_y
+  $stage setPlacementStatus PLACED
+  set root_loads [list [$stage findITerm A]]
+  incr root_count
+  estimate_parasitics -placement
+  set before $root_delay
+  set root_delay [expr { [pin_mean $root_pins] - [pin_mean [get_pins clock_root_delay_[expr { $root_count - 1 }]/A]] }]
+  if { $root_delay <= $before } {
+    error "clock root delay buffer $root_count did not delay the registers"
+  }
+  set root_step [expr { $root_delay - $before }]
+}
+puts [format "clock tree: %d delay buffers at the clock port, %.1f ps" $root_count $root_delay]
+detailed_placement
+
 # repair
 # The free chain is trimmed once more, since repair can move its buffers.
 source $::env(GTPU_ROOT)/flow/common/post_cts.tcl

@@ -34,6 +34,10 @@ export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx24_ASAP7_75t_SL -s
   -sink_clustering_size 20 -sink_clustering_max_diameter 30 -macro_clustering_size 12 \
   -macro_clustering_max_diameter 100 -repair_clock_nets -apply_ndr root_only
 export POST_CTS_TCL = $(GTPU_ROOT)/flow/lane/clock_tree.tcl
+# The whole tree stands about 35 ps later behind delay buffers at the clock port, to meet the
+# top's registers in the flat hierarchy (clock_tree.tcl, root delay).
+export CTS_ROOT_DELAY_PS = 35
+export CTS_ROOT_DELAY_CELL = BUFx12_ASAP7_75t_SL
 
 # hand-off views
 export VIEWS_SDC = $(GTPU_ROOT)/constraints/gtpu_lane_views.sdc

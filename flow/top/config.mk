@@ -35,6 +35,8 @@ export PRE_IO_PLACEMENT_TCL =
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/east_strip.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/east_strip_release.tcl
+# scan: the common stitching, then each chain ends beside its scan_out pin (scan_ends.tcl)
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
 
 # repair: the flow's repair_design has no wire length limit and left repeaters about 390 um
 # apart on the top, so long wires are split after placement and again after global route,
@@ -43,6 +45,8 @@ export PRE_RESIZE_TCL = $(TOP_FLOW)/long_nets.tcl
 export LONG_NET_MAX_UM = 150
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
+# held low by case analysis in the flow, and buffered all the same (long_nets.tcl)
+export LONG_NET_FREE_PORTS = test_mode
 
 # clock tree
 # Our own trunk from the core_clk port feeds the partition clock gates through a hub and a
@@ -68,13 +72,20 @@ export CTS_LEAF_SPARE_PERCENT = 10
 export CTS_GOAL_MAX_PS = 550
 export CTS_BALANCE_TOLERANCE_PS = 5
 export CTS_DELAY_STEP_PS = 26
-export CTS_LEAF_TOLERANCE_PS = 25
+# Units within this much of the goal are left as they are: at 25 ps the top's registers
+# spread from 487 to 564 ps (top-route-3).
+export CTS_LEAF_TOLERANCE_PS = 12
 export CTS_TAP_BUFFER_PS = 25
 export CTS_TAP_WIRE_PS_PER_UM = 0.35
 export CTS_TAP_TRIALS = 3
-# The top's insertion to a partition's clock pin is at most 300 ps; 10 ps are left for the
-# difference between placed and routed clock wires.
-export CTS_PIN_MAX_PS = 290
+# The top's insertion to a partition's clock pin is at most 300 ps. Routed, the pins came 9 to
+# 31 ps earlier than the tree step estimated them (top-route-3: lanes 0 to 3 and the parser
+# 284.6, 273.7, 283.8, 272.9 and 276.2 ps estimated, 258.5, 263.9, 258.8, 263.7 and
+# 245.0 ps at SS in the flat check): by 25 to 31 ps at the west column's gates and 9 to 10 ps
+# at the east column's. A delay cell there takes about 27 ps, and lanes 0 and 2, held at
+# 284.6 ps by a ceiling of 305 ps, would route about 30 ps before lanes 1 and 3, so the
+# estimate may reach 312 ps; lanes 1 and 3 stand at 299 ps estimated after their third cell.
+export CTS_PIN_MAX_PS = 312
 export REPAIR_MAX_BUFFER_PERCENT = 35
 
 # global route: timing-critical nets take the low-resistance upper layers, since no

@@ -65,9 +65,15 @@ proc sequential { inst } {
   set master [$inst getMaster]
   expr { [$master isBlock] || [regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC|fake)} [$master getName]] }
 }
+# The east strip's own reset register (the reset control's east_rst) joins it too: left
+# free, the placer put it beside the rest of the reset control in the south-west, and its
+# net crossed the die through eight repeaters to the merge's clock gate enables (-64.9 ps at
+# SS, top-route-3). In the strip the long wire is the register's input instead, a path of
+# its own with a whole cycle.
 proc member_name { name } {
   expr { [string match u_exception.* $name]
-         || ([string match u_merge.* $name] && ![string match u_merge.u_crossing.* $name]) }
+         || ([string match u_merge.* $name] && ![string match u_merge.u_crossing.* $name])
+         || [string match {u_reset_control.east_rst[$]*} $name] }
 }
 
 # A walk backwards from the members' inputs marks the logic that reaches them.
@@ -113,7 +119,7 @@ proc mark_cones { block } {
 }
 set to_members [mark_cones $block]
 
-set counts [dict create exception 0 merge 0 logic 0]
+set counts [dict create exception 0 merge 0 reset 0 logic 0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [[$inst getMaster] getType] eq "CORE_WELLTAP" } {
@@ -122,6 +128,9 @@ foreach inst [$block getInsts] {
   if { [string match u_exception.* $name] } {
     $group addInst $inst
     dict incr counts exception
+  } elseif { [string match u_reset_control.* $name] && [member_name $name] } {
+    $group addInst $inst
+    dict incr counts reset
   } elseif { [member_name $name] } {
     $group addInst $inst
     dict incr counts merge
@@ -130,9 +139,9 @@ foreach inst [$block getInsts] {
     dict incr counts logic
   }
 }
-if { [dict get $counts exception] == 0 || [dict get $counts merge] == 0 } {
+if { [dict get $counts exception] == 0 || [dict get $counts merge] == 0 || [dict get $counts reset] != 1 } {
   error "east strip: no cells matched ($counts)"
 }
-utl::report [format "east strip: %d exception FIFO, %d merge and %d logic cells east of x = %.2f um, y = %.2f to %.2f um" \
-  [dict get $counts exception] [dict get $counts merge] [dict get $counts logic] [ord::dbu_to_microns $strip_west] \
+utl::report [format "east strip: %d exception FIFO, %d merge, %d reset and %d logic cells east of x = %.2f um, y = %.2f to %.2f um" \
+  [dict get $counts exception] [dict get $counts merge] [dict get $counts reset] [dict get $counts logic] [ord::dbu_to_microns $strip_west] \
   [ord::dbu_to_microns [expr { $centre - $half }]] [ord::dbu_to_microns [expr { $centre + $half }]]]

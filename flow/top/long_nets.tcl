@@ -16,10 +16,22 @@ if {$routed} {
   log_cmd estimate_parasitics -placement
 }
 
+# A port under case analysis is a constant to the resizer, which then leaves its fan-out
+# alone: the inverter behind test_mode drove 23 pins at 1,056 ps of slew at SS
+# (top-route-3), which sign-off counts in every mode. The ports of LONG_NET_FREE_PORTS are
+# freed for this repair only, which sizes and buffers for slew, capacitance and length and
+# does not time paths.
+set free_ports [get_ports -quiet $::env(LONG_NET_FREE_PORTS)]
+if { [llength $free_ports] != [llength $::env(LONG_NET_FREE_PORTS)] } {
+  utl::error FLW 961 "long nets: ports '$::env(LONG_NET_FREE_PORTS)' not all found"
+}
+unset_case_analysis $free_ports
+
 # RSZ-0065 is expected here: the limit is below the resizer's delay-optimal length,
 # since the slew limit and not delay sets the length on the top.
 log_cmd repair_design -max_wire_length $max_length -slew_margin $slew_margin \
   -cap_margin $cap_margin -verbose
+set_case_analysis 0 $free_ports
 
 # new buffers legalized and their nets routed, as the flow does after its own repair
 if {$routed} {

@@ -66,20 +66,22 @@ proc pad { pins clock loads prefix master beside target { ceiling "" } } {
   list $arrival $count
 }
 
-# Flops of a clock. The partitions are left out, since their views also have clock-to-output
-# arcs, and so are the registers of a clock generated from this one, which it also reaches.
+# Flops and latches of a clock. The partitions are left out, since their views also have
+# clock-to-output arcs, and so are the registers of a clock generated from this one, which
+# it also reaches. The latches are the scan chains' lockups: left out, they stayed on the
+# unpadded nets, 225 ps before the top's flops (scan_lockup_10_51, top-route-3).
 proc clock_registers { clock } {
   set clock [get_full_name [get_clocks $clock]]
   set others {}
   foreach other [all_clocks] {
     if { [get_property $other is_generated] && [get_full_name $other] ne $clock } {
-      foreach pin [all_registers -clock $other -edge_triggered -clock_pins] {
+      foreach pin [all_registers -clock $other -clock_pins] {
         dict set others [get_full_name $pin] 1
       }
     }
   }
   set pins {}
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
     if { ![dict exists $others [get_full_name $pin]]
          && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
       lappend pins $pin
@@ -92,9 +94,12 @@ proc clock_registers { clock } {
 set root [$block findInst clock_root]
 set root_net [[$root findITerm Y] getNet]
 set root_location [centre [$root getBBox]]
+# The builder clones a tap together with a clock gate that has many registers (clone_1_ and
+# its name): left out, the clone's gate and the five crossing write pointers under it were
+# never padded and stood at 352 ps against the goal of 550 ps (top-route-3).
 set taps {}
 foreach inst [$block getInsts] {
-  if { [string match clock_tap_* [$inst getName]] } {
+  if { [regexp {^(clone_\d+_)?clock_tap_\d+$} [$inst getName]] } {
     lappend taps [[$inst findITerm Y] getNet]
   }
 }
@@ -128,9 +133,10 @@ unset_clock_latency $partition_pins
 set_propagated_clock [all_clocks]
 
 # gates and leaves
-# Each clock gate and each ungated leaf is balanced on its own against the goal: a late leaf
-# is fed from the ungated net that times nearest below the goal, and early ones are padded.
-# Late gates are left, since a long tap to a gate came out later than its own feed.
+# Each clock gate and each ungated leaf is balanced on its own against the goal: a late one
+# is fed from the ungated net that times nearest below the goal, where that comes earlier
+# than its present feed, and early ones are padded. Left late, one gate of 130 registers
+# stood 36 ps past the goal at placement, the latest of the whole hierarchy.
 proc buffer_output { iterm } {
   set inst [$iterm getInst]
   if { ![string match BUF* [[$inst getMaster] getName]] } {
@@ -292,10 +298,11 @@ dict for {clock tops} $domain_tops {
 
     if { $before > $mean } {
       set net [[lindex $loads 0] getNet]
+      # A gate's registers stand behind the gate and its own tree, which the guesses below
+      # add, since they time a net up to the tap's loads.
+      set depth 0.0
       if { [string match ICG* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
-        puts [format "cts: %s of %s, %d registers, %.1f ps against the aim %.1f ps" \
-          $unit_name $clock [llength $pins] $before $mean]
-        continue
+        set depth [expr { $before - [rising_arrival [get_pins "[[[lindex $loads 0] getInst] getName]/CLK"] $clock] }]
       }
       set points [lmap iterm $loads { centre [[$iterm getInst] getBBox] }]
       set point [list [expr { [tcl::mathop::+ {*}[lmap xy $points { lindex $xy 0 }]] / [llength $points] }] \
@@ -311,12 +318,12 @@ dict for {clock tops} $domain_tops {
           continue
         }
         set guess [expr { $driver_arrival + $::env(CTS_TAP_BUFFER_PS) + $::env(CTS_TAP_WIRE_PS_PER_UM) \
-          * [distance [centre [[$driver getInst] getBBox]] $point] }]
+          * [distance [centre [[$driver getInst] getBBox]] $point] + $depth }]
         if { $guess < $mean } {
           lappend guesses [list [expr { $mean - $guess }] $candidate]
         }
       }
-      set tap_name clock_tap_$index
+      set tap_name clock_late_tap_$index
       incr index
       set tap_net [clock_buffer $tap_name $::env(CTS_TRUNK_BUFFER) $point $net]
       set tap_input [[$block findInst $tap_name] findITerm A]
@@ -363,25 +370,32 @@ dict for {clock tops} $domain_tops {
   }
 
   # Early units are padded together, each by a first guess of cells from CTS_DELAY_STEP_PS and
-  # then on the new arrivals, since one timing update takes seconds at this size.
+  # then on the new arrivals and the step that each unit's cells gave, since one timing
+  # update takes seconds at this size. Only a cell that drives a leaf net's registers is a
+  # trunk buffer; the others drive a single gate or delay cell and are CTS_DELAY_BUFFER.
+  # Padded with trunk buffers, 345 of them clocked every cycle in front of closed gates, and
+  # idle power rose to 20.0% of full load (top-route-3).
   set counts {}
-  set pending $early
-  for { set pass 0 } { $pass < 4 && [llength $pending] > 0 } { incr pass } {
+  set pending [lmap unit $early { list {*}[lrange $unit 0 3] [lindex $unit 3] 0 }]
+  for { set pass 0 } { $pass < 6 && [llength $pending] > 0 } { incr pass } {
     set next {}
     foreach unit $pending {
-      lassign $unit unit_name loads pins before
+      lassign $unit unit_name loads pins before last added
       set arrival [expr { $pass == 0 ? $before : [mean_arrival $pins $clock] }]
       if { $arrival >= $mean - $::env(CTS_BALANCE_TOLERANCE_PS) } {
         continue
       }
-      set cells [expr { max(1, int(($mean - $arrival) / $::env(CTS_DELAY_STEP_PS) + 0.5)) }]
+      set step [expr { $added > 0 && $arrival > $last ? ($arrival - $last) / $added : $::env(CTS_DELAY_STEP_PS) }]
+      set cells [expr { max(1, int(($mean - $arrival) / $step + 0.5)) }]
       set count [expr { [dict exists $counts $unit_name] ? [dict get $counts $unit_name] : 0 }]
       for { set i 0 } { $i < $cells } { incr i } {
-        set loads [list [insert_clock_buffer $loads ${unit_name}_clock_delay_$count $::env(CTS_TRUNK_BUFFER) load]]
+        set light [regexp {^(ICG|BUF)} [[[[lindex $loads 0] getInst] getMaster] getName]]
+        set master [expr { $count == 0 && !$light ? $::env(CTS_TRUNK_BUFFER) : $::env(CTS_DELAY_BUFFER) }]
+        set loads [list [insert_clock_buffer $loads ${unit_name}_clock_delay_$count $master load]]
         incr count
       }
       dict set counts $unit_name $count
-      lappend next [list $unit_name $loads $pins $before]
+      lappend next [list $unit_name $loads $pins $before $arrival $cells]
     }
     estimate_parasitics -placement
     set pending $next
@@ -396,9 +410,10 @@ dict for {clock tops} $domain_tops {
 
 # branches
 # Our gates and leaves now stand at the goal. The reg_clk tree is padded up to it as a whole,
-# and each partition's pin up to the goal less its registers' insertion. A partition's clock
-# pin may take at most CTS_PIN_MAX_PS; where the balance would put it later, the pin stops
-# there and the partition's registers stand that much before ours.
+# and each partition's pin up to the goal less its registers' insertion. The estimate at a
+# partition's clock pin may reach at most CTS_PIN_MAX_PS (config.mk relates it to the routed
+# 300 ps); where the balance would put it later, the pin stops there and the partition's
+# registers stand that much before ours.
 estimate_parasitics -placement
 set branches {}
 foreach entry $trunk_gates {
