@@ -300,8 +300,15 @@ dict for {clock tops} $domain_tops {
       set net [[lindex $loads 0] getNet]
       # A gate's registers stand behind the gate and its own tree, which the guesses below
       # add, since they time a net up to the tap's loads.
+      # On reg_clk, whose tree is padded as a whole afterwards, three late gates re-fed from
+      # its start buffer loaded it and came out later than before, so its gates are left.
       set depth 0.0
       if { [string match ICG* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+        if { $clock ne "core_clk" } {
+          puts [format "cts: %s of %s, %d registers, %.1f ps against the aim %.1f ps" \
+            $unit_name $clock [llength $pins] $before $mean]
+          continue
+        }
         set depth [expr { $before - [rising_arrival [get_pins "[[[lindex $loads 0] getInst] getName]/CLK"] $clock] }]
       }
       set points [lmap iterm $loads { centre [[$iterm getInst] getBBox] }]
@@ -385,8 +392,16 @@ dict for {clock tops} $domain_tops {
       if { $arrival >= $mean - $::env(CTS_BALANCE_TOLERANCE_PS) } {
         continue
       }
+      # After the first pass a unit stops within half a cell of the goal: forced to take at
+      # least one cell, a one-register leaf ended 28 ps past it.
       set step [expr { $added > 0 && $arrival > $last ? ($arrival - $last) / $added : $::env(CTS_DELAY_STEP_PS) }]
-      set cells [expr { max(1, int(($mean - $arrival) / $step + 0.5)) }]
+      set cells [expr { int(($mean - $arrival) / $step + 0.5) }]
+      if { $cells == 0 && $pass == 0 } {
+        set cells 1
+      }
+      if { $cells == 0 } {
+        continue
+      }
       set count [expr { [dict exists $counts $unit_name] ? [dict get $counts $unit_name] : 0 }]
       for { set i 0 } { $i < $cells } { incr i } {
         set light [regexp {^(ICG|BUF)} [[[[lindex $loads 0] getInst] getMaster] getName]]
