@@ -106,7 +106,7 @@ $(1)-spef: $(1)-finish
 $(1)-sdc:
 	mkdir -p $$($(1)_VIEWS)
 	cp $(ROOT)/constraints/gtpu_$(1)_*.sdc $$($(1)_VIEWS)/
-$(1)-lef $(1)-liberty: $(1)-finish
+$(1)-lef $(1)-liberty &: $(1)-finish
 	mkdir -p $$($(1)_VIEWS)
 	for corner in slow typ fast; do \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=7_views_$$$$corner \
@@ -158,6 +158,32 @@ signoff:
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
+# Hand-off under build/handoff: for the base database (A0, 0.96 GHz) and the ECO's (B0,
+# 1.0 GHz, its last round), every level's GDS, abstract LEF, Liberty at slow, typical and
+# fast, Verilog netlist and SDC of each mode, with the SPEF of each corner from that level's
+# sign-off extraction (build/signoff-LEVEL for A0, build/signoff-LEVEL-eco for B0). A level
+# whose views or sign-off extraction are missing fails the target.
+HANDOFF_LEVELS := lane parser top
+ECO_LAST_ROUND ?= 1
+define handoff_copy
+	rm -rf build/handoff/$(1)
+	for level in $(HANDOFF_LEVELS); do \
+	  out=build/handoff/$(1)/gtpu_$$level; mkdir -p $$out; \
+	  cp build/gtpu_$$level/$(2)/* $$out/ || exit 1; \
+	  for corner in SS TT FF; do \
+	    spef=build/signoff-$$level$(3)/parasitics/$$corner.spef; \
+	    if [ ! -f $$spef ]; then echo "handoff: $$spef missing (sign-off of gtpu_$$level)"; exit 1; fi; \
+	    cp $$spef $$out/gtpu_$${level}_$$corner.spef || exit 1; \
+	  done; \
+	done
+endef
+.PHONY: handoff handoff-A0 handoff-B0
+handoff: handoff-A0 handoff-B0
+handoff-A0: $(addsuffix -views,$(HANDOFF_LEVELS))
+	$(call handoff_copy,A0,views,)
+handoff-B0: $(addsuffix -eco$(ECO_LAST_ROUND)-views,$(HANDOFF_LEVELS))
+	$(call handoff_copy,B0,views-eco$(ECO_LAST_ROUND),-eco)
+
 .PHONY: help
 help:
 	@echo "levels: $(LEVELS)"
@@ -167,3 +193,4 @@ help:
 	@echo "                   LEVEL-clean"
 	@echo "ci: $(CI_TARGETS)"
 	@echo "signoff: every level to GDS, the sign-off command and the own checks"
+	@echo "handoff: views of every level for the base (A0) and the ECO (B0) in build/handoff"

@@ -156,25 +156,31 @@ The block has full scan and clock gating. In shift mode the chip drives ``core_c
 
    * - Chains
      - Level
-     - Flops per chain (from run: scan insertion)
+     - Flops per chain (the flow's stitching report of parser-route-2, lane-route-5 and
+       top-route-4)
    * - 0, 1
      - parser
-     -
+     - 2,574 and 2,573
    * - 2, 3
      - lane 0
-     -
+     - 2,154 and 2,153
    * - 4, 5
      - lane 1
-     -
+     - 2,154 and 2,153
    * - 6, 7
      - lane 2
-     -
+     - 2,154 and 2,153
    * - 8, 9
      - lane 3
-     -
+     - 2,154 and 2,153
    * - 10, 11
      - top
-     -
+     - 2,756 and 2,755
+
+The longest chain takes 2,756 shift cycles, 27.6 us at 10 ns. Each scan flop passes the
+chain on from its inverted output, so a chain inverts once per flop. Lockup latches,
+clocked low by the branch that a chain leaves, stand wherever a chain moves to another
+gated clock branch; they do not invert.
 
 Views
 -----
@@ -201,3 +207,8 @@ their views are typical only.
      - Parasitics at each corner
    * - SDC
      - Constraints for ``func`` and ``shift``
+
+``make handoff`` collects these views of every level, the partitions included, under
+``build/handoff/A0`` and ``build/handoff/B0``, with the SPEF of each corner taken from the
+sign-off extraction of that level and database. It fails where a level's views or its
+sign-off extraction are missing.

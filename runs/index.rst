@@ -125,6 +125,15 @@ area is placed standard-cell area in um2.
      - 0
      - 0
      - 3,200
+   * - `lane-route-5 <lane-route-5.rst>`_
+     - gtpu_lane
+     - GDS, whole sign-off (PASS)
+     - +105.3
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 3,199
    * - `top-route-1 <top-route-1.rst>`_
      - gtpu_top
      - GDS, whole sign-off (FAIL: setup, slew, clock slew, M7 width)

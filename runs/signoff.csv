@@ -4,18 +4,18 @@ gtpu_lane,bench_lane_cycles_per_descriptor,1
 gtpu_lane,bench_lane_cycles_per_descriptor_with_read,1
 gtpu_lane,bench_workload_end_ns,4230
 gtpu_lane,bench_workload_start_ns,1726
-gtpu_lane,cell_area_um2,3199.79
+gtpu_lane,cell_area_um2,3198.71
 gtpu_lane,core_area_um2,14381.7
 gtpu_lane,die_area_um2,15459.5
 gtpu_lane,excepted_endpoints,0
 gtpu_lane,exceptions,2
-gtpu_lane,hold_slack_ns,0.009525
+gtpu_lane,hold_slack_ns,0.008761
 gtpu_lane,period_ns,1.0417
-gtpu_lane,power_mw,67.5454
-gtpu_lane,setup_slack_ns,0.100949
+gtpu_lane,power_mw,67.548
+gtpu_lane,setup_slack_ns,0.105333
 gtpu_lane,synth_cells,18669
 gtpu_lane,timed_endpoints,20854
-gtpu_lane,wire_length_um,128101
+gtpu_lane,wire_length_um,128125
 gtpu_parser,bench_cycles_per_packet,2
 gtpu_parser,bench_lane_cycles_per_descriptor,1
 gtpu_parser,bench_lane_cycles_per_descriptor_with_read,1

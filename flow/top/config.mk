@@ -97,3 +97,10 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/long_nets.tcl
 # finishing: post_cts.tcl names each delay cell and its output net alike, which a Verilog
 # netlist cannot hold, so the nets are renamed before the final netlist is written
 export PRE_FINAL_REPORT_TCL = $(COMMON)/unique_names.tcl
+
+# hand-off views: the chip's timing views of the top, each corner in a session of its own,
+# with the partitions' own view of that corner
+export VIEWS_SDC = $(GTPU_ROOT)/constraints/gtpu_top_views.sdc
+ifeq ($(CORNERS),typ)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PARSER_VIEWS)/gtpu_parser_typ.lib $(LANE_VIEWS)/gtpu_lane_typ.lib
+endif
