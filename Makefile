@@ -149,6 +149,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory top-finish \
 	  top_ORFS_ARGS="LANE_VIEWS=$(lane_VIEWS) PARSER_VIEWS=$(parser_VIEWS)" || failed="$$failed top-finish"; \
+	$(MAKE) --no-print-directory top-close1 || failed="$$failed top-close1"; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/gtpu_$$level.toml --out build/signoff-$$level || failed="$$failed signoff-$$level"; \
 	done; \

@@ -7,7 +7,8 @@ CHECK_TARGETS := check-xprop check-gating check-slvt check-utilization check-fla
   check-idle-power check-scan
 
 # flow results of each level
-CHECK_TOP_RESULTS ?= build/gtpu_top/results/asap7/gtpu_top/base
+# the top's A0 database is its routed base after the closure round (make top-close1)
+CHECK_TOP_RESULTS ?= build/gtpu_top/results/asap7/gtpu_top/close1
 CHECK_PARSER_RESULTS ?= build/gtpu_parser/results/asap7/gtpu_parser/base
 CHECK_LANE_RESULTS ?= build/gtpu_lane/results/asap7/gtpu_lane/base
 CHECK_NETLISTS ?= $(CHECK_TOP_RESULTS)/6_final.v $(CHECK_PARSER_RESULTS)/6_final.v $(CHECK_LANE_RESULTS)/6_final.v

@@ -1,7 +1,7 @@
 # Timing ECO to 1.0 GHz on the routed databases
 #
 # Round N of a level runs eco/LEVEL/roundN.tcl on a copy of the routed database that it
-# starts from (the base for round 1, else round N-1), in the level's build folder as the
+# starts from (the A0 database for round 1, else round N-1), in the level's build folder as the
 # flow variant ecoN. The flow's own stages then finish the variant (fill, extraction,
 # reports, GDS). The base's results are only read.
 
@@ -49,4 +49,28 @@ $(1)-eco$(2)-views:
 	done
 endef
 
-$(foreach level,$(ECO_LEVELS),$(eval $(call eco_round,$(level),1,base)))
+# Round 1 starts from each level's A0 database: the routed base of the partitions, the
+# top's closure round (close1).
+$(eval $(call eco_round,lane,1,base))
+$(eval $(call eco_round,parser,1,base))
+$(eval $(call eco_round,top,1,close1))
+
+# Closure round of a level at its base period: the shared round 1 on a copy of the routed
+# base, with the base flow's constraints, as the flow variant close1 (make top-close1).
+# It mends the last violations of the base, which then stands as the A0 database.
+define eco_close
+$(1)_close1_RESULTS = $$($(1)_HOME)/results/asap7/gtpu_$(1)/close1
+$(1)_close1_ORFS = $$($(1)_ORFS) FLOW_VARIANT=close1
+
+.PHONY: $(1)-close1
+$(1)-close1: $$($(1)_HOME)/results/asap7/gtpu_$(1)/base/6_final.odb
+	rm -rf $$($(1)_HOME)/{results,logs,reports,objects}/asap7/gtpu_$(1)/close1
+	mkdir -p $$($(1)_close1_RESULTS)
+	cp $$(<D)/6_final.odb $$($(1)_close1_RESULTS)/eco_start.odb
+	cp $$(<D)/6_final.spef $$($(1)_close1_RESULTS)/eco_start.spef
+	$$($(1)_close1_ORFS) run RUN_SCRIPT=$(ROOT)/eco/$(1)/close1.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SDC=$(2) ECO_BASE_INSTANCES=$$($(1)_close1_RESULTS)/eco_base_instances.txt
+	$$($(1)_close1_ORFS) do-finish do-gds
+endef
+
+$(eval $(call eco_close,top,$(ROOT)/flow/top/gtpu_top_flow.sdc))

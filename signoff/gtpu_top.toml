@@ -2,9 +2,10 @@ include = "signoff/gtpu_top.limits.toml"
 design = "designs/gtpu_top.json"
 patience = 4
 
-# the flow's variant to judge: base, or eco after the timing ECO (make top-eco)
+# the flow's variant to judge: close1, the routed base after its closure round at 0.96 GHz
+# (make top-close1), which is the A0 database; base for the routed base before it
 [vars]
-variant = "base"
+variant = "close1"
 
 [files]
 synth = "build/gtpu_top/results/asap7/gtpu_top/base/1_2_yosys.v"

@@ -70,9 +70,9 @@ to_ns = "workload_end_ns"
 
 # The ECO starts from the routed base and may only size, buffer and swap.
 [frozen]
-start = "build/gtpu_top/results/asap7/gtpu_top/base/6_final.odb"
+start = "build/gtpu_top/results/asap7/gtpu_top/close1/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-reason = "timing ECO of the routed base: RTL, floorplan, pins, macros, clock tree and power grid stay"
+reason = "timing ECO of the A0 database (the routed base after its closure round): RTL, floorplan, pins, macros, clock tree and power grid stay"
 
 # 1.0 GHz
 [[goal]]

@@ -1,4 +1,5 @@
-# Timing ECO round 1 on a routed base at 1.0 GHz, the same for every level
+# Timing ECO round 1 on a routed base, the same for every level: at 1.0 GHz for the ECO's
+# round 1, at the base period for a closure round
 source $::env(GTPU_ROOT)/eco/common/round.tcl
 eco_load
 
@@ -7,6 +8,12 @@ set start [eco_instances]
 eco_write_instances $start $::env(ECO_BASE_INSTANCES)
 set nets [eco_net_signatures]
 eco_figures before
+
+# a level's own edits ahead of the repair, where its round script defines them
+if { [info procs eco_own_edits] ne "" } {
+  eco_own_edits
+  eco_figures "after the level's own edits"
+}
 
 # Repair on the extraction, sizing before buffering. Setup keeps 10 ps for what the
 # estimate of a changed net misses against its extraction. Hold is repaired only where it
