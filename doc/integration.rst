@@ -101,10 +101,9 @@ its ``core_clk`` pin. The chip must clock the registers that face the block with
 latency, so that their clock arrives when the block's port registers see it (the arrival
 at the block's ``core_clk`` pin plus the latency below). A difference moves time from one
 side of the boundary to the other. The latencies are measured from the block's
-``core_clk`` pin in the sign-off timing run. The clock tree is frozen in the ECO, and A0
-and B0 share these figures. The figures below are the mean arrival at the port registers
-in the sign-off run of top-route-3, the latest routed top. That database does not close
-yet, so the A0 figures will replace them.
+``core_clk`` pin in the sign-off timing run of the A0 database (top-route-4 after its
+closure round). The clock tree is frozen in the ECO; B0's figures come from its own
+sign-off, which has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -112,20 +111,20 @@ yet, so the A0 figures will replace them.
 
    * - Corner
      - Conditions
-     - ``core_clk`` port registers, ps (top-route-3, sign-off timing)
-     - ``reg_clk`` port registers, ps (top-route-3, sign-off timing)
+     - ``core_clk`` port registers, ps (A0, sign-off timing)
+     - ``reg_clk`` port registers, ps (A0, sign-off timing)
    * - SS
      - 0.63 V, 100 C
-     - 500.8
-     - 501.0
+     - 491.8
+     - 490.1
    * - TT
      - 0.70 V, 25 C
-     - 393.1
-     - 393.0
+     - 385.7
+     - 383.1
    * - FF
      - 0.77 V, 0 C
-     - 331.2
-     - 330.5
+     - 324.2
+     - 321.2
 
 Layers and power
 ----------------

@@ -161,6 +161,24 @@ area is placed standard-cell area in um2.
      - 0
      - 0
      - 4,330
+   * - `top-route-4 <top-route-4.rst>`_
+     - gtpu_top
+     - GDS; sign-off of the routed base stopped before drc (setup, slew)
+     - -70.8
+     - -120.0
+     - +13.0 (FF)
+     - 0
+     - not run
+     - see record
+   * - `top-route-4 <top-route-4.rst>`_, closure round (A0)
+     - gtpu_top
+     - closure round at 0.96 GHz, GDS, whole sign-off (PASS)
+     - +13.8
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 4,153
    * - `top-eco-1 <top-eco-1.rst>`_
      - gtpu_top
      - timing ECO on top-route-1, GDS, partial sign-off (worse; not used)
@@ -179,3 +197,12 @@ area is placed standard-cell area in um2.
      - 0
      - not run
      - unchanged
+   * - `eco1-top <eco1-top.rst>`_
+     - gtpu_top
+     - ECO round 1 at 1.0 GHz on A0, GDS, partial sign-off (FAIL: setup, slew)
+     - -40.5
+     - -40.5
+     - met
+     - not read
+     - not run
+     - see record

@@ -38,16 +38,16 @@ gtpu_top,bench_lane_cycles_per_descriptor,1
 gtpu_top,bench_lane_cycles_per_descriptor_with_read,1
 gtpu_top,bench_workload_end_ns,4230
 gtpu_top,bench_workload_start_ns,1726
-gtpu_top,cell_area_um2,4329.9
+gtpu_top,cell_area_um2,4153.27
 gtpu_top,core_area_um2,98754.4
 gtpu_top,die_area_um2,99475.8
 gtpu_top,excepted_endpoints,358
 gtpu_top,exceptions,6
-gtpu_top,hold_slack_ns,0.008124
+gtpu_top,hold_slack_ns,0.012983
 gtpu_top,max_delays_ns,11.0417
 gtpu_top,period_ns,1.0417
-gtpu_top,power_mw,286.147
-gtpu_top,setup_slack_ns,-0.064853
+gtpu_top,power_mw,283.252
+gtpu_top,setup_slack_ns,0.013781
 gtpu_top,synth_cells,12596
-gtpu_top,timed_endpoints,25013
-gtpu_top,wire_length_um,340870
+gtpu_top,timed_endpoints,25017
+gtpu_top,wire_length_um,336031

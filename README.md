@@ -10,9 +10,9 @@ stream beside them. Software installs sessions and reads counters over AXI4-Lite
 south edge. The block takes one packet every two cycles at 0.96 GHz, and is to reach
 1.0 GHz by a timing ECO.
 
-![top level routed](runs/img/top-route-3.png)
+![top level routed](runs/img/top-route-4.png)
 
-*The top level routed (run top-route-3): the parser on the west edge, the four lanes in a
+*The top level routed (run top-route-4): the parser on the west edge, the four lanes in a
 2 x 2 array, the top's own cells in the channels and the east strip.*
 
 | Level | Instances | Cells, synthesis | Macros |
@@ -24,9 +24,10 @@ south edge. The block takes one packet every two cycles at 0.96 GHz, and is to r
 ## Targets and results
 
 Figures come from the runs named beside them (records in runs/) or from the sign-off
-command's function checks. The current databases are parser-route-2, lane-route-4 and
-top-route-3, on commit 1546480's RTL. SRAM timing rests on typical-only views and is an
-estimate.
+command's function checks. The current databases are parser-route-2, lane-route-5 and
+top-route-4 with its closure round (`make top-close1`), which together form the A0
+database at 0.96 GHz, on commit 1546480's RTL. SRAM timing rests on typical-only views and
+is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,48 +38,47 @@ estimate.
 | Setup WNS at SS after placement, lane | no worse than -52 ps | +183.5 ps | lane-place-1 |
 | Setup WNS at SS after placement, parser | no worse than -52 ps | +255.7 ps | parser-place-1 |
 | Setup WNS at SS after placement, top | no worse than -52 ps | -30.9 ps | top-place-4 |
-| Utilization, lane | 54% | 56.1% routed | lane-route-4 |
+| Utilization, lane | 54% | 56.1% routed | lane-route-5 |
 | Utilization, parser | 52% | 51.92% | parser-place-1 |
 | Top outline | 2:1, channels of at most 12 um | 447.12 x 223.56 um, channels 11.88 to 11.96 um | top-place-1, top-route-3 |
-| Flops behind clock gates | at least 90% | lane 98.8%, parser 99.7%, top 97.0% | top-route-3 (gating check) |
-| SLVT share | at most 35% | top 4.8% | top-route-3 (SLVT check) |
-| Partition insertion delay | 250 ps | parser 226.2 ps, lane 211.4 ps at SS | parser-route-2, lane-route-4 |
-| Top insertion to each partition clock pin | 300 ps | 245.0 to 263.9 ps at SS | top-route-3 (flat timing) |
-| Clock skew | 100 ps | parser 22.9 ps, lane 38.3 ps (each alone); flat 251.8 ps at SS, 166.5 ps at FF (missed) | parser-route-2, lane-route-4, top-route-3 (flat timing) |
-| Flat core_clk insertion delay | 595 ps | 563.7 ps at SS | top-route-3 (flat timing) |
-| Setup and hold after routing, SS and FF, both modes | 0 ps | parser +176.8 / +7.9 ps; lane +100.9 / +9.5 ps; top -64.9 ps setup (missed), hold met | parser-route-2, lane-route-4, top-route-3 |
-| Flat setup and hold | 0 ps | setup -83.2 ps at SS, hold -26.0 ps at FF (missed) | top-route-3 (flat timing) |
-| Idle against full-load standard-cell power | at most 15% | 20.0% (6.524 of 32.564 mW, missed; 11.3% in top-route-1) | top-route-3 (idle power) |
-| Whole sign-off | SIGNOFF PASS | parser PASS; lane PASS; top FAIL (setup, output setup, slew) | parser-route-2 (signed off again on 1546480), lane-route-4, top-route-3 |
-| Timing ECO to 1.0 GHz, partitions | setup and hold met | lane +59.2 / +9.5 ps, parser +142.7 / +7.9 ps with no change (partial sign-off) | eco1-partitions |
+| Flops behind clock gates | at least 90% | lane 98.8%, parser 99.7%, top 97.0% | top-route-4 (gating check) |
+| SLVT share | at most 35% | top 5.0%, parser 9.6%, lane 6.9% | top-route-4 (SLVT check) |
+| Partition insertion delay | 250 ps | parser 226.2 ps, lane 234.1 ps at SS | parser-route-2, lane-route-5 |
+| Top insertion to each partition clock pin | 300 ps | 269.8 to 296.7 ps at SS | top-route-4 A0 (flat timing) |
+| Clock skew | 100 ps | parser 22.9 ps, lane 37.6 ps (each alone); flat 84.7 ps at SS, 68.8 ps at FF | parser-route-2, lane-route-5, top-route-4 A0 (flat timing) |
+| Flat core_clk insertion delay | 595 ps | 550.5 ps at SS | top-route-4 A0 (flat timing) |
+| Setup and hold after routing, SS and FF, both modes | 0 ps | parser +176.8 / +7.9 ps; lane +105.3 / +8.8 ps; top +13.8 / +13.0 ps | parser-route-2, lane-route-5, top-route-4 A0 |
+| Flat setup and hold | 0 ps | setup +13.8 ps at SS, hold +6.1 ps at FF (func); shift hold +7.9 ps at FF | top-route-4 A0 (flat timing) |
+| Idle against full-load standard-cell power | at most 15% | 12.3% (3.658 of 29.671 mW; 20.0% in top-route-3) | top-route-4 A0 (idle power) |
+| Whole sign-off | SIGNOFF PASS | parser PASS; lane PASS; top PASS | parser-route-2 (signed off again on 1546480), lane-route-5, top-route-4 A0 |
+| Timing ECO to 1.0 GHz, partitions | setup and hold met | lane +63.6 / +8.8 ps, parser +142.7 / +7.9 ps with no change (partial sign-off) | lane-route-5, eco1-partitions |
+| Timing ECO to 1.0 GHz, top | setup and hold met, at most 4% of instances changed | round 1: setup -40.5 ps, 59 slew pins (missed); 14 of 28,501 instances resized (partial sign-off) | eco1-top |
 | Coverage, lines and branches | 90% | top 99.56% lines | sign-off coverage check |
 | Mutants caught (own bench at a release) | 26 of 30, 14 of 20 in control | top 27 and 18 on 1546480 | sign-off mutants check |
 
 ## Status
 
-The design is not signed off: the top fails its whole sign-off, and flat timing fails.
+The A0 database (0.96 GHz) passes, level by level, the sign-off command's whole run and
+every own check on the routed hierarchy; it has not yet been rebuilt and signed off by one
+`make signoff` run from a clean checkout. The 1.0 GHz ECO (B0) is not closed.
 
 Closed: the specification and interface (doc/), the review table (rows R1 to R15, S1 to
 S6, T1 to T4 and U1 to U6), the Murphi models of the lane (`make -C model`, outside CI),
 the RTL of every unit at full size, the reference model and the top testbench (twelve
 runs, passing at every level, with coverage and mutants over their bars), the lane
-testbench, the merge unit testbench, and every level routed to GDS. Both partitions pass
-the whole sign-off in both modes on the current RTL and bench (SIGNOFF PASS:
-parser-route-2, lane-route-4). The lane's own skew is 38.3 ps at SS (lane-route-4, from
-87.4 ps). On the top, hold, capacitance, clock slew, port skew, DRC and the M7 strap
-width now pass (top-route-3). The own checks xprop, utilization and channels, gating,
-SLVT, the twelve scan chains, flat insertion and the partition clock pins pass on the
-routed hierarchy (top-route-3). The timing ECO's first round meets 1.0 GHz on both
-partitions without a change (eco1-partitions, partial sign-off).
+testbench, the merge unit testbench, and every level routed to GDS. SIGNOFF PASS for
+gtpu_parser (parser-route-2), gtpu_lane (lane-route-5) and gtpu_top (top-route-4 with its
+closure round, `make top-close1`). On the routed hierarchy the own checks pass: flat
+timing in both modes at SS and FF, flat skew 84.7 ps at SS and 68.8 ps at FF, flat
+insertion 550.5 ps, partition clock pins 269.8 to 296.7 ps, the twelve scan chains, idle
+power 12.3% of full load, gating, SLVT, utilization and channels, and the four-state
+check (top-route-4). signoff/pending is empty.
 
-Open, each in signoff/pending with its figure: the top's setup at SS (-64.9 ps, from the
-east strip's reset register placed in the south-west), the output budget of
-`scan_out[10]` (-24.4 ps), 23 slew pins on the constant net behind `test_mode`, flat
-timing (setup -83.2 ps, hold -26.0 ps at FF at a port, skew 251.8 ps at SS) and idle
-power (20.0% against 15%). The top's own registers now lie within 77 ps of each other,
-but 25 to 150 ps after the partitions' registers, whose clock pins may take at most 300
-ps; runs/top-route-3.rst lists what the next attempt changes. The ECO of the top, the
-whole ECO sign-off, the hand-off views and the release are not done.
+Open: the ECO to 1.0 GHz. The partitions meet it without a change (eco1-partitions,
+lane-route-5); the top's first round leaves setup at -40.5 ps on one gate enable and
+brings 59 slew pins over the limit on a net that the round's own timing saw within it
+(eco1-top). The whole ECO sign-offs, the B0 hand-off views (`make handoff`) and the release
+are not done.
 
 ## RTL freeze
 
@@ -124,6 +124,9 @@ the lane (placed), the parser (synthesized) and the top (synthesized with the pa
 as black boxes from their RTL, so that paths through them are not judged there), the
 merge unit testbench and the four-state reset check.
 
-`make signoff` rebuilds every level from a clean checkout and signs each off, followed by
-the own checks. Each level runs at a fixed thread count (lane 6, parser 4, top 12, set in
-its `flow/LEVEL/*.mk`), so that a rebuild repeats the recorded run.
+`make signoff` rebuilds every level from a clean checkout, runs the top's closure round
+at 0.96 GHz on its routed database (`make top-close1`, which gives the A0 database), and
+signs each level off, followed by the own checks. `make handoff` then collects every
+level's views for A0 and for B0 (the ECO's last round) under build/handoff. Each level
+runs at a fixed thread count (lane 6, parser 4, top 12, set in its `flow/LEVEL/*.mk`), so
+that a rebuild repeats the recorded run.
