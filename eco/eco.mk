@@ -54,6 +54,8 @@ endef
 $(eval $(call eco_round,lane,1,base))
 $(eval $(call eco_round,parser,1,base))
 $(eval $(call eco_round,top,1,close1))
+# the top's round 2, on round 1's routed result
+$(eval $(call eco_round,top,2,eco1))
 
 # Closure round of a level at its base period: the shared round 1 on a copy of the routed
 # base, with the base flow's constraints, as the flow variant close1 (make top-close1).

@@ -59,11 +59,17 @@ proc eco_write_instances { table file_name } {
   close $channel
 }
 
+# Names keep their backslashes (u_fifo.storage\[0\]...), which list parsing would take off,
+# so the name is split off as text: read as a list, 5,430 of round 1's names did not match
+# in round 2 and the round counted them as removed and added again.
 proc eco_read_instances { file_name } {
   set table [dict create]
   set channel [open $file_name]
   while { [gets $channel line] >= 0 } {
-    dict set table [lindex $line 0] [lrange $line 1 end]
+    if { ![regexp {^(\S+) (.*)$} $line -> name entry] } {
+      error "eco: unreadable line in $file_name: $line"
+    }
+    dict set table $name $entry
   }
   close $channel
   return $table
