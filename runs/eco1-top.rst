@@ -1,5 +1,5 @@
-ECO round 1 on the top at 1.0 GHz: not yet closed
-===============================================
+ECO rounds 1 and 2 on the top at 1.0 GHz
+========================================
 
 The first timing ECO round of the top (``make top-eco1``, ``eco/top/round1.tcl`` with the
 shared steps of ``eco/common/round1.tcl`` and ``eco/common/round.tcl``), applied to a copy
@@ -46,5 +46,50 @@ It reads hold +13.0 ps at FF and counts 17 changed cells against the A0 database
 the round counted 14 resized instances; the difference was not traced. The slew misses appear on a net
 that the round's own timing saw within its limit; why the extraction of the routed round
 reads it so slow, at the same slew at every corner, was not traced. Round 1 does not close
-the top at 1.0 GHz; a second round, the whole ECO sign-offs, the B0 hand-off views and
+the top at 1.0 GHz.
+
+Round 2
+-------
+
+``make top-eco2`` (``eco/top/round2.tcl`` with ``eco/common/round2.tcl``) runs the same
+steps on round 1's routed result, now read with its own extraction, and counts its
+changes against the A0 list that round 1 wrote. Its first try stopped at the 4% limit
+with 5,430 instances counted as removed and added: the list was read back as a Tcl list,
+which took the backslashes off names such as ``u_fifo.storage\[0\]``. The list is now read
+with its names as text, and the second try ran through.
+
+.. list-table:: Round 2 of the top, ps (setup at SS, hold at FF, func)
+   :header-rows: 1
+
+   * - Figure
+     - Before the round (round's own timing, round 1's extraction)
+     - After the round (round's own timing, changed nets estimated)
+     - Partial sign-off of the round
+   * - Setup WNS / TNS
+     - -40.5 / -53.5
+     - -13.0 / -13.0
+     - +3.1 ps, met at every endpoint
+   * - Hold WNS
+     - +7.6
+     - +7.6
+     - +8.6 ps
+   * - Slew
+     - 59 pins over
+     - 0 pins over
+     - met
+   * - Instances changed against A0, both rounds
+     -
+     - 1 added, 15 resized, 0 moved, 0 removed of 28,501 (0.06% of the 4%)
+     - 19 changed cells (0.07%)
+   * - Nets routed again
+     -
+     - 2
+     -
+
+The partial sign-off of round 2 (``signoff run signoff/gtpu_top_eco.toml -D
+variant=eco2 --only timing,frozen,goals``) passes slack, electrical, corners and frozen;
+goals ends in error only on the bench and outline figures that a whole run measures
+(period 1.000 ns and the changed-cell share are met). The round's own timing, which leaves
+``scan_en`` free as the flow does, read -13.0 ps where sign-off reads +3.1 ps; which path
+it was is not recorded. The whole ECO sign-offs at every level, the B0 hand-off views and
 the release remain open.

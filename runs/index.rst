@@ -206,3 +206,12 @@ area is placed standard-cell area in um2.
      - not read
      - not run
      - see record
+   * - `eco1-top <eco1-top.rst>`_, round 2
+     - gtpu_top
+     - ECO round 2 at 1.0 GHz, GDS, partial sign-off (timing and frozen pass)
+     - +3.1
+     - 0
+     - +8.6 (FF)
+     - not read
+     - not run
+     - see record

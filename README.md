@@ -52,7 +52,7 @@ is an estimate.
 | Idle against full-load standard-cell power | at most 15% | 12.3% (3.658 of 29.671 mW; 20.0% in top-route-3) | top-route-4 A0 (idle power) |
 | Whole sign-off | SIGNOFF PASS | parser PASS; lane PASS; top PASS | parser-route-2 (signed off again on 1546480), lane-route-5, top-route-4 A0 |
 | Timing ECO to 1.0 GHz, partitions | setup and hold met | lane +63.6 / +8.8 ps, parser +142.7 / +7.9 ps with no change (partial sign-off) | lane-route-5, eco1-partitions |
-| Timing ECO to 1.0 GHz, top | setup and hold met, at most 4% of instances changed | round 1: setup -40.5 ps, 59 slew pins (missed); 14 of 28,501 instances resized (partial sign-off) | eco1-top |
+| Timing ECO to 1.0 GHz, top | setup and hold met, at most 4% of instances changed | round 2: setup +3.1 ps, hold +8.6 ps, slew met; 19 changed cells, 0.07% (partial sign-off; round 1 missed by -40.5 ps) | eco1-top |
 | Coverage, lines and branches | 90% | top 99.56% lines | sign-off coverage check |
 | Mutants caught (own bench at a release) | 26 of 30, 14 of 20 in control | top 27 and 18 on 1546480 | sign-off mutants check |
 
@@ -60,7 +60,7 @@ is an estimate.
 
 The A0 database (0.96 GHz) passes, level by level, the sign-off command's whole run and
 every own check on the routed hierarchy; it has not yet been rebuilt and signed off by one
-`make signoff` run from a clean checkout. The 1.0 GHz ECO (B0) is not closed.
+`make signoff` run from a clean checkout. The 1.0 GHz ECO (B0) is not signed off.
 
 Closed: the specification and interface (doc/), the review table (rows R1 to R15, S1 to
 S6, T1 to T4 and U1 to U6), the Murphi models of the lane (`make -C model`, outside CI),
@@ -74,11 +74,12 @@ insertion 550.5 ps, partition clock pins 269.8 to 296.7 ps, the twelve scan chai
 power 12.3% of full load, gating, SLVT, utilization and channels, and the four-state
 check (top-route-4). signoff/pending is empty.
 
-Open: the ECO to 1.0 GHz. The partitions meet it without a change (eco1-partitions,
-lane-route-5); the top's first round leaves setup at -40.5 ps on one gate enable and
-brings 59 slew pins over the limit on a net that the round's own timing saw within it
-(eco1-top). The whole ECO sign-offs, the B0 hand-off views (`make handoff`) and the release
-are not done.
+Open: the ECO to 1.0 GHz (B0) is not signed off. The partitions meet 1.0 GHz without a
+change (eco1-partitions, lane-route-5). The top's first round left setup at -40.5 ps on
+one gate enable and 59 slew pins on a rerouted net; its second round meets setup (+3.1
+ps), hold and slew with 19 changed cells against A0, in a partial sign-off (timing,
+frozen) only (eco1-top). The whole ECO sign-offs of every level, the B0 hand-off views
+(`make handoff`) and the release are not done.
 
 ## RTL freeze
 
