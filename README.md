@@ -78,8 +78,9 @@ Open: the ECO to 1.0 GHz (B0) is not signed off. The partitions meet 1.0 GHz wit
 change (eco1-partitions, lane-route-5). The top's first round left setup at -40.5 ps on
 one gate enable and 59 slew pins on a rerouted net; its second round meets setup (+3.1
 ps), hold and slew with 19 changed cells against A0, in a partial sign-off (timing,
-frozen) only (eco1-top). The whole ECO sign-offs of every level, the B0 hand-off views
-(`make handoff`) and the release are not done.
+frozen) only (eco1-top). runs/eco-rounds.rst gives one line per round and level. The
+whole ECO sign-offs of every level, the B0 hand-off views (`make handoff`) and the release
+are not done.
 
 ## RTL freeze
 
