@@ -26,8 +26,8 @@ south edge. The block takes one packet every two cycles at 0.96 GHz, and is to r
 Figures come from the runs named beside them (records in runs/) or from the sign-off
 command's function checks. The current databases are parser-route-2, lane-route-5 and
 top-route-4 with its closure round (`make top-close1`), which together form the A0
-database at 0.96 GHz, on commit 1546480's RTL. SRAM timing rests on typical-only views and
-is an estimate.
+database at 0.96 GHz, on commit 1546480's RTL with the flow and closure scripts of commit
+8dac954. SRAM timing rests on typical-only views and is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
