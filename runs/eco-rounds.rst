@@ -6,7 +6,6 @@ eco1-top. Setup is at SS and hold at FF, in func, in ps. "Before" is the round's
 timing on the database it starts from, whose constraints leave ``scan_en`` free as the
 flow's do; "after" is the partial sign-off of the round (``--only timing,frozen,goals``)
 where one ran. Changes count against the level's A0 database over all rounds so far.
-No round has had a whole sign-off yet.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +45,19 @@ No round has had a whole sign-off yet.
      - 1, 15, 0 (sign-off: 19 changed cells)
      - 0.06% (0.07%)
      - timing, electrical and frozen pass
+
+Whole ECO sign-offs (first runs)
+--------------------------------
+
+Whole runs of ``signoff/gtpu_parser_eco.toml``, ``gtpu_lane_eco.toml`` and
+``gtpu_top_eco.toml -D variant=eco2`` were started side by side without ``--record``:
+
+- gtpu_parser, round 1: 28 checks pass, equivalence, DRC, LVS, IR drop and power at 1.0
+  GHz included (setup +142.7 ps, hold +7.9 ps, 0 changed cells); the verdict is FAIL only
+  on ``record``, since ``runs/signoff.csv`` has no row for ``gtpu_parser_eco`` yet: the
+  run has to be repeated once with ``--record`` and the rows committed.
+- gtpu_lane, round 1: every check that had finished at the landing passed; the run had not
+  ended, and it lacks the same ``record`` row.
+- gtpu_top, round 2: power and IR drop ended in ERROR, because they read the parser's
+  ECO report while the parser's run had emptied its folder to start; every other check
+  that had finished passed. It has to run again after the partitions' ECO sign-offs.
