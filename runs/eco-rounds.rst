@@ -56,8 +56,8 @@ Whole runs of ``signoff/gtpu_parser_eco.toml``, ``gtpu_lane_eco.toml`` and
   GHz included (setup +142.7 ps, hold +7.9 ps, 0 changed cells); the verdict is FAIL only
   on ``record``, since ``runs/signoff.csv`` has no row for ``gtpu_parser_eco`` yet: the
   run has to be repeated once with ``--record`` and the rows committed.
-- gtpu_lane, round 1: every check that had finished at the landing passed; the run had not
-  ended, and it lacks the same ``record`` row.
+- gtpu_lane, round 1: 29 checks pass; the verdict is FAIL only on ``record``, for the same
+  missing ``gtpu_lane_eco`` row.
 - gtpu_top, round 2: power and IR drop ended in ERROR, because they read the parser's
   ECO report while the parser's run had emptied its folder to start; every other check
   that had finished passed. It has to run again after the partitions' ECO sign-offs.
