@@ -7,22 +7,30 @@
 
 ECO_LEVELS := lane parser top
 
-# eco_round: level $(1), round $(2), starting from variant $(3)
-define eco_round
-$(1)_eco$(2)_RESULTS = $$($(1)_HOME)/results/asap7/gtpu_$(1)/eco$(2)
-$(1)_eco$(2)_ORFS = $$($(1)_ORFS) FLOW_VARIANT=eco$(2)
+# eco_variant: level $(1), flow variant $(2), starting from variant $(3), with the round
+# script $(4) and the constraints $(5). The variant's folders start empty, with copies of
+# the start's routed database and extraction, and of its base list unless the start is the
+# base itself.
+define eco_variant
+$(1)_$(2)_RESULTS = $$($(1)_HOME)/results/asap7/gtpu_$(1)/$(2)
+$(1)_$(2)_ORFS = $$($(1)_ORFS) FLOW_VARIANT=$(2)
 
-.PHONY: $(1)-eco$(2)
-$(1)-eco$(2): $$($(1)_HOME)/results/asap7/gtpu_$(1)/$(3)/6_final.odb
-	rm -rf $$($(1)_HOME)/{results,logs,reports,objects}/asap7/gtpu_$(1)/eco$(2)
-	mkdir -p $$($(1)_eco$(2)_RESULTS)
-	cp $$(<D)/6_final.odb $$($(1)_eco$(2)_RESULTS)/eco_start.odb
-	cp $$(<D)/6_final.spef $$($(1)_eco$(2)_RESULTS)/eco_start.spef
-	$(if $(filter base,$(3)),,cp $$(<D)/eco_base_instances.txt $$($(1)_eco$(2)_RESULTS)/)
-	$$($(1)_eco$(2)_ORFS) run RUN_SCRIPT=$(ROOT)/eco/$(1)/round$(2).tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SDC=$(ROOT)/eco/constraints/gtpu_$(1).sdc \
-	  ECO_BASE_INSTANCES=$$($(1)_eco$(2)_RESULTS)/eco_base_instances.txt
-	$$($(1)_eco$(2)_ORFS) do-finish do-gds
+.PHONY: $(1)-$(2)
+$(1)-$(2): $$($(1)_HOME)/results/asap7/gtpu_$(1)/$(3)/6_final.odb
+	rm -rf $$($(1)_HOME)/{results,logs,reports,objects}/asap7/gtpu_$(1)/$(2)
+	mkdir -p $$($(1)_$(2)_RESULTS)
+	cp $$(<D)/6_final.odb $$($(1)_$(2)_RESULTS)/eco_start.odb
+	cp $$(<D)/6_final.spef $$($(1)_$(2)_RESULTS)/eco_start.spef
+	$(if $(filter base,$(3)),,cp $$(<D)/eco_base_instances.txt $$($(1)_$(2)_RESULTS)/)
+	$$($(1)_$(2)_ORFS) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=5_eco \
+	  ECO_SDC=$(5) \
+	  ECO_BASE_INSTANCES=$$($(1)_$(2)_RESULTS)/eco_base_instances.txt
+	$$($(1)_$(2)_ORFS) do-finish do-gds
+endef
+
+# eco_round: level $(1), round $(2), starting from variant $(3), at 1.0 GHz
+define eco_round
+$$(eval $$(call eco_variant,$(1),eco$(2),$(3),$(ROOT)/eco/$(1)/round$(2).tcl,$(ROOT)/eco/constraints/gtpu_$(1).sdc))
 
 # routed timing of each mode at each corner against the ECO constraints
 .PHONY: $(1)-eco$(2)-report
@@ -60,19 +68,4 @@ $(eval $(call eco_round,top,2,eco1))
 # Closure round of a level at its base period: the shared round 1 on a copy of the routed
 # base, with the base flow's constraints, as the flow variant close1 (make top-close1).
 # It mends the last violations of the base, which then stands as the A0 database.
-define eco_close
-$(1)_close1_RESULTS = $$($(1)_HOME)/results/asap7/gtpu_$(1)/close1
-$(1)_close1_ORFS = $$($(1)_ORFS) FLOW_VARIANT=close1
-
-.PHONY: $(1)-close1
-$(1)-close1: $$($(1)_HOME)/results/asap7/gtpu_$(1)/base/6_final.odb
-	rm -rf $$($(1)_HOME)/{results,logs,reports,objects}/asap7/gtpu_$(1)/close1
-	mkdir -p $$($(1)_close1_RESULTS)
-	cp $$(<D)/6_final.odb $$($(1)_close1_RESULTS)/eco_start.odb
-	cp $$(<D)/6_final.spef $$($(1)_close1_RESULTS)/eco_start.spef
-	$$($(1)_close1_ORFS) run RUN_SCRIPT=$(ROOT)/eco/$(1)/close1.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SDC=$(2) ECO_BASE_INSTANCES=$$($(1)_close1_RESULTS)/eco_base_instances.txt
-	$$($(1)_close1_ORFS) do-finish do-gds
-endef
-
-$(eval $(call eco_close,top,$(ROOT)/flow/top/gtpu_top_flow.sdc))
+$(eval $(call eco_variant,top,close1,base,$(ROOT)/eco/top/close1.tcl,$(ROOT)/flow/top/gtpu_top_flow.sdc))

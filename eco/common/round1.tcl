@@ -15,34 +15,7 @@ if { [info procs eco_own_edits] ne "" } {
   eco_figures "after the level's own edits"
 }
 
-# Repair on the extraction, sizing before buffering. Setup keeps 10 ps for what the
-# estimate of a changed net misses against its extraction. Hold is repaired only where it
-# fails, since the period does not move it.
-log_cmd remove_fillers
-log_cmd global_route -start_incremental
-log_cmd repair_design -verbose
-log_cmd repair_timing -setup -setup_margin 10 -sequence vt_swap,sizeup -skip_buffer_removal -verbose
-log_cmd repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
-log_cmd repair_timing -hold -hold_margin 0 -verbose
-eco_figures "after repair, changed nets estimated"
-
-# only new and resized cells move
-set locked [eco_lock_unchanged $start]
-log_cmd detailed_placement
-eco_unlock $locked
-log_cmd check_placement
-
-# Routing of what changed. On the unchanged lane the router started over every net along
-# its guide (a third of its first pass in 8 minutes, with new violations), so with no net
-# changed it is left out and every wire stays.
-set changed_nets [eco_clear_changed_nets $nets]
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-if { $changed_nets > 0 } {
-  eco_detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-}
-log_cmd filler_placement $::env(FILL_CELLS)
-log_cmd global_connect
-log_cmd check_placement
+eco_repair_and_route $start $nets
 
 eco_changes $start
 eco_write
