@@ -89,8 +89,8 @@ $(1)-final-report: $(1)-finish
 	    OR_ARGS=-gui QT_QPA_PLATFORM=offscreen || exit 1; \
 	done; done
 
-# Hand-off views in WORK/views: GDS, netlist, SPEF, the constraints of each mode, the
-# abstract, and a Liberty model of each corner. Every corner is written in a session of its
+# Hand-off views in WORK/views: GDS, netlist, SPEF, the constraints of each mode (as OpenSTA
+# writes them back, in one file), the abstract, and a Liberty model of each corner. Every corner is written in a session of its
 # own, since with several loaded the fast model gets the slow clock-to-output.
 .PHONY: $(1)-views $(1)-gds $(1)-lef $(1)-liberty $(1)-netlist $(1)-spef $(1)-sdc
 $(1)-views: $(1)-gds $(1)-lef $(1)-liberty $(1)-netlist $(1)-spef $(1)-sdc
@@ -103,9 +103,12 @@ $(1)-netlist: $(1)-finish
 $(1)-spef: $(1)-finish
 	mkdir -p $$($(1)_VIEWS)
 	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_VIEWS)/gtpu_$(1).spef
-$(1)-sdc:
+$(1)-sdc: $(1)-finish
 	mkdir -p $$($(1)_VIEWS)
-	cp $(ROOT)/constraints/gtpu_$(1)_*.sdc $$($(1)_VIEWS)/
+	for mode in func shift; do \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_$$$$mode \
+	    MODE_SDC=$(ROOT)/constraints/gtpu_$(1)_$$$$mode.sdc SDC_OUT=$$($(1)_VIEWS)/gtpu_$(1)_$$$$mode.sdc || exit 1; \
+	done
 $(1)-lef $(1)-liberty &: $(1)-finish
 	mkdir -p $$($(1)_VIEWS)
 	for corner in slow typ fast; do \
@@ -137,53 +140,50 @@ CI_TARGETS += ci-lane-place
 .PHONY: ci
 ci: $(CI_TARGETS)
 
-# Every level from a clean checkout to GDS and its views, then the sign-off command on each
-# level and the project's own checks. It takes hours and runs outside CI. Every step runs
-# even after a failure, and the target fails at the end if any did.
-SIGNOFF_LEVELS ?= lane parser top
+# Both databases of every level from a clean checkout: A0 (the routed bases, the top's closure
+# round) and B0 (the ECO rounds at 1.0 GHz), each level's sign-off command on each with
+# --record --release, the project's own checks on each, and the hand-off. It takes hours and
+# runs outside CI; flow/common/signoff_all.sh says which steps run side by side.
 .PHONY: signoff
 signoff:
-	failed=""; \
-	for level in lane parser; do \
-	  $(MAKE) --no-print-directory $$level-views || failed="$$failed $$level-views"; \
-	done; \
-	$(MAKE) --no-print-directory top-finish \
-	  top_ORFS_ARGS="LANE_VIEWS=$(lane_VIEWS) PARSER_VIEWS=$(parser_VIEWS)" || failed="$$failed top-finish"; \
-	$(MAKE) --no-print-directory top-close1 || failed="$$failed top-close1"; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/gtpu_$$level.toml --out build/signoff-$$level || failed="$$failed signoff-$$level"; \
-	done; \
-	for check in $(CHECK_TARGETS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
+	flow/common/signoff_all.sh
 
 # Hand-off under build/handoff: for the base database (A0, 0.96 GHz) and the ECO's (B0,
-# 1.0 GHz, its last round), every level's GDS, abstract LEF, Liberty at slow, typical and
-# fast, Verilog netlist and SDC of each mode, with the SPEF of each corner from that level's
-# sign-off extraction (build/signoff-LEVEL for A0, build/signoff-LEVEL-eco for B0). A level
-# whose views or sign-off extraction are missing fails the target.
+# 1.0 GHz, each level's last round), every level's GDS, abstract LEF, Liberty at slow, typical
+# and fast, Verilog netlist and SDC of each mode, with the SPEF of each corner from that
+# level's sign-off extraction. A level whose views or sign-off extraction are missing fails
+# the target.
 HANDOFF_LEVELS := lane parser top
-ECO_LAST_ROUND ?= 1
-define handoff_copy
-	rm -rf build/handoff/$(1)
-	for level in $(HANDOFF_LEVELS); do \
-	  out=build/handoff/$(1)/gtpu_$$level; mkdir -p $$out; \
-	  cp build/gtpu_$$level/$(2)/* $$out/ || exit 1; \
-	  for corner in SS TT FF; do \
-	    spef=build/signoff-$$level$(3)/parasitics/$$corner.spef; \
-	    if [ ! -f $$spef ]; then echo "handoff: $$spef missing (sign-off of gtpu_$$level)"; exit 1; fi; \
-	    cp $$spef $$out/gtpu_$${level}_$$corner.spef || exit 1; \
-	  done; \
-	done
+# the flow variant of each level in each database: the top's A0 is its closure round
+A0_VARIANT_lane := base
+A0_VARIANT_parser := base
+A0_VARIANT_top := close1
+B0_VARIANT_lane := eco1
+B0_VARIANT_parser := eco1
+B0_VARIANT_top := eco2
+# views target and folder of level $(1) at variant $(2)
+views_target = $(if $(filter base,$(2)),$(1)-views,$(1)-$(2)-views)
+views_folder = build/gtpu_$(1)/$(if $(filter base,$(2)),views,views-$(2))
+# sign-off output folder of level $(1) in database $(2) (make signoff writes these)
+signoff_folder = build/signoff-$(1)$(if $(filter B0,$(2)),-$(B0_VARIANT_$(1)))
+# handoff_level: database $(1), level $(2)
+define handoff_level
+out=build/handoff/$(1)/gtpu_$(2); mkdir -p $$out; \
+cp $(call views_folder,$(2),$($(1)_VARIANT_$(2)))/* $$out/; \
+for corner in SS TT FF; do \
+  spef=$(call signoff_folder,$(2),$(1))/parasitics/$$corner.spef; \
+  if [ ! -f $$spef ]; then echo "handoff: $$spef missing (sign-off of gtpu_$(2))"; exit 1; fi; \
+  cp $$spef $$out/gtpu_$(2)_$$corner.spef; \
+done;
 endef
 .PHONY: handoff handoff-A0 handoff-B0
 handoff: handoff-A0 handoff-B0
-handoff-A0: $(addsuffix -views,$(HANDOFF_LEVELS))
-	$(call handoff_copy,A0,views,)
-handoff-B0: $(addsuffix -eco$(ECO_LAST_ROUND)-views,$(HANDOFF_LEVELS))
-	$(call handoff_copy,B0,views-eco$(ECO_LAST_ROUND),-eco)
+handoff-A0: $(foreach l,$(HANDOFF_LEVELS),$(call views_target,$(l),$(A0_VARIANT_$(l))))
+	rm -rf build/handoff/A0
+	$(foreach l,$(HANDOFF_LEVELS),$(call handoff_level,A0,$(l)))
+handoff-B0: $(foreach l,$(HANDOFF_LEVELS),$(call views_target,$(l),$(B0_VARIANT_$(l))))
+	rm -rf build/handoff/B0
+	$(foreach l,$(HANDOFF_LEVELS),$(call handoff_level,B0,$(l)))
 
 .PHONY: help
 help:
@@ -193,5 +193,5 @@ help:
 	@echo "                   LEVEL-views (LEVEL-gds LEVEL-lef LEVEL-liberty LEVEL-netlist LEVEL-spef LEVEL-sdc)"
 	@echo "                   LEVEL-clean"
 	@echo "ci: $(CI_TARGETS)"
-	@echo "signoff: every level to GDS, the sign-off command and the own checks"
+	@echo "signoff: both databases of every level, the sign-off command and the own checks on each"
 	@echo "handoff: views of every level for the base (A0) and the ECO (B0) in build/handoff"

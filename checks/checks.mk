@@ -42,7 +42,8 @@ check-slvt:
 # utilization of the placed partitions against their outlines, and the top's channels
 UTILIZATION_LANE_ODB ?= $(CHECK_LANE_RESULTS)/3_place.odb
 UTILIZATION_PARSER_ODB ?= $(CHECK_PARSER_RESULTS)/3_place.odb
-UTILIZATION_TOP_ODB ?= $(CHECK_TOP_RESULTS)/3_place.odb
+# the top's closure and ECO rounds keep the base's placement but for the cells they change
+UTILIZATION_TOP_ODB ?= build/gtpu_top/results/asap7/gtpu_top/base/3_place.odb
 UTILIZATION_TOLERANCE ?= 2
 CHANNEL_MAX_UM ?= 12
 .PHONY: check-utilization
@@ -98,3 +99,23 @@ SCAN_CHAINS ?= 12
 check-scan:
 	$(CHECKS)/scan_shift.sh -o $(CHECK_OUT)/scan -l $(SCAN_TOP) -c $(SCAN_CHAINS) $(addprefix -m ,$(SCAN_MODELS)) \
 	  $(SCAN_NETLISTS)
+
+# The same checks on the ECO's B0 database at 1.0 GHz: each level's last ECO round, the ECO
+# constraints, activity of the ECO netlists in files of their own, results in build/checks-eco.
+# Utilization reads the placed bases, which the rounds keep but for the cells they change.
+ECO_CHECK_VARS := CHECK_OUT=build/checks-eco \
+  CHECK_TOP_RESULTS=build/gtpu_top/results/asap7/gtpu_top/eco2 \
+  CHECK_PARSER_RESULTS=build/gtpu_parser/results/asap7/gtpu_parser/eco1 \
+  CHECK_LANE_RESULTS=build/gtpu_lane/results/asap7/gtpu_lane/eco1 \
+  UTILIZATION_LANE_ODB=build/gtpu_lane/results/asap7/gtpu_lane/base/3_place.odb \
+  UTILIZATION_PARSER_ODB=build/gtpu_parser/results/asap7/gtpu_parser/base/3_place.odb \
+  FLAT_SDC_PREFIX=eco/constraints/gtpu_top_ POWER_SDC=eco/constraints/gtpu_top_func.sdc \
+  POWER_WORKLOAD_VCD=build/gtpu_top/power-eco/workload.vcd POWER_IDLE_VCD=build/gtpu_top/power-eco/idle.vcd
+.PHONY: checks checks-eco
+checks checks-eco: checks%:
+	failed=""; \
+	for check in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$check $(if $*,$(ECO_CHECK_VARS)) || failed="$$failed $$check"; \
+	done; \
+	if [[ -n $$failed ]]; then echo "checks$*: failed:$$failed"; exit 1; fi; \
+	echo "checks$*: every check passed"

@@ -8,9 +8,9 @@
 ECO_LEVELS := lane parser top
 
 # eco_variant: level $(1), flow variant $(2), starting from variant $(3), with the round
-# script $(4) and the constraints $(5). The variant's folders start empty, with copies of
-# the start's routed database and extraction, and of its base list unless the start is the
-# base itself.
+# script $(4), the constraints $(5) and the folder $(6) of the constraints by mode. The
+# variant's folders start empty, with copies of the start's routed database and extraction,
+# and of its base list unless the start is the base itself.
 define eco_variant
 $(1)_$(2)_RESULTS = $$($(1)_HOME)/results/asap7/gtpu_$(1)/$(2)
 $(1)_$(2)_ORFS = $$($(1)_ORFS) FLOW_VARIANT=$(2)
@@ -26,11 +26,31 @@ $(1)-$(2): $$($(1)_HOME)/results/asap7/gtpu_$(1)/$(3)/6_final.odb
 	  ECO_SDC=$(5) \
 	  ECO_BASE_INSTANCES=$$($(1)_$(2)_RESULTS)/eco_base_instances.txt
 	$$($(1)_$(2)_ORFS) do-finish do-gds
+
+# Hand-off views of the variant in WORK/views-VARIANT, as LEVEL-views writes the base's:
+# GDS, netlist, SPEF, the constraints of each mode (written back by OpenSTA), the abstract and a Liberty model of each
+# corner, one corner a session.
+$(1)_$(2)_VIEWS = $$($(1)_HOME)/views-$(2)
+.PHONY: $(1)-$(2)-views
+$(1)-$(2)-views:
+	rm -rf $$($(1)_$(2)_VIEWS)
+	mkdir -p $$($(1)_$(2)_VIEWS)
+	cp $$($(1)_$(2)_RESULTS)/6_final.gds $$($(1)_$(2)_VIEWS)/gtpu_$(1).gds
+	cp $$($(1)_$(2)_RESULTS)/6_final.v $$($(1)_$(2)_VIEWS)/gtpu_$(1).v
+	cp $$($(1)_$(2)_RESULTS)/6_final.spef $$($(1)_$(2)_VIEWS)/gtpu_$(1).spef
+	for mode in func shift; do \
+	  $$($(1)_$(2)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_$$$$mode \
+	    MODE_SDC=$(6)/gtpu_$(1)_$$$$mode.sdc SDC_OUT=$$($(1)_$(2)_VIEWS)/gtpu_$(1)_$$$$mode.sdc || exit 1; \
+	done
+	for corner in slow typ fast; do \
+	  $$($(1)_$(2)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=7_views_$$$$corner \
+	    CORNERS=$$$$corner VIEWS_DIR=$$($(1)_$(2)_VIEWS) || exit 1; \
+	done
 endef
 
 # eco_round: level $(1), round $(2), starting from variant $(3), at 1.0 GHz
 define eco_round
-$$(eval $$(call eco_variant,$(1),eco$(2),$(3),$(ROOT)/eco/$(1)/round$(2).tcl,$(ROOT)/eco/constraints/gtpu_$(1).sdc))
+$$(eval $$(call eco_variant,$(1),eco$(2),$(3),$(ROOT)/eco/$(1)/round$(2).tcl,$(ROOT)/eco/constraints/gtpu_$(1).sdc,$(ROOT)/eco/constraints))
 
 # routed timing of each mode at each corner against the ECO constraints
 .PHONY: $(1)-eco$(2)-report
@@ -40,21 +60,6 @@ $(1)-eco$(2)-report:
 	    RUN_LOG_NAME_STEM=6_eco_report_$$$${mode}_$$$$corner REPORT_MODE=$$$$mode CORNERS=$$$$corner || exit 1; \
 	done; done
 
-# Hand-off views of the round in WORK/views-ecoN, as LEVEL-views writes the base's: GDS,
-# netlist, SPEF, the ECO constraints, the abstract and a Liberty model of each corner,
-# one corner a session.
-$(1)_eco$(2)_VIEWS = $$($(1)_HOME)/views-eco$(2)
-.PHONY: $(1)-eco$(2)-views
-$(1)-eco$(2)-views:
-	mkdir -p $$($(1)_eco$(2)_VIEWS)
-	cp $$($(1)_eco$(2)_RESULTS)/6_final.gds $$($(1)_eco$(2)_VIEWS)/gtpu_$(1).gds
-	cp $$($(1)_eco$(2)_RESULTS)/6_final.v $$($(1)_eco$(2)_VIEWS)/gtpu_$(1).v
-	cp $$($(1)_eco$(2)_RESULTS)/6_final.spef $$($(1)_eco$(2)_VIEWS)/gtpu_$(1).spef
-	cp $(ROOT)/eco/constraints/gtpu_$(1)_*.sdc $$($(1)_eco$(2)_VIEWS)/
-	for corner in slow typ fast; do \
-	  $$($(1)_eco$(2)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=7_views_$$$$corner \
-	    CORNERS=$$$$corner VIEWS_DIR=$$($(1)_eco$(2)_VIEWS) || exit 1; \
-	done
 endef
 
 # Round 1 starts from each level's A0 database: the routed base of the partitions, the
@@ -68,4 +73,4 @@ $(eval $(call eco_round,top,2,eco1))
 # Closure round of a level at its base period: the shared round 1 on a copy of the routed
 # base, with the base flow's constraints, as the flow variant close1 (make top-close1).
 # It mends the last violations of the base, which then stands as the A0 database.
-$(eval $(call eco_variant,top,close1,base,$(ROOT)/eco/top/close1.tcl,$(ROOT)/flow/top/gtpu_top_flow.sdc))
+$(eval $(call eco_variant,top,close1,base,$(ROOT)/eco/top/close1.tcl,$(ROOT)/flow/top/gtpu_top_flow.sdc,$(ROOT)/constraints))

@@ -2,9 +2,9 @@ include = "signoff/gtpu_top.limits.toml"
 design = "eco/designs/gtpu_top.json"
 patience = 4
 
-# the ECO round to judge (make top-eco1, ...)
+# the ECO round to judge (make top-eco1, ...); the last round, eco2, is the B0 database
 [vars]
-variant = "eco1"
+variant = "eco2"
 
 [files]
 synth = "build/gtpu_top/results/asap7/gtpu_top/base/1_2_yosys.v"
