@@ -141,8 +141,9 @@ CI_TARGETS += ci-lane-place
 ci: $(CI_TARGETS)
 
 # Both databases of every level from a clean checkout: A0 (the routed bases, the top's closure
-# round) and B0 (the ECO rounds at 1.0 GHz), each level's sign-off command on each with
-# --record --release, the project's own checks on each, and the hand-off. It takes hours and
+# round) and B0 (the ECO rounds at 1.0 GHz), each level's sign-off command on each (a release
+# run where runs/signoff.csv has the level's figures, else a run that records them and then
+# a release run), the project's own checks on each, and the hand-off. It takes hours and
 # runs outside CI; flow/common/signoff_all.sh says which steps run side by side.
 .PHONY: signoff
 signoff:

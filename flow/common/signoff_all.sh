@@ -1,33 +1,38 @@
 #!/usr/bin/env bash
 # make signoff: both databases of every level from a clean checkout, the sign-off command on
-# each, and the project's own checks on each.
+# each, the project's own checks on each, and the hand-off.
 #
 #   A0 (0.96 GHz): the partitions' routed bases and the top's closure round (close1)
 #   B0 (1.0 GHz):  the ECO rounds, lane and parser round 1, the top's rounds 1 and 2
 #
-# Steps that do not need each other's results run side by side, in four phases:
+# The sign-off command compares a release's figures with runs/signoff.csv, and records them
+# only in a run that is not a release. So each configuration whose name has rows in
+# runs/signoff.csv gets a release run (--release), and one without gets a run that records
+# its figures (--record) and then a release run against them. SIGNOFF_ARGS, when set,
+# replaces that choice for every run, and no second run follows.
+#
+# Steps that do not need each other's results run side by side:
 #   1  lane and parser to their views
-#   2  the top to its routed base and closure round, then its ECO rounds; beside it, each
-#      partition's A0 sign-off, its ECO round and its B0 sign-off
-#   3  the top's A0 and B0 sign-offs (they read the partitions' reports of phase 2), and the
-#      own checks on A0 and then on B0
-#   4  the hand-off views of both databases
+#   2  the top to its routed base and its closure round, then the own checks on A0, the
+#      top's A0 sign-off (once the partitions' are done) and its ECO rounds; beside it,
+#      each partition's A0 sign-off, its ECO round and its B0 sign-off
+#   3  the top's B0 sign-off (it reads the partitions' B0 reports) and the own checks on B0
+#   4  the hand-off views of both databases, and the release runs of the configurations
+#      that were recorded in this run
 # A step whose input failed is not started; every other step runs. Each step's output is in
 # build/signoff-all/STEP.log and its verdict in build/signoff-all/steps.txt. The script fails
-# at the end if any step failed.
-#
-# SIGNOFF_ARGS (default --record --release) goes to every sign-off run; SIGNOFF_JOBS_LEVEL
-# (3) and SIGNOFF_JOBS_TOP (6) are the cores each sign-off run uses.
+# at the end if any step failed. SIGNOFF_JOBS_LEVEL (3) and SIGNOFF_JOBS_TOP (6) are the
+# cores that each sign-off run of a partition and of the top uses.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 make=${MAKE:-make}
-read -r -a signoff_args <<< "${SIGNOFF_ARGS:---record --release}"
 jobs_level=${SIGNOFF_JOBS_LEVEL:-3}
 jobs_top=${SIGNOFF_JOBS_TOP:-6}
 log=build/signoff-all
 mkdir -p "$log"
+rm -f "$log"/steps.txt "$log"/done-* "$log"/recorded-*
 : > "$log/steps.txt"
 
 # step NAME COMMAND...: runs the command with its output in NAME.log and notes the verdict
@@ -43,11 +48,30 @@ step() {
   fi
 }
 
-# signoff_step NAME CONFIG OUT JOBS [VARS...]: the sign-off command on one level
+# signoff_step NAME CONFIG OUT JOBS [VARS...]: the sign-off command on one level; a
+# configuration without recorded figures is recorded, and noted for a release run later
 signoff_step() {
   local name=$1 config=$2 out=$3 jobs=$4
   shift 4
-  step "$name" signoff run "$config" --out "$out" -j "$jobs" "${signoff_args[@]}" "$@"
+  local config_name args
+  config_name=$(basename "$config" .toml)
+  if [[ -n ${SIGNOFF_ARGS+set} ]]; then
+    read -r -a args <<< "$SIGNOFF_ARGS"
+  elif grep -q "^$config_name," runs/signoff.csv; then
+    args=(--release)
+  else
+    args=(--record)
+    echo "$config $jobs $*" > "$log/recorded-$name"
+  fi
+  step "$name" signoff run "$config" --out "$out" -j "$jobs" "${args[@]}" "$@"
+}
+
+# wait_for FILE...: until each file exists (a step of another branch has ended)
+wait_for() {
+  local file
+  for file in "$@"; do
+    while [[ ! -e $file ]]; do sleep 30; done
+  done
 }
 
 # phase 1
@@ -59,32 +83,47 @@ lane_views=$root/build/gtpu_lane/views
 parser_views=$root/build/gtpu_parser/views
 # phase 2
 (
-  step top-finish $make --no-print-directory top-finish \
-    top_ORFS_ARGS="LANE_VIEWS=$lane_views PARSER_VIEWS=$parser_views" &&
-    step top-close1 $make --no-print-directory top-close1 &&
+  if step top-finish $make --no-print-directory top-finish \
+      top_ORFS_ARGS="LANE_VIEWS=$lane_views PARSER_VIEWS=$parser_views" &&
+    step top-close1 $make --no-print-directory top-close1; then
+    step checks $make --no-print-directory checks &
+    (
+      wait_for "$log/done-signoff-lane" "$log/done-signoff-parser"
+      signoff_step signoff-top signoff/gtpu_top.toml build/signoff-top "$jobs_top"
+    ) &
     step top-eco1 $make --no-print-directory top-eco1 &&
-    step top-eco2 $make --no-print-directory top-eco2
+      step top-eco2 $make --no-print-directory top-eco2
+    wait
+  fi
 ) &
 for level in lane parser; do
   (
     signoff_step "signoff-$level" "signoff/gtpu_$level.toml" "build/signoff-$level" "$jobs_level"
+    touch "$log/done-signoff-$level"
     step "$level-eco1" $make --no-print-directory "$level-eco1" &&
-      signoff_step "signoff-$level-eco1" "signoff/gtpu_${level}_eco.toml" "build/signoff-$level-eco1" "$jobs_level"
+      signoff_step "signoff-$level-eco1" "signoff/gtpu_${level}_eco.toml" "build/signoff-$level-eco1" \
+        "$jobs_level"
   ) &
 done
 wait
 
 # phase 3
-signoff_step signoff-top signoff/gtpu_top.toml build/signoff-top "$jobs_top" &
 signoff_step signoff-top-eco2 signoff/gtpu_top_eco.toml build/signoff-top-eco2 "$jobs_top" -D variant=eco2 &
-(
-  step checks $make --no-print-directory checks
-  step checks-eco $make --no-print-directory checks-eco
-) &
+step checks-eco $make --no-print-directory checks-eco &
 wait
 
-# phase 4
-step handoff $make --no-print-directory handoff
+# phase 4: the hand-off, and a release run of each configuration recorded above, whose
+# record run passed
+step handoff $make --no-print-directory handoff &
+for recorded in "$log"/recorded-*; do
+  [[ -e $recorded ]] || continue
+  name=${recorded#"$log"/recorded-}
+  grep -q " pass $name\$" "$log/steps.txt" || continue
+  read -r config jobs vars < "$recorded"
+  # shellcheck disable=SC2086
+  step "release-$name" signoff run "$config" --out "build/release-${name#signoff-}" -j "$jobs" --release $vars &
+done
+wait
 
 if grep -q " FAIL " "$log/steps.txt"; then
   echo "signoff: failed:$(grep " FAIL " "$log/steps.txt" | awk '{printf " %s", $4}')"
