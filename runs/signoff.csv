@@ -16,6 +16,24 @@ gtpu_lane,setup_slack_ns,0.105333
 gtpu_lane,synth_cells,18669
 gtpu_lane,timed_endpoints,20854
 gtpu_lane,wire_length_um,128125
+gtpu_lane_eco,bench_cycles_per_packet,2
+gtpu_lane_eco,bench_lane_cycles_per_descriptor,1
+gtpu_lane_eco,bench_lane_cycles_per_descriptor_with_read,1
+gtpu_lane_eco,bench_workload_end_ns,4059
+gtpu_lane_eco,bench_workload_start_ns,1656
+gtpu_lane_eco,cell_area_um2,3198.71
+gtpu_lane_eco,core_area_um2,14381.7
+gtpu_lane_eco,die_area_um2,15459.5
+gtpu_lane_eco,eco_changed_cells,0
+gtpu_lane_eco,excepted_endpoints,0
+gtpu_lane_eco,exceptions,2
+gtpu_lane_eco,hold_slack_ns,0.008761
+gtpu_lane_eco,period_ns,1
+gtpu_lane_eco,power_mw,69.0452
+gtpu_lane_eco,setup_slack_ns,0.063633
+gtpu_lane_eco,synth_cells,18669
+gtpu_lane_eco,timed_endpoints,20854
+gtpu_lane_eco,wire_length_um,128125
 gtpu_parser,bench_cycles_per_packet,2
 gtpu_parser,bench_lane_cycles_per_descriptor,1
 gtpu_parser,bench_lane_cycles_per_descriptor_with_read,1
@@ -33,6 +51,24 @@ gtpu_parser,setup_slack_ns,0.176775
 gtpu_parser,synth_cells,17939
 gtpu_parser,timed_endpoints,20946
 gtpu_parser,wire_length_um,120414
+gtpu_parser_eco,bench_cycles_per_packet,2
+gtpu_parser_eco,bench_lane_cycles_per_descriptor,1
+gtpu_parser_eco,bench_lane_cycles_per_descriptor_with_read,1
+gtpu_parser_eco,bench_workload_end_ns,4059
+gtpu_parser_eco,bench_workload_start_ns,1656
+gtpu_parser_eco,cell_area_um2,3615.48
+gtpu_parser_eco,core_area_um2,6130.89
+gtpu_parser_eco,die_area_um2,6826.06
+gtpu_parser_eco,eco_changed_cells,0
+gtpu_parser_eco,excepted_endpoints,0
+gtpu_parser_eco,exceptions,2
+gtpu_parser_eco,hold_slack_ns,0.007885
+gtpu_parser_eco,period_ns,1
+gtpu_parser_eco,power_mw,5.73329
+gtpu_parser_eco,setup_slack_ns,0.142731
+gtpu_parser_eco,synth_cells,17939
+gtpu_parser_eco,timed_endpoints,20946
+gtpu_parser_eco,wire_length_um,120414
 gtpu_top,bench_cycles_per_packet,2
 gtpu_top,bench_lane_cycles_per_descriptor,1
 gtpu_top,bench_lane_cycles_per_descriptor_with_read,1
