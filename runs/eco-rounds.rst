@@ -46,18 +46,90 @@ where one ran. Changes count against the level's A0 database over all rounds so 
      - 0.06% (0.07%)
      - timing, electrical and frozen pass
 
-Whole ECO sign-offs (first runs)
---------------------------------
+Whole ECO sign-offs
+-------------------
 
 Whole runs of ``signoff/gtpu_parser_eco.toml``, ``gtpu_lane_eco.toml`` and
-``gtpu_top_eco.toml -D variant=eco2`` were started side by side without ``--record``:
+``gtpu_top_eco.toml`` (round 2, the B0 database) at 1.0 GHz, each with ``--record``, the
+partitions' first and the top's after them, since the top reads their reports. A first
+attempt ran all three side by side: the top's power and IR checks then read the parser's
+report while the parser's run had emptied its folder, and ended in ERROR.
 
-- gtpu_parser, round 1: 28 checks pass, equivalence, DRC, LVS, IR drop and power at 1.0
-  GHz included (setup +142.7 ps, hold +7.9 ps, 0 changed cells); the verdict is FAIL only
-  on ``record``, since ``runs/signoff.csv`` has no row for ``gtpu_parser_eco`` yet: the
-  run has to be repeated once with ``--record`` and the rows committed.
-- gtpu_lane, round 1: 29 checks pass; the verdict is FAIL only on ``record``, for the same
-  missing ``gtpu_lane_eco`` row.
-- gtpu_top, round 2: power and IR drop ended in ERROR, because they read the parser's
-  ECO report while the parser's run had emptied its folder to start; every other check
-  that had finished passed. It has to run again after the partitions' ECO sign-offs.
+.. list-table::
+   :header-rows: 1
+
+   * - Level, round
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Power
+     - Changed cells
+   * - gtpu_lane, 1
+     - SIGNOFF PASS, 29 checks
+     - +63.6 ps
+     - +8.8 ps
+     - 69.0 mW
+     - 0
+   * - gtpu_parser, 1
+     - SIGNOFF PASS, 28 checks
+     - +142.7 ps
+     - +7.9 ps
+     - 5.7 mW
+     - 0
+   * - gtpu_top, 2
+     - figures recorded (see below)
+     - +3.1 ps
+     - +8.6 ps
+     - 7.9 mW
+     - 19
+
+The top's run wrote its figures into ``runs/signoff.csv`` (the ``gtpu_top_eco`` rows), and
+every check whose result was read before the machine was shut down passed (electrical,
+slack, clocks, power, IR drop, LVS, equivalence, RTL, gate simulation, coverage and
+mutants); DRC, goals, levels and its verdict were not read, and its log was lost with the
+machine. The release run of ``make signoff`` on a clean checkout judges the same database
+against these rows (see the run record of that run).
+
+Own checks on B0
+----------------
+
+``make checks-eco`` runs the own checks on the ECO hierarchy (lane and parser round 1,
+the top's round 2) with the 1.0 GHz constraints. All pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - B0 at 1.0 GHz
+     - A0 at 0.96 GHz
+   * - Flat setup, func, SS
+     - +3.1 ps
+     - +13.8 ps
+   * - Flat hold, func and shift, FF
+     - +7.9 ps
+     - +6.1 ps (func), +7.9 ps (shift)
+   * - Flat skew, SS and FF
+     - 84.7 and 68.8 ps
+     - 84.7 and 68.8 ps
+   * - Flat insertion, SS
+     - 550.5 ps
+     - 550.5 ps
+   * - Partition clock pins, SS
+     - 269.8 to 296.7 ps
+     - 269.8 to 296.7 ps
+   * - Idle against full-load power
+     - 12.7% (3.780 of 29.797 mW)
+     - 12.3% (3.658 of 29.671 mW)
+   * - SLVT share (top, parser, lane)
+     - 5.1%, 9.6%, 6.9%
+     - 5.0%, 9.6%, 6.9%
+   * - Flops behind clock gates (top, parser, lane)
+     - 97.0%, 99.7%, 98.8%
+     - 97.0%, 99.7%, 98.8%
+   * - Scan chains
+     - 12 of 12
+     - 12 of 12
+
+Utilization and channels read the placed bases, which the rounds keep, and pass; the
+four-state check runs on the RTL, which the ECO does not change, and passes. The flat
+skew and insertion are the same as A0's, since the rounds leave the clock tree alone.
