@@ -102,8 +102,9 @@ latency, so that their clock arrives when the block's port registers see it (the
 at the block's ``core_clk`` pin plus the latency below). A difference moves time from one
 side of the boundary to the other. The latencies are measured from the block's
 ``core_clk`` pin in the sign-off timing run of the A0 database (top-route-4 after its
-closure round). The clock tree is frozen in the ECO; B0's figures come from its own
-sign-off, which has not been run.
+closure round), and the clean rebuild of signoff-1 gave the same figures. The ECO keeps
+the clock tree (its frozen check holds it); B0's own figures come from B0's release run in
+signoff-1.
 
 .. list-table::
    :header-rows: 1

@@ -215,3 +215,12 @@ area is placed standard-cell area in um2.
      - not read
      - not run
      - see record
+   * - `signoff-1 <signoff-1.rst>`_
+     - every level
+     - make signoff from a clean checkout, both databases, release runs
+     - see record
+     - 0
+     - see record
+     - not read
+     - pass (A0)
+     - see record

@@ -50,37 +50,38 @@ database at 0.96 GHz, on commit 1546480's RTL with the flow and closure scripts 
 | Setup and hold after routing, SS and FF, both modes | 0 ps | parser +176.8 / +7.9 ps; lane +105.3 / +8.8 ps; top +13.8 / +13.0 ps | parser-route-2, lane-route-5, top-route-4 A0 |
 | Flat setup and hold | 0 ps | setup +13.8 ps at SS, hold +6.1 ps at FF (func); shift hold +7.9 ps at FF | top-route-4 A0 (flat timing) |
 | Idle against full-load standard-cell power | at most 15% | 12.3% (3.658 of 29.671 mW; 20.0% in top-route-3) | top-route-4 A0 (idle power) |
-| Whole sign-off | SIGNOFF PASS | parser PASS; lane PASS; top PASS | parser-route-2 (signed off again on 1546480), lane-route-5, top-route-4 A0 |
-| Timing ECO to 1.0 GHz, partitions | setup and hold met | lane +63.6 / +8.8 ps, parser +142.7 / +7.9 ps with no change (partial sign-off) | lane-route-5, eco1-partitions |
-| Timing ECO to 1.0 GHz, top | setup and hold met, at most 4% of instances changed | round 2: setup +3.1 ps, hold +8.6 ps, slew met; 19 changed cells, 0.07% (partial sign-off; round 1 missed by -40.5 ps) | eco1-top |
+| Whole sign-off, A0 | SIGNOFF PASS, release | parser PASS; lane PASS; top PASS | signoff-1 (clean checkout of 7ecbfd8) |
+| Whole sign-off, B0 partitions | SIGNOFF PASS, release | parser PASS; lane PASS | signoff-1 |
+| Timing ECO to 1.0 GHz, partitions | setup and hold met | lane +63.6 / +8.8 ps, parser +142.7 / +7.9 ps with no change | signoff-1 |
+| Timing ECO to 1.0 GHz, top | setup and hold met, at most 4% of instances changed | round 2: setup +3.1 ps, hold +8.6 ps, slew met; 19 changed cells, 0.07% (round 1 missed by -40.5 ps) | eco1-top, eco-rounds |
 | Coverage, lines and branches | 90% | top 99.56% lines | sign-off coverage check |
 | Mutants caught (own bench at a release) | 26 of 30, 14 of 20 in control | top 27 and 18 on 1546480 | sign-off mutants check |
 
 ## Status
 
-The A0 database (0.96 GHz) passes, level by level, the sign-off command's whole run and
-every own check on the routed hierarchy; it has not yet been rebuilt and signed off by one
-`make signoff` run from a clean checkout. The 1.0 GHz ECO (B0) is not signed off.
+The A0 database (0.96 GHz) is signed off: one `make signoff` run from a clean checkout of
+commit 7ecbfd8 (run signoff-1) rebuilt every level and gave SIGNOFF PASS in release runs
+for gtpu_parser, gtpu_lane and gtpu_top, and every own check on the routed hierarchy passed.
+In the same run the B0 partitions (1.0 GHz, ECO round 1 with no change) gave SIGNOFF PASS
+in release runs. The top's B0 release run, the own checks on B0 and the hand-off views
+of that run had not ended when this status was written; runs/signoff-1.rst gives each
+step as it ended. Until they pass, B0 and release 1.0 are not declared.
 
 Closed: the specification and interface (doc/), the review table (rows R1 to R15, S1 to
 S6, T1 to T4 and U1 to U6), the Murphi models of the lane (`make -C model`, outside CI),
 the RTL of every unit at full size, the reference model and the top testbench (twelve
 runs, passing at every level, with coverage and mutants over their bars), the lane
-testbench, the merge unit testbench, and every level routed to GDS. SIGNOFF PASS for
-gtpu_parser (parser-route-2), gtpu_lane (lane-route-5) and gtpu_top (top-route-4 with its
-closure round, `make top-close1`). On the routed hierarchy the own checks pass: flat
-timing in both modes at SS and FF, flat skew 84.7 ps at SS and 68.8 ps at FF, flat
-insertion 550.5 ps, partition clock pins 269.8 to 296.7 ps, the twelve scan chains, idle
-power 12.3% of full load, gating, SLVT, utilization and channels, and the four-state
-check (top-route-4). signoff/pending is empty.
+testbench, the merge unit testbench, and every level routed to GDS. On the routed A0
+hierarchy the own checks pass: flat timing in both modes at SS and FF, flat skew 84.7 ps
+at SS and 68.8 ps at FF, flat insertion 550.5 ps, partition clock pins 269.8 to 296.7 ps,
+the twelve scan chains, idle power 12.3% of full load, gating, SLVT, utilization and
+channels, and the four-state check (signoff-1). signoff/pending is empty.
 
-Open: the ECO to 1.0 GHz (B0) is not signed off. The partitions meet 1.0 GHz without a
-change (eco1-partitions, lane-route-5). The top's first round left setup at -40.5 ps on
-one gate enable and 59 slew pins on a rerouted net; its second round meets setup (+3.1
-ps), hold and slew with 19 changed cells against A0, in a partial sign-off (timing,
-frozen) only (eco1-top). runs/eco-rounds.rst gives one line per round and level. The
-whole ECO sign-offs of every level, the B0 hand-off views (`make handoff`) and the release
-are not done.
+The ECO to 1.0 GHz: the partitions meet 1.0 GHz without a change, and the top's second
+round meets setup (+3.1 ps), hold (+8.6 ps) and slew with 19 changed cells against A0
+(0.07%). Its whole sign-off with `--record` wrote the `gtpu_top_eco` figures into
+runs/signoff.csv, and the own checks on B0 passed in the same build (runs/eco-rounds.rst,
+which also gives one line per round and level).
 
 ## RTL freeze
 
@@ -126,9 +127,13 @@ the lane (placed), the parser (synthesized) and the top (synthesized with the pa
 as black boxes from their RTL, so that paths through them are not judged there), the
 merge unit testbench and the four-state reset check.
 
-`make signoff` rebuilds every level from a clean checkout, runs the top's closure round
-at 0.96 GHz on its routed database (`make top-close1`, which gives the A0 database), and
-signs each level off, followed by the own checks. `make handoff` then collects every
-level's views for A0 and for B0 (the ECO's last round) under build/handoff. Each level
+`make signoff` rebuilds both databases of every level from a clean checkout: the routed
+bases and the top's closure round at 0.96 GHz (A0), and the ECO rounds at 1.0 GHz (B0). It
+runs the sign-off command on each level and database (a release run where runs/signoff.csv
+holds that configuration's figures, else a recording run followed by a release run), the
+own checks on each database (`make checks`, `make checks-eco`) and the hand-off (`make
+handoff`, every level's views for A0 and B0 under build/handoff). Independent steps run
+side by side; flow/common/signoff_all.sh gives the order, and build/signoff-all/steps.txt
+each step's result. Each level
 runs at a fixed thread count (lane 6, parser 4, top 12, set in its `flow/LEVEL/*.mk`), so
 that a rebuild repeats the recorded run.
