@@ -30,16 +30,16 @@ model = ["tb/models/fakeregfile_128x64.v"]
 [[macro]]
 name = "gtpu_parser"
 report = "build/signoff-parser-eco1/report.json"
-lef = "build/gtpu_parser/views/gtpu_parser.lef"
-gds = "build/gtpu_parser/views/gtpu_parser.gds"
-lib = { slow = "build/gtpu_parser/views/gtpu_parser_slow.lib", typical = "build/gtpu_parser/views/gtpu_parser_typ.lib", fast = "build/gtpu_parser/views/gtpu_parser_fast.lib" }
+lef = "build/gtpu_parser/views-eco1/gtpu_parser.lef"
+gds = "build/gtpu_parser/views-eco1/gtpu_parser.gds"
+lib = { slow = "build/gtpu_parser/views-eco1/gtpu_parser_slow.lib", typical = "build/gtpu_parser/views-eco1/gtpu_parser_typ.lib", fast = "build/gtpu_parser/views-eco1/gtpu_parser_fast.lib" }
 
 [[macro]]
 name = "gtpu_lane"
 report = "build/signoff-lane-eco1/report.json"
-lef = "build/gtpu_lane/views/gtpu_lane.lef"
-gds = "build/gtpu_lane/views/gtpu_lane.gds"
-lib = { slow = "build/gtpu_lane/views/gtpu_lane_slow.lib", typical = "build/gtpu_lane/views/gtpu_lane_typ.lib", fast = "build/gtpu_lane/views/gtpu_lane_fast.lib" }
+lef = "build/gtpu_lane/views-eco1/gtpu_lane.lef"
+gds = "build/gtpu_lane/views-eco1/gtpu_lane.gds"
+lib = { slow = "build/gtpu_lane/views-eco1/gtpu_lane_slow.lib", typical = "build/gtpu_lane/views-eco1/gtpu_lane_typ.lib", fast = "build/gtpu_lane/views-eco1/gtpu_lane_fast.lib" }
 
 [[allow]]
 what = "latch"

@@ -100,9 +100,12 @@ for level in lane parser; do
   (
     signoff_step "signoff-$level" "signoff/gtpu_$level.toml" "build/signoff-$level" "$jobs_level"
     touch "$log/done-signoff-$level"
+    # the top's B0 sign-off takes the partition from these views, whose GDS is the one that
+    # the partition's B0 sign-off judged
     step "$level-eco1" $make --no-print-directory "$level-eco1" &&
       signoff_step "signoff-$level-eco1" "signoff/gtpu_${level}_eco.toml" "build/signoff-$level-eco1" \
-        "$jobs_level"
+        "$jobs_level" &&
+      step "$level-eco1-views" $make --no-print-directory "$level-eco1-views"
   ) &
 done
 wait
