@@ -101,7 +101,7 @@ gtpu_top_eco,exceptions,6
 gtpu_top_eco,hold_slack_ns,0.008619
 gtpu_top_eco,max_delays_ns,11
 gtpu_top_eco,period_ns,1
-gtpu_top_eco,power_mw,7.87157
+gtpu_top_eco,power_mw,289.786
 gtpu_top_eco,setup_slack_ns,0.003119
 gtpu_top_eco,synth_cells,12596
 gtpu_top_eco,timed_endpoints,25017
