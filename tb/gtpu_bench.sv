@@ -2462,6 +2462,32 @@ package gtpu_bench_pkg;
         $error("cycle %0d: hdr_tready still high after 200 idle cycles, so the parser never went to sleep", cycle);
     endtask
 
+    // Each lane in turn gets one packet while the next lane is held up by egress
+    // back-pressure, so the packet waits behind heads without credit for longer than an
+    // idle lane's gate stays open. We send every lane one more packet before each of the
+    // 16 rounds, because the requests counted per lane must reach every value of their low
+    // four bits while a packet waits.
+    task automatic wait_behind_stall(input logic [31:0] t[0:3]);
+      for (int waiting = 0; waiting < 4; waiting++) begin
+        for (int round = 0; round < 16; round++) begin
+          for (int lane = 0; lane < 4; lane++)
+            void'(send_next(t[lane]));
+          drain(300);
+
+          desc_ready_percent = 0;
+          fill_lane_until_stalled((waiting + 1) % 4);
+          void'(send_next(t[waiting]));
+
+          // Records leave at a trickle, which lets the packet in and keeps the heads ahead
+          // of it short of credit.
+          desc_ready_percent = 4;
+          wait_source_empty(3000);
+          wait_cycles(60);
+          drain(2000);
+        end
+      end
+    endtask
+
     task automatic test_idle();
       logic [31:0] t[0:3];
       for (int lane = 0; lane < 4; lane++) begin
@@ -2511,6 +2537,12 @@ package gtpu_bench_pkg;
       void'(send_next(t[1]));
       void'(send_next(t[1]));
       drain(200);
+
+      // waits behind a stalled lane
+      cycle_limit = cycle + 60000;
+      check_wake = 1'b0;
+      wait_behind_stall(t);
+      check_wake = 1'b1;
       $display("idle: longest wait for hdr_tready after idle was %0d cycles", worst_wake);
       final_checks(0);
     endtask
