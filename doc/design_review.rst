@@ -302,3 +302,39 @@ wire (about 475 um, 330 ps buffered).
        claim counters take the claim plus one from a kept signal, and ``hdr_tvalid`` only
        selects it.
      - ``+test=core_reset``, ``+test=workload``. Setup of the next top route
+
+Mutant survivors
+----------------
+
+The sign-off command's mutant check on the top draws four mutants that the top
+testbench leaves alive. For each, we looked for an input sequence within the interface
+rules that makes an output differ, and found none. A fifth survivor, in the
+distribution's ``lane_pop`` compare for lane 3, was reachable and is now caught by the
+idle run's case of a packet waiting behind a lane stalled by egress back-pressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no legal input shows it
+   * - ``gtpu_parser_emit``, reset value of ``pd_valid`` inverted
+     - ``pd_valid`` feeds only the ingress claims and the distribution, which ``top_rst``
+       resets. ``top_rst`` ends about five cycles after the synchronizer releases and
+       the parser's reset after two, and the partition gates stay open while the lanes
+       clear, so ``pd_valid`` falls while its consumers are still in reset.
+   * - ``gtpu_command``, ``!response_pending`` stuck at 1 in ``response_valid``
+     - The term matters only if a lane response beat arrives while ``response_pending``
+       is high, which lasts from a command's third beat to the next ``reg_clk`` edge.
+       Each command gets exactly three beats from one lane, and a second ``CMD`` write
+       while one is outstanding is refused with SLVERR, so no fourth beat can arrive then.
+   * - ``gtpu_gate_control``, lane 0's ``lingering`` stuck at 1
+     - The gate stays open while the lane is idle. An idle lane holds no packets, so the
+       extra clocks only move the phase of the aging tick counter, which the
+       specification leaves free. The effect is idle power, which the testbench does not
+       observe.
+   * - ``gtpu_lane_pipeline``, lane 2's reset of ``s1_valid`` lost
+     - Every lane sees at least two clock edges with its reset asserted. A stray token
+       picked up on the first edge is not replaced on the second, since the lane input,
+       ``enabled`` and ``held_count`` are then reset, and ``s2_valid`` is cleared on the
+       same edge. The token causes only SRAM reads that no output uses.
