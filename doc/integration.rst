@@ -103,29 +103,37 @@ at the block's ``core_clk`` pin plus the latency below). A difference moves time
 side of the boundary to the other. The latencies are measured from the block's
 ``core_clk`` pin in the sign-off timing run of the A0 database (top-route-4 after its
 closure round), and the clean rebuild of signoff-1 gave the same figures. The ECO keeps
-the clock tree (its frozen check holds it); B0's own figures come from B0's release run in
+the clock tree (its frozen check holds it); B0's figures come from B0's release run in
 signoff-1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 32 32
+   :widths: 10 16 20 20 17 17
 
    * - Corner
      - Conditions
      - ``core_clk`` port registers, ps (A0, sign-off timing)
      - ``reg_clk`` port registers, ps (A0, sign-off timing)
+     - ``core_clk``, ps (B0)
+     - ``reg_clk``, ps (B0)
    * - SS
      - 0.63 V, 100 C
      - 491.8
      - 490.1
+     - 491.7
+     - 479.0
    * - TT
      - 0.70 V, 25 C
      - 385.7
      - 383.1
+     - 385.5
+     - 372.8
    * - FF
      - 0.77 V, 0 C
      - 324.2
      - 321.2
+     - 324.1
+     - 311.3
 
 Layers and power
 ----------------
@@ -212,3 +220,12 @@ their views are typical only.
 ``build/handoff/A0`` and ``build/handoff/B0``, with the SPEF of each corner taken from the
 sign-off extraction of that level and database. It fails where a level's views or its
 sign-off extraction are missing.
+
+What was run
+------------
+
+Every level of both databases was rebuilt from a clean checkout by ``make signoff``
+(run signoff-1) and signed off in release runs, the top's B0 after a fix to its
+configuration. The own checks passed on both databases, and ``make handoff`` built the
+views above. Timing of the chip around the block, the chip's power grid above M7 and any
+silicon were not run.

@@ -77,10 +77,10 @@ report while the parser's run had emptied its folder, and ended in ERROR.
      - 5.7 mW
      - 0
    * - gtpu_top, 2
-     - figures recorded (see below)
+     - SIGNOFF PASS, 30 checks (release, signoff-1)
      - +3.1 ps
      - +8.6 ps
-     - 7.9 mW
+     - 289.8 mW with the partitions
      - 19
 
 The top's run wrote its figures into ``runs/signoff.csv`` (the ``gtpu_top_eco`` rows), and

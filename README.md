@@ -51,21 +51,23 @@ database at 0.96 GHz, on commit 1546480's RTL with the flow and closure scripts 
 | Flat setup and hold | 0 ps | setup +13.8 ps at SS, hold +6.1 ps at FF (func); shift hold +7.9 ps at FF | top-route-4 A0 (flat timing) |
 | Idle against full-load standard-cell power | at most 15% | 12.3% (3.658 of 29.671 mW; 20.0% in top-route-3) | top-route-4 A0 (idle power) |
 | Whole sign-off, A0 | SIGNOFF PASS, release | parser PASS; lane PASS; top PASS | signoff-1 (clean checkout of 7ecbfd8) |
-| Whole sign-off, B0 partitions | SIGNOFF PASS, release | parser PASS; lane PASS | signoff-1 |
+| Whole sign-off, B0 | SIGNOFF PASS, release | parser PASS; lane PASS; top PASS (30 checks, 289.8 mW) | signoff-1 (top on 7a1b88c) |
 | Timing ECO to 1.0 GHz, partitions | setup and hold met | lane +63.6 / +8.8 ps, parser +142.7 / +7.9 ps with no change | signoff-1 |
 | Timing ECO to 1.0 GHz, top | setup and hold met, at most 4% of instances changed | round 2: setup +3.1 ps, hold +8.6 ps, slew met; 19 changed cells, 0.07% (round 1 missed by -40.5 ps) | eco1-top, eco-rounds |
 | Coverage, lines and branches | 90% | top 99.56% lines | sign-off coverage check |
-| Mutants caught (own bench at a release) | 26 of 30, 14 of 20 in control | top 27 and 18 on 1546480 | sign-off mutants check |
+| Mutants caught (own bench at a release) | 26 of 30, 14 of 20 in control | top 28 and 18 after 4c5257d (27 and 18 before) | sign-off mutants check |
 
 ## Status
 
-The A0 database (0.96 GHz) is signed off: one `make signoff` run from a clean checkout of
-commit 7ecbfd8 (run signoff-1) rebuilt every level and gave SIGNOFF PASS in release runs
-for gtpu_parser, gtpu_lane and gtpu_top, and every own check on the routed hierarchy passed.
-In the same run the B0 partitions (1.0 GHz, ECO round 1 with no change) gave SIGNOFF PASS
-in release runs. The top's B0 release run, the own checks on B0 and the hand-off views
-of that run had not ended when this status was written; runs/signoff-1.rst gives each
-step as it ended. Until they pass, B0 and release 1.0 are not declared.
+Both databases are signed off, and release 1.0 is commit 7a1b88c. One `make signoff` run
+from a clean checkout of 7ecbfd8 (run signoff-1) rebuilt every level of A0 (0.96 GHz)
+and B0 (1.0 GHz) and gave SIGNOFF PASS in release runs for gtpu_parser, gtpu_lane and
+gtpu_top on A0 and for both partitions on B0. The own checks passed on both databases, and
+the hand-off views were built. The top's B0 run failed only `levels` there, because its
+configuration took the partitions' base GDS. After the fix (7493b18) and a renewed power
+figure (7a1b88c), its release run on the same build gave SIGNOFF PASS with 30 checks. A
+whole `make signoff` on 7a1b88c itself has not been run. The bench case added after the
+release (4c5257d) passes bench and gate simulation on A0's netlists.
 
 Closed: the specification and interface (doc/), the review table (rows R1 to R15, S1 to
 S6, T1 to T4 and U1 to U6), the Murphi models of the lane (`make -C model`, outside CI),
@@ -79,9 +81,7 @@ channels, and the four-state check (signoff-1). signoff/pending is empty.
 
 The ECO to 1.0 GHz: the partitions meet 1.0 GHz without a change, and the top's second
 round meets setup (+3.1 ps), hold (+8.6 ps) and slew with 19 changed cells against A0
-(0.07%). Its whole sign-off with `--record` wrote the `gtpu_top_eco` figures into
-runs/signoff.csv, and the own checks on B0 passed in the same build (runs/eco-rounds.rst,
-which also gives one line per round and level).
+(0.07%). runs/eco-rounds.rst gives one line per round and level.
 
 ## RTL freeze
 
