@@ -222,5 +222,5 @@ area is placed standard-cell area in um2.
      - 0
      - see record
      - not read
-     - pass (A0)
+     - pass (both databases; the top's B0 in its rerun on 7a1b88c)
      - see record
