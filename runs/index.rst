@@ -224,3 +224,12 @@ area is placed standard-cell area in um2.
      - not read
      - pass (both databases; the top's B0 in its rerun on 7a1b88c)
      - see record
+   * - `signoff-2 <signoff-2.rst>`_
+     - every level
+     - make signoff from a clean checkout of 75a7c22, both databases, release runs
+     - see record
+     - 0
+     - see record
+     - not read
+     - pass (A0, every level)
+     - see record

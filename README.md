@@ -67,7 +67,10 @@ the hand-off views were built. The top's B0 run failed only `levels` there, beca
 configuration took the partitions' base GDS. After the fix (7493b18) and a renewed power
 figure (7a1b88c), its release run on the same build gave SIGNOFF PASS with 30 checks. A
 whole `make signoff` on 7a1b88c itself has not been run. The bench case added after the
-release (4c5257d) passes bench and gate simulation on A0's netlists.
+release (4c5257d) passes bench and gate simulation on A0's netlists. A second `make
+signoff`, on a clean checkout of 75a7c22 (run signoff-2), has given SIGNOFF PASS in
+release runs for every level of A0 and for both partitions on B0; its record says which
+steps had ended when it was written.
 
 Closed: the specification and interface (doc/), the review table (rows R1 to R15, S1 to
 S6, T1 to T4 and U1 to U6), the Murphi models of the lane (`make -C model`, outside CI),
