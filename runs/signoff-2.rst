@@ -53,8 +53,8 @@ partitions to their views, took 104 minutes against 55).
      - 00:13
      - SIGNOFF PASS, 30 checks; setup +13.8 ps, hold +13.0 ps, 283.25 mW
    * - checks-eco (own checks on B0)
-     - running
-     -
+     - 01:09
+     - every check passed
    * - signoff-top-eco2 (B0, release)
      - running
      -
@@ -87,8 +87,12 @@ ps at FF, as in signoff-1 and doc/integration.rst.
 B0
 --
 
-The partitions' B0 release runs passed with no changed cell, as in signoff-1. The top's
-B0 sign-off and the own checks on B0 were still running when this record was written.
+The partitions' B0 release runs passed with no changed cell, as in signoff-1. The own
+checks on B0 (``make checks-eco``) gave signoff-1's figures: flat setup +3.1 ps at SS,
+flat hold +7.9 ps at FF, flat skew 84.7 and 68.8 ps, insertion 550.5 ps, partition clock
+pins 269.8 to 296.7 ps at SS, idle power 12.7% (3.780 of 29.797 mW), twelve chains of
+twelve; their activity step ran the workload and idle runs on the B0 netlists and both
+passed. The top's B0 sign-off was still running when this was written.
 
 .. image:: img/signoff-2-top-b0.png
    :width: 420
