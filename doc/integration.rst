@@ -102,9 +102,9 @@ latency, so that their clock arrives when the block's port registers see it (the
 at the block's ``core_clk`` pin plus the latency below). A difference moves time from one
 side of the boundary to the other. The latencies are measured from the block's
 ``core_clk`` pin in the sign-off timing run of the A0 database (top-route-4 after its
-closure round), and the clean rebuild of signoff-1 gave the same figures. The ECO keeps
-the clock tree (its frozen check holds it); B0's figures come from B0's release run in
-signoff-1.
+closure round), and the clean rebuilds of signoff-1 and signoff-2 gave the same figures.
+The ECO keeps the clock tree (its frozen check holds it); B0's figures come from B0's
+release runs in signoff-1 and signoff-2, which agree.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +224,7 @@ sign-off extraction are missing.
 What was run
 ------------
 
-Every level of both databases was rebuilt from a clean checkout by ``make signoff``
-(run signoff-1) and signed off in release runs, the top's B0 after a fix to its
-configuration. The own checks passed on both databases, and ``make handoff`` built the
-views above. Timing of the chip around the block, the chip's power grid above M7 and any
-silicon were not run.
+Every level of both databases was rebuilt from a clean checkout of 75a7c22 by one ``make
+signoff`` (run signoff-2) and signed off there in release runs. The own checks passed on
+both databases, and ``make handoff`` built the views above. Timing of the chip around the
+block, the chip's power grid above M7 and any silicon were not run.

@@ -77,7 +77,7 @@ report while the parser's run had emptied its folder, and ended in ERROR.
      - 5.7 mW
      - 0
    * - gtpu_top, 2
-     - SIGNOFF PASS, 30 checks (release, signoff-1)
+     - SIGNOFF PASS, 30 checks (release, signoff-1); 31 with the lock check (release, signoff-2)
      - +3.1 ps
      - +8.6 ps
      - 289.8 mW with the partitions

@@ -231,5 +231,5 @@ area is placed standard-cell area in um2.
      - 0
      - see record
      - not read
-     - pass (A0, every level)
+     - pass (both databases, every level)
      - see record

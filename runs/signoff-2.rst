@@ -11,7 +11,8 @@ that compares its figures with them. This clone had the lock folder beside it, s
 signoff-1.
 
 This machine took about 1.9 times as long as signoff-1's for each step (phase 1, the
-partitions to their views, took 104 minutes against 55).
+partitions to their views, took 104 minutes against 55; the whole run 6 hours 39
+minutes).
 
 .. list-table::
    :header-rows: 1
@@ -56,11 +57,11 @@ partitions to their views, took 104 minutes against 55).
      - 01:09
      - every check passed
    * - signoff-top-eco2 (B0, release)
-     - running
-     -
+     - 01:47
+     - SIGNOFF PASS, 31 checks; setup +3.1 ps, hold +8.6 ps, 289.79 mW, 19 changed cells
    * - handoff
-     - not started
-     -
+     - 02:07
+     - pass, views of every level for A0 and B0 in build/handoff
 
 A0
 --
@@ -92,7 +93,31 @@ checks on B0 (``make checks-eco``) gave signoff-1's figures: flat setup +3.1 ps 
 flat hold +7.9 ps at FF, flat skew 84.7 and 68.8 ps, insertion 550.5 ps, partition clock
 pins 269.8 to 296.7 ps at SS, idle power 12.7% (3.780 of 29.797 mW), twelve chains of
 twelve; their activity step ran the workload and idle runs on the B0 netlists and both
-passed. The top's B0 sign-off was still running when this was written.
+passed.
+
+The top's B0 release run (``signoff/gtpu_top_eco.toml``, the partitions from their
+round-1 views, as 7493b18 made it) passed every check, ``levels`` among them, which had
+failed in signoff-1::
+
+    PASS  frozen       5 of 5 items passed, 300 s
+    PASS  gatesim      24 of 24 items passed, 1082 s
+    PASS  drc          3 of 3 items passed, 5625 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gtpu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures are those of the top's B0 row in ``runs/signoff.csv``: setup +3.1 ps at SS,
+hold +8.6 ps at FF, 289.79 mW with the partitions, 19 changed cells. Its port latencies at
+the port registers are 491.7 ps (``core_clk``) and 479.0 ps (``reg_clk``) at SS, 385.5
+and 372.8 ps at TT, 324.1 and 311.3 ps at FF, as doc/integration.rst gives them.
+
+``make signoff`` ended at 02:07 with ``signoff: every level of both databases and every
+check passed``, 6 hours 39 minutes after it started. So one ``make signoff`` on a clean
+checkout gave SIGNOFF PASS in a release run for every level of both databases, the own
+checks passed on both, and the hand-off views were built. CI (``.ci/run``, ``make -j 6
+ci``) passed on 75a7c22 in a clone of its own with an empty home folder; that clone had no
+lock beside it, so its lock check read not applicable.
 
 .. image:: img/signoff-2-top-b0.png
    :width: 420

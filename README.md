@@ -50,27 +50,24 @@ database at 0.96 GHz, on commit 1546480's RTL with the flow and closure scripts 
 | Setup and hold after routing, SS and FF, both modes | 0 ps | parser +176.8 / +7.9 ps; lane +105.3 / +8.8 ps; top +13.8 / +13.0 ps | parser-route-2, lane-route-5, top-route-4 A0 |
 | Flat setup and hold | 0 ps | setup +13.8 ps at SS, hold +6.1 ps at FF (func); shift hold +7.9 ps at FF | top-route-4 A0 (flat timing) |
 | Idle against full-load standard-cell power | at most 15% | 12.3% (3.658 of 29.671 mW; 20.0% in top-route-3) | top-route-4 A0 (idle power) |
-| Whole sign-off, A0 | SIGNOFF PASS, release | parser PASS; lane PASS; top PASS | signoff-1 (clean checkout of 7ecbfd8) |
-| Whole sign-off, B0 | SIGNOFF PASS, release | parser PASS; lane PASS; top PASS (30 checks, 289.8 mW) | signoff-1 (top on 7a1b88c) |
-| Timing ECO to 1.0 GHz, partitions | setup and hold met | lane +63.6 / +8.8 ps, parser +142.7 / +7.9 ps with no change | signoff-1 |
+| Whole sign-off, A0 | SIGNOFF PASS, release | parser PASS; lane PASS; top PASS (30 checks, 283.3 mW) | signoff-2 (clean checkout of 75a7c22) |
+| Whole sign-off, B0 | SIGNOFF PASS, release | parser PASS; lane PASS; top PASS (31 checks, 289.8 mW) | signoff-2 (clean checkout of 75a7c22) |
+| Timing ECO to 1.0 GHz, partitions | setup and hold met | lane +63.6 / +8.8 ps, parser +142.7 / +7.9 ps with no change | signoff-1, signoff-2 |
 | Timing ECO to 1.0 GHz, top | setup and hold met, at most 4% of instances changed | round 2: setup +3.1 ps, hold +8.6 ps, slew met; 19 changed cells, 0.07% (round 1 missed by -40.5 ps) | eco1-top, eco-rounds |
 | Coverage, lines and branches | 90% | top 99.56% lines | sign-off coverage check |
-| Mutants caught (own bench at a release) | 26 of 30, 14 of 20 in control | top 28 and 18 after 4c5257d (27 and 18 before) | sign-off mutants check |
+| Mutants caught (own bench at a release) | 26 of 30, 14 of 20 in control | top 28 and 18 after 4c5257d (27 and 18 before) | sign-off mutants check (signoff-2) |
 
 ## Status
 
-Both databases are signed off, and release 1.0 is commit 7a1b88c. One `make signoff` run
-from a clean checkout of 7ecbfd8 (run signoff-1) rebuilt every level of A0 (0.96 GHz)
-and B0 (1.0 GHz) and gave SIGNOFF PASS in release runs for gtpu_parser, gtpu_lane and
-gtpu_top on A0 and for both partitions on B0. The own checks passed on both databases, and
-the hand-off views were built. The top's B0 run failed only `levels` there, because its
-configuration took the partitions' base GDS. After the fix (7493b18) and a renewed power
-figure (7a1b88c), its release run on the same build gave SIGNOFF PASS with 30 checks. A
-whole `make signoff` on 7a1b88c itself has not been run. The bench case added after the
-release (4c5257d) passes bench and gate simulation on A0's netlists. A second `make
-signoff`, on a clean checkout of 75a7c22 (run signoff-2), has given SIGNOFF PASS in
-release runs for every level of A0 and for both partitions on B0; its record says which
-steps had ended when it was written.
+Both databases are signed off, and release 1.0 is commit 75a7c22. One `make signoff` run
+from a clean checkout of 75a7c22 (run signoff-2) rebuilt every level of A0 (0.96 GHz) and
+B0 (1.0 GHz) and gave SIGNOFF PASS in release runs for gtpu_parser, gtpu_lane and gtpu_top
+on both databases, the lock check included. The own checks passed on both databases, and
+the hand-off views were built. 75a7c22 has the design and flow of 7a1b88c, which signoff-1
+signed off in parts (the top's B0 after a fix to its configuration); the commits between
+them add the bench's idle case (4c5257d) and documents. Commits after 75a7c22 add records
+and the picture target (`make LEVEL-VARIANT-picture`) and leave the design, flow and
+bench as they were.
 
 Closed: the specification and interface (doc/), the review table (rows R1 to R15, S1 to
 S6, T1 to T4 and U1 to U6), the Murphi models of the lane (`make -C model`, outside CI),
@@ -80,7 +77,7 @@ testbench, the merge unit testbench, and every level routed to GDS. On the route
 hierarchy the own checks pass: flat timing in both modes at SS and FF, flat skew 84.7 ps
 at SS and 68.8 ps at FF, flat insertion 550.5 ps, partition clock pins 269.8 to 296.7 ps,
 the twelve scan chains, idle power 12.3% of full load, gating, SLVT, utilization and
-channels, and the four-state check (signoff-1). signoff/pending is empty.
+channels, and the four-state check (signoff-1, signoff-2). signoff/pending is empty.
 
 The ECO to 1.0 GHz: the partitions meet 1.0 GHz without a change, and the top's second
 round meets setup (+3.1 ps), hold (+8.6 ps) and slew with 19 changed cells against A0
