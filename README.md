@@ -66,8 +66,9 @@ on both databases, the lock check included. The own checks passed on both databa
 the hand-off views were built. 75a7c22 has the design and flow of 7a1b88c, which signoff-1
 signed off in parts (the top's B0 after a fix to its configuration); the commits between
 them add the bench's idle case (4c5257d) and documents. Commits after 75a7c22 add records
-and the picture target (`make LEVEL-VARIANT-picture`) and leave the design, flow and
-bench as they were.
+and the picture target (`make LEVEL-VARIANT-picture`), and move the final report's
+picture into a procedure that both share (its pictures are byte-identical); they leave
+the design, the build stages and the bench as they were.
 
 Closed: the specification and interface (doc/), the review table (rows R1 to R15, S1 to
 S6, T1 to T4 and U1 to U6), the Murphi models of the lane (`make -C model`, outside CI),
