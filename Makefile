@@ -123,6 +123,7 @@ endef
 
 include $(filter-out %/config.mk,$(sort $(wildcard flow/*/*.mk)))
 include eco/eco.mk
+include eco/b1/b1.mk
 -include checks/checks.mk
 
 # lane through global placement, with its floorplan check; fails on unconstrained endpoints,
@@ -149,11 +150,12 @@ ci: $(CI_TARGETS)
 signoff:
 	flow/common/signoff_all.sh
 
-# Hand-off under build/handoff: for the base database (A0, 0.96 GHz) and the ECO's (B0,
-# 1.0 GHz, each level's last round), every level's GDS, abstract LEF, Liberty at slow, typical
-# and fast, Verilog netlist and SDC of each mode, with the SPEF of each corner from that
-# level's sign-off extraction. A level whose views or sign-off extraction are missing fails
-# the target.
+# Hand-off under build/handoff/DATABASE: every level's GDS, abstract LEF, Liberty at slow,
+# typical and fast, Verilog netlist and SDC of each mode, with the SPEF of each corner from that
+# level's sign-off extraction, and for B1 the level's list of spare cells. `make handoff` gives
+# release 1.1's B1 database; handoff-A0 (the base at 0.96 GHz) and handoff-B0 (the timing ECO at
+# 1.0 GHz) need the sign-offs of release 1.0. A level whose views or sign-off extraction are
+# missing fails the target.
 HANDOFF_LEVELS := lane parser top
 # the flow variant of each level in each database: the top's A0 is its closure round
 A0_VARIANT_lane := base
@@ -162,11 +164,14 @@ A0_VARIANT_top := close1
 B0_VARIANT_lane := eco1
 B0_VARIANT_parser := eco1
 B0_VARIANT_top := eco2
+B1_VARIANT_lane := b1
+B1_VARIANT_parser := b1
+B1_VARIANT_top := b1
 # views target and folder of level $(1) at variant $(2)
 views_target = $(if $(filter base,$(2)),$(1)-views,$(1)-$(2)-views)
 views_folder = build/gtpu_$(1)/$(if $(filter base,$(2)),views,views-$(2))
 # sign-off output folder of level $(1) in database $(2) (make signoff writes these)
-signoff_folder = build/signoff-$(1)$(if $(filter B0,$(2)),-$(B0_VARIANT_$(1)))
+signoff_folder = build/signoff-$(1)$(if $(filter-out A0,$(2)),-$($(2)_VARIANT_$(1)))
 # handoff_level: database $(1), level $(2)
 define handoff_level
 out=build/handoff/$(1)/gtpu_$(2); mkdir -p $$out; \
@@ -175,16 +180,25 @@ for corner in SS TT FF; do \
   spef=$(call signoff_folder,$(2),$(1))/parasitics/$$corner.spef; \
   if [ ! -f $$spef ]; then echo "handoff: $$spef missing (sign-off of gtpu_$(2))"; exit 1; fi; \
   cp $$spef $$out/gtpu_$(2)_$$corner.spef; \
-done;
+done; \
+$(if $(filter B1,$(1)),cp build/gtpu_$(2)/reports/asap7/gtpu_$(2)/b1/spares.txt $$out/gtpu_$(2)_spares.txt;)
 endef
-.PHONY: handoff handoff-A0 handoff-B0
-handoff: handoff-A0 handoff-B0
+.PHONY: handoff handoff-A0 handoff-B0 handoff-B1
+handoff: handoff-B1
 handoff-A0: $(foreach l,$(HANDOFF_LEVELS),$(call views_target,$(l),$(A0_VARIANT_$(l))))
 	rm -rf build/handoff/A0
 	$(foreach l,$(HANDOFF_LEVELS),$(call handoff_level,A0,$(l)))
 handoff-B0: $(foreach l,$(HANDOFF_LEVELS),$(call views_target,$(l),$(B0_VARIANT_$(l))))
 	rm -rf build/handoff/B0
 	$(foreach l,$(HANDOFF_LEVELS),$(call handoff_level,B0,$(l)))
+# handoff-B1-copy takes views that are already built (make signoff builds them beside the
+# sign-offs)
+.PHONY: handoff-B1-copy
+handoff-B1: $(foreach l,$(HANDOFF_LEVELS),$(call views_target,$(l),$(B1_VARIANT_$(l))))
+	$(MAKE) --no-print-directory handoff-B1-copy
+handoff-B1-copy:
+	rm -rf build/handoff/B1
+	$(foreach l,$(HANDOFF_LEVELS),$(call handoff_level,B1,$(l)))
 
 .PHONY: help
 help:

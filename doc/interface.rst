@@ -153,6 +153,8 @@ packet from byte 0.
        zero, protocol 17. IPv6: version 6, next header 17, ``40 + payload length`` at
        most the packet length. Any other version fails. The UDP length must be at
        least 16 and at most the IP payload length.
+   * - ``IP_OPTIONS`` (12)
+     - IPv4 header with options (IHL above 5)
    * - ``NOT_GTPU`` (8)
      - UDP destination port is not 2152
    * - ``BAD_GTPU`` (9)
@@ -168,6 +170,13 @@ packet from byte 0.
      - Message types 1, 2, 26 and 254, and any type other than 255 (G-PDU)
    * - ``FRAMING`` (11)
      - The second beat had ``hdr_tlast`` low
+
+``IP_OPTIONS`` is new in release 1.1. Release 1.0 handled IPv4 headers with IHL 6 to
+15 on the fast path, and its UDP and GTP-U checks went on behind the options. In
+release 1.1 only IPv4 with IHL 5 and IPv6 reach those checks. A header with options
+that also fails a ``BAD_IP`` check gives ``BAD_IP``, and one on a UDP port other than
+2152 gives ``IP_OPTIONS``. The UDP length check reads the UDP header behind the options
+for every IHL.
 
 The optional GTP-U fields (sequence number, N-PDU number, next extension type) are
 present when any of E, S or PN is set, and a GTP-U length below 4 then fails
@@ -192,6 +201,8 @@ The fault offset in an exception record depends on the reason:
      - ``fault_offset`` and ``next_type``
    * - ``BAD_IP``
      - 0, UDP length faults included; next type 0
+   * - ``IP_OPTIONS``
+     - 20, where the options start; next type 0
    * - ``NOT_GTPU``
      - Offset of the UDP header; next type 0
    * - ``BAD_GTPU``
@@ -205,9 +216,9 @@ The fault offset in an exception record depends on the reason:
    * - Message types, ``FRAMING``
      - Payload offset; next type 0
 
-The GTP-U header counts as reached once a packet has passed the ``BAD_IP`` and
-``NOT_GTPU`` checks, so from ``BAD_GTPU`` on the record carries the message type, TEID,
-GTP-U length, S flag and sequence number.
+The GTP-U header counts as reached once a packet has passed the ``BAD_IP``,
+``IP_OPTIONS`` and ``NOT_GTPU`` checks, so from ``BAD_GTPU`` on the record carries the
+message type, TEID, GTP-U length, S flag and sequence number. Before that they are zero.
 
 Every packet gives exactly one record. A G-PDU that passes every check becomes a
 descriptor for the lane that the TEID hash picks; anything else becomes an exception

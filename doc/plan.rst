@@ -66,15 +66,17 @@ as one descriptor on ``pd_*`` or one exception record on ``pe_*``.
        of a packet cut by a core reset and is dropped without a record.
    * - P1
      - Checks the outer IPv4 header (version, IHL, total length, checksum, fragment
-       bits, protocol 17) or IPv6 header (next header 17) and the UDP length, and
-       computes the UDP offset.
+       bits, protocol 17) or IPv6 header (next header 17), computes the UDP offset and
+       flags an IPv4 header with options (IHL above 5).
    * - P2
      - Realigns the header once by one of twelve IP header lengths (IHL 5 to 15, or 40
        bytes for IPv6) so that UDP starts at byte 0. It keeps only the 108 bytes that
        later stages can reach, since a payload offset beyond 128 fails.
    * - P3
-     - Checks UDP port 2152 and the GTP-U header (version, PT, message type, length, E,
-       S and PN) and takes the TEID and sequence number.
+     - Checks the UDP length, which completes ``BAD_IP``, and turns a header with
+       options that passed it into ``IP_OPTIONS``. Checks UDP port 2152 and the GTP-U
+       header (version, PT, message type, length, E, S and PN) and takes the TEID and
+       sequence number.
    * - P4 to P7
      - Each walks one extension header. It picks the 32-bit word at the current
        offset, adds the length byte in 4-octet units and reads the next type from the
@@ -90,6 +92,14 @@ their order and the reason codes are given in the interface document (Packet che
 P8 uses the same hash module as the top's ``HASH`` register. An exception record leaves
 as two 64-bit halves in consecutive cycles, which keeps up because packets come at most
 every other cycle.
+
+Release 1.0 passed IPv4 headers with options through the fast path, and release 1.1
+makes them exceptions with ``IP_OPTIONS`` (12). P2 still realigns every IHL, because
+P3's UDP length check reads the UDP header behind the options, and this keeps the
+change small. The options flag travels from P1 to P3 in registers of its own. P3 cannot
+derive it from the aligned word count, since IHL 10 and IPv6 both have ten words of IP
+header. For a packet with options P3 reports fault offset 20 and treats the GTP-U
+header as not reached.
 
 Session lane
 ------------
@@ -897,3 +907,14 @@ sizes, buffers and swaps threshold voltage, is proved equivalent and is signed o
 1.000 ns with every other target unchanged. Over all rounds at most 4% of a level's
 instances are added, resized or moved. The base keeps placement room and SLVT headroom
 for this.
+
+Release 1.1
+-----------
+
+Release 1.1 takes IPv4 headers with options off the fast path (see Parser) and adds
+spare cells to every level. It is built by ECO on the routed 1.0 GHz databases rather
+than by a new run of the flow, and the result is the B1 database. The RTL and the
+testbench of release 1.0 stay as they are, so that A0 and B0 can still be rebuilt. The
+new RTL, reference model and testbench are patches that the build applies to a copy,
+and B1 is judged from that copy. Only the parser changes its function, and the lanes
+and the top differ from B0 by their spare cells alone.

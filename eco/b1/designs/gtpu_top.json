@@ -1,0 +1,25 @@
+{
+  "top": "gtpu_top",
+  "files": ["build/b1/src/rtl/gtpu_pkg.sv", "build/b1/src/rtl/common/*.sv", "build/b1/src/rtl/parser/*.sv", "build/b1/src/rtl/lane/*.sv", "build/b1/src/rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "gtpu_tb",
+    "files": ["build/b1/src/tb/gtpu_stimulus.sv", "build/b1/src/tb/gtpu_model.sv", "build/b1/src/tb/gtpu_bench.sv", "build/b1/src/tb/gtpu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=catchup", "+test=reorder", "+test=aging", "+test=exceptions",
+                 "+test=maintenance", "+test=core_reset", "+test=reg_reset", "+test=idle", "+test=miss_deadlock",
+                 "+test=random +seed=1", "+test=random +seed=2"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/b1/src/tb/gtpu_model.sv",
+  "macros": ["fakeram_256x64", "fakeregfile_128x64", "gtpu_parser", "gtpu_lane"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/config.mk", "sdc": ["eco/constraints/gtpu_top_func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_packet", "claimed": 2.0},
+  "lineage": {"kind": "own", "documents": []}
+}
