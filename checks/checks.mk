@@ -57,13 +57,17 @@ check-utilization:
 	  CHECK_CHANNEL_MAX=$(CHANNEL_MAX_UM) $(CHECKS)/utilization.sh || status=1; \
 	exit $$status
 
-# flat setup, hold, skew and insertion delay over the hierarchy, every mode at SS and FF
+# flat setup, hold, skew and insertion delay over the hierarchy, every mode at SS and FF;
+# scan capture at 100 MHz is the same for every database
 FLAT_NETLISTS ?= $(CHECK_NETLISTS)
 FLAT_SPEFS ?= $(CHECK_SPEFS)
 FLAT_SDC_PREFIX ?= constraints/gtpu_top_
+FLAT_CAPTURE_SDC ?= $(CHECKS)/gtpu_top_capture.sdc
+FLAT_MODES ?= func shift capture
 .PHONY: check-flat-timing
 check-flat-timing:
-	$(CHECKS)/flat_timing.sh -o $(CHECK_OUT)/flat -n "$(FLAT_NETLISTS)" -p "$(FLAT_SPEFS)" -c $(FLAT_SDC_PREFIX)
+	$(CHECKS)/flat_timing.sh -o $(CHECK_OUT)/flat -n "$(FLAT_NETLISTS)" -p "$(FLAT_SPEFS)" -c $(FLAT_SDC_PREFIX) \
+	  -k $(FLAT_CAPTURE_SDC) -m "$(FLAT_MODES)"
 
 # activity of the final netlists under the bench's workload and idle runs, rebuilt when a
 # netlist, the bench or these scripts change
@@ -71,11 +75,13 @@ POWER_NETLISTS ?= $(CHECK_NETLISTS)
 POWER_MODELS ?= $(CHECK_MODELS)
 POWER_BENCH ?= rtl/gtpu_pkg.sv tb/gtpu_stimulus.sv tb/gtpu_model.sv tb/gtpu_bench.sv tb/gtpu_tb.sv
 POWER_JOBS ?= 3
+POWER_EXTRA_TESTS ?=
 POWER_WORKLOAD_VCD ?= build/gtpu_top/power/workload.vcd
 POWER_IDLE_VCD ?= build/gtpu_top/power/idle.vcd
 $(POWER_WORKLOAD_VCD) $(POWER_IDLE_VCD) &: $(wildcard $(POWER_NETLISTS) $(POWER_MODELS) $(POWER_BENCH)) \
     $(CHECKS)/power_activity.sh $(CHECKS)/power_window.sv $(CHECKS)/kit_models.sh
 	$(CHECKS)/power_activity.sh -o $(CHECK_OUT)/activity -j $(POWER_JOBS) -w $(POWER_WORKLOAD_VCD) -i $(POWER_IDLE_VCD) \
+	  $(addprefix -x ,$(POWER_EXTRA_TESTS)) \
 	  $(addprefix -b ,$(POWER_BENCH)) $(addprefix -m ,$(POWER_MODELS)) $(POWER_NETLISTS)
 .PHONY: power-activity
 power-activity: $(POWER_WORKLOAD_VCD) $(POWER_IDLE_VCD)

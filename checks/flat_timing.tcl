@@ -9,6 +9,25 @@ proc fail { message } {
   exit 1
 }
 
+# worst path of one side, optionally from the given pins: {slack_ps startpoint endpoint}
+proc worst_path { side args } {
+  set worst {}
+  foreach path_end [find_timing_paths -path_delay $side {*}$args] {
+    set slack [expr { [$path_end slack] * 1e12 }]
+    if { ![llength $worst] || $slack < [lindex $worst 0] } {
+      set worst [list $slack [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  return $worst
+}
+
+# endpoints with negative slack on one side, optionally from the given pins
+proc failing_endpoints { side args } {
+  return [llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 \
+    -endpoint_path_count 1 {*}$args]]
+}
+
 # design
 source [file join [file dirname [info script]] flat_design.tcl]
 set remaining [read_flat_design $corner $::env(FLAT_NETLISTS) $::env(FLAT_TOP) $::env(FLAT_SPEFS)]
@@ -29,7 +48,7 @@ set_propagated_clock [all_clocks]
 # holding SE at 1 by case analysis disables that arc, so no register behind a gate would get
 # a clock. We release scan_en instead, which times the functional paths at the shift clock too.
 # scan_en itself is held in shift, as sign-off holds it, so its own paths to the SE pins
-# have no requirement; the shift paths that it opens keep theirs.
+# have no requirement there; the shift paths that it opens keep theirs. Capture times them.
 if { $mode == "shift" } {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
@@ -44,9 +63,35 @@ foreach {check side} {setup max hold min} {
   }
   set verdict [expr { $slack >= 0 ? "PASS" : "FAIL" }]
   puts [format "%s flat %s %s: worst slack %.1f ps" $verdict $check $label [expr { $slack * 1e12 }]]
+  lassign [worst_path $side] -> startpoint endpoint
+  puts "INFO flat $check $label: worst path from $startpoint to $endpoint"
   if { $verdict == "FAIL" } {
     set failed 1
+    puts "INFO flat $check $label: [failing_endpoints $side] endpoints with negative slack"
+    report_checks -path_delay $side -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -format end -digits 1
     report_checks -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+  }
+}
+
+# scan enable
+# Capture is the one mode in which scan_en switches, so its own paths must be timed there. A
+# case analysis or an exception on it would leave capture timed as shift is.
+if { $mode == "capture" } {
+  foreach {check side} {setup max hold min} {
+    set worst [worst_path $side -from [get_ports scan_en]]
+    if { ![llength $worst] } {
+      puts "FAIL flat scan_en $check $label: no constrained path from scan_en"
+      set failed 1
+      continue
+    }
+    lassign $worst slack startpoint endpoint
+    set verdict [expr { $slack >= 0 ? "PASS" : "FAIL" }]
+    set count [expr { $slack >= 0 ? 0 : [failing_endpoints $side -from [get_ports scan_en]] }]
+    puts [format "%s flat scan_en %s %s: worst slack %.1f ps at %s, %d endpoints with negative slack" \
+      $verdict $check $label $slack $endpoint $count]
+    if { $verdict == "FAIL" } {
+      set failed 1
+    }
   }
 }
 

@@ -9,7 +9,8 @@ jobs=3
 margin_ns=20
 models=()
 bench=()
-while getopts "o:t:j:m:b:w:i:" option; do
+extra=()
+while getopts "o:t:j:m:b:w:i:x:" option; do
   case $option in
     o) out=$OPTARG ;;
     t) limit=$OPTARG ;;
@@ -18,6 +19,7 @@ while getopts "o:t:j:m:b:w:i:" option; do
     b) bench+=("$OPTARG") ;;
     w) workload_vcd=$OPTARG ;;
     i) idle_vcd=$OPTARG ;;
+    x) extra+=("$OPTARG") ;;
     *) echo "FAIL activity: unknown option"; exit 1 ;;
   esac
 done
@@ -78,6 +80,13 @@ passed() {
   grep -qE "BENCH FAIL|%Error|Assertion failed" "$1" && return 1
   [[ $(grep -vE "^- |^\s*$" "$1" | tail -1) == "BENCH PASS" ]]
 }
+
+# further runs of the bench that must pass on the netlists
+for test in "${extra[@]}"; do
+  simulate "$test run" "$out/${test}.log" +test="$test"
+  passed "$out/${test}.log" || fail "the $test run fails on the netlists (log $out/${test}.log)"
+  echo "PASS activity: the $test run passes on the netlists"
+done
 
 # workload window
 simulate "workload run" "$out/workload_full.log" +test=workload

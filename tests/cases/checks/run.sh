@@ -77,6 +77,15 @@ expect flat_slow_leaf 1 checks/flat_timing.sh -o $out/flat_slow_leaf -n "$netlis
 # 400 fF and 2 kOhm on the parser's clock net: the parser's clock pin arrives late
 expect flat_slow_pin 1 checks/flat_timing.sh -o $out/flat_slow_pin -m func -n "$netlists" \
   -p "$flat/gtpu_top_slow_pin.spef $flat/gtpu_parser.spef $flat/gtpu_lane.spef" -c $flat/gtpu_top_
+# 12 kOhm and 600 fF on scan_en at the top: func and shift never time it, capture sees it late
+slow_scan="$flat/gtpu_top_slow_scan.spef $flat/gtpu_parser.spef $flat/gtpu_lane.spef"
+expect flat_slow_scan_held 0 checks/flat_timing.sh -o $out/flat_slow_scan_held -m "func shift" -n "$netlists" \
+  -p "$slow_scan" -c $flat/gtpu_top_
+expect flat_slow_scan 1 checks/flat_timing.sh -o $out/flat_slow_scan -m capture -n "$netlists" \
+  -p "$slow_scan" -c $flat/gtpu_top_
+# capture timed with the shift constraints, which give scan_en no budget
+expect flat_capture_unbudgeted 1 checks/flat_timing.sh -o $out/flat_capture_unbudgeted -m capture -n "$netlists" \
+  -p "$flat/gtpu_top.spef $flat/gtpu_parser.spef $flat/gtpu_lane.spef" -c $flat/gtpu_top_ -k $flat/gtpu_top_shift.sdc
 
 # idle power from three runs of the stand-in netlists
 source checks/kit_models.sh
