@@ -5,7 +5,7 @@ The plan was worked through concrete cases before design work began (rows R1 to 
 and the later changes to resets, the register path and miss handling were checked the
 same way (rows S1 to S6), as was the register stage between the central crossing and the
 east strip (rows T1 to T4). So were the register stages that the routed top called for
-after RTL freeze (rows U1 to U6). A serious row would have lost or duplicated packets,
+after RTL freeze (rows U1 to U6), and the plan of release 1.1 (rows V1 to V5). A serious row would have lost or duplicated packets,
 hung an interface or missed a limit. Every row is covered by a run of the top testbench
 (``+test=NAME``), a run of the lane testbench, one of the Murphi models (Lane message
 model, Lane pipeline model) or a flow run.
@@ -302,6 +302,68 @@ wire (about 475 um, 330 ps buffered).
        claim counters take the claim plus one from a kept signal, and ``hdr_tvalid`` only
        selects it.
      - ``+test=core_reset``, ``+test=workload``. Setup of the next top route
+
+Release 1.1
+-----------
+
+The plan for release 1.1 (the IPv4 options patch and the spare cells, by ECO on B0) was
+checked in the same way before any of it was built (rows V1 to V5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The frozen check counts every new cell with a clock pin as a change of the clock
+       tree, so the patch's seven registers and every spare flop fail it.
+     - serious
+     - Each B1 configuration's ``[frozen]`` table lists them under ``except``: the patch's
+       registers by name (``eco/b1/gtpu_parser_b1_frozen.toml``, written from the
+       parser's B1 build) and the spares as ``spare_*``.
+     - The frozen check of every level's B1 sign-off
+   * - V2
+     - The router reroutes the neighbours of a changed net, the clock trunks included. The
+       spares' tie nets spread over every level, so routing them the usual way would
+       move wires of the whole die, and at the top B0 has only +3.1 ps of setup and a
+       partition clock pin at 296.7 of 300 ps.
+     - serious
+     - Only nets without a wire are routed, in a scratch session in which every held net
+       near them is a special net with its shapes as special wires
+       (``eco/b1/route_held.tcl``). Their wires are copied back, and a comparison of every
+       other net's shapes before and after must find no change.
+     - The comparison in each level's B1 step; the frozen check's ``nets_rerouted``; flat
+       timing on the B1 hierarchy
+   * - V3
+     - ``make signoff`` would run past a session. The top's chain from the views to its
+       second ECO round took 3 hours 54 minutes in signoff-2, and a recording run of the
+       top doubles its sign-off of about 95 minutes.
+     - serious
+     - ``make signoff`` rebuilds A0 and B0 only as B1's start and signs off B1 alone. B1's
+       rows in ``runs/signoff.csv`` come from an earlier recording run, so every sign-off
+       is a release run, and the hand-off's views are built beside the top's sign-off.
+     - The next ``make signoff`` run from a clean checkout
+   * - V4
+     - A fix in the shared round procedure (``eco/common/round.tcl``) would change the
+       scripts that A0 and B0 are built from, so that ``make signoff`` would rebuild
+       databases that no run signed off.
+     - serious
+     - B1's steps are scripts of their own in ``eco/b1/``. ``rtl/``, ``tb/``, ``flow/``
+       (but for the ``make signoff`` driver), ``constraints/`` and the ECO rounds stay as
+       release 1.0 left them.
+     - ``make ci-release-sources`` in CI
+   * - V5
+     - A B0 cell that B1 resized could move in legalization, as three resized cells did in
+       the top's first ECO round, and fail the frozen placement check.
+     - serious
+     - B1 resizes no B0 cell and locks every one of them by name while it legalizes. Its
+       count fails on any B0 cell that was resized or moved, and counts as the frozen
+       check does.
+     - The frozen check of every level's B1 sign-off; ``b1_changes.txt`` of each B1 step
 
 Mutant survivors
 ----------------

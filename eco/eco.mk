@@ -27,12 +27,6 @@ $(1)-$(2): $$($(1)_HOME)/results/asap7/gtpu_$(1)/$(3)/6_final.odb
 	  ECO_BASE_INSTANCES=$$($(1)_$(2)_RESULTS)/eco_base_instances.txt
 	$$($(1)_$(2)_ORFS) do-finish do-gds
 
-# a small picture of the variant's routed layout, in its reports folder
-.PHONY: $(1)-$(2)-picture
-$(1)-$(2)-picture:
-	$$($(1)_$(2)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/picture_final.tcl RUN_LOG_NAME_STEM=6_9_picture \
-	  OR_ARGS=-gui QT_QPA_PLATFORM=offscreen
-
 # Hand-off views of the variant in WORK/views-VARIANT, as LEVEL-views writes the base's:
 # GDS, netlist, SPEF, the constraints of each mode (written back by OpenSTA), the abstract and a Liberty model of each
 # corner, one corner a session.

@@ -98,3 +98,30 @@ checks-b1: b1-src
 	done; \
 	if [[ -n $$failed ]]; then echo "checks-b1: failed:$$failed"; exit 1; fi; \
 	echo "checks-b1: every check passed"
+
+# rtl/, tb/ and every script that builds A0 and B0 stay as release 1.0 left them, so that
+# make signoff rebuilds the databases that release 1.0 signed off. Files may be added; the
+# driver of make signoff is the one file that changes.
+RELEASE_1_0 := 75a7c22
+RELEASE_SOURCES := rtl tb constraints designs flow eco/common eco/constraints eco/designs eco/eco.mk \
+  eco/lane eco/parser eco/top $(foreach level,lane parser top,signoff/gtpu_$(level).toml signoff/gtpu_$(level)_eco.toml) \
+  ':!flow/common/signoff_all.sh'
+.PHONY: ci-release-sources
+ci-release-sources:
+	@git rev-parse --verify -q $(RELEASE_1_0)^{commit} > /dev/null || \
+	  { echo "FAIL release sources: commit $(RELEASE_1_0) is not in this clone"; exit 1; }
+	@if ! git diff --quiet --diff-filter=DMRT $(RELEASE_1_0) -- $(RELEASE_SOURCES); then \
+	  echo "FAIL release sources: changed since release 1.0:"; \
+	  git diff --stat --diff-filter=DMRT $(RELEASE_1_0) -- $(RELEASE_SOURCES); exit 1; fi
+	@echo "PASS release sources: rtl/, tb/ and the A0 and B0 scripts equal release 1.0's"
+CI_TARGETS += ci-release-sources
+
+# a small picture of a routed ECO variant, in its reports folder, with the supply nets left out
+define variant_picture
+.PHONY: $(1)-$(2)-picture
+$(1)-$(2)-picture:
+	$$($(1)_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(ROOT)/flow/common/picture_final.tcl RUN_LOG_NAME_STEM=6_9_picture \
+	  OR_ARGS=-gui QT_QPA_PLATFORM=offscreen
+endef
+$(foreach level,lane parser,$(foreach variant,eco1 b1,$(eval $(call variant_picture,$(level),$(variant)))))
+$(foreach variant,close1 eco1 eco2 b1,$(eval $(call variant_picture,top,$(variant))))

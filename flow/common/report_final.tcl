@@ -3,7 +3,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(GTPU_ROOT)/flow/common/census.tcl
-source $::env(GTPU_ROOT)/flow/common/layout_picture.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set corner $::env(CORNERS)
 set mode $::env(REPORT_MODE)
@@ -104,5 +103,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >
 
 # a small picture of the routed layout
 if { [ord::openroad_gui_compiled] && [gui::enabled] } {
-  save_layout_picture $::env(REPORTS_DIR)/6_final.png
+  set die [[ord::get_db_block] getDieArea]
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 480 \
+    $::env(REPORTS_DIR)/6_final.png
 }
