@@ -18,6 +18,8 @@ b1-src:
 
 # The parser's new RTL, synthesised as the base was (flow variant b1synth). The B1 patch takes
 # the changed registers' fan-in cones from this netlist, and its sign-off compares with it.
+# b1-src rewrites only the files whose content changed, so the flow's own date rules rerun
+# synthesis when the new RTL changes.
 B1_PARSER_RTL = $(abspath $(B1_SRC))/rtl
 parser_b1synth_RESULTS = $(parser_HOME)/results/asap7/gtpu_parser/b1synth
 .PHONY: parser-b1-synth
@@ -25,7 +27,7 @@ parser-b1-synth: b1-src
 	mkdir -p $(parser_b1synth_RESULTS)
 	$(parser_ORFS) FLOW_VARIANT=b1synth \
 	  VERILOG_FILES="$(B1_PARSER_RTL)/gtpu_pkg.sv $(sort $(wildcard $(B1_PARSER_RTL)/common/*.sv)) $(sort $(wildcard $(B1_PARSER_RTL)/parser/*.sv))" \
-	  do-yosys-canonicalize do-yosys
+	  $(parser_b1synth_RESULTS)/1_2_yosys.v
 
 # The patch list: the registers whose next state differs between the base's netlist and the
 # new one, by a proof of each register input, and the new netlist's cones behind them
@@ -34,11 +36,14 @@ B1_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
 .PHONY: parser-b1-patch
 parser-b1-patch: parser-b1-synth
+	$(MAKE) --no-print-directory $(B1_PATCH_DIR)/patch.txt
+$(B1_PATCH_DIR)/patch.txt: $(parser_RESULTS)/1_2_yosys.v $(parser_b1synth_RESULTS)/1_2_yosys.v eco/b1/cones.py
 	rm -rf $(B1_PATCH_DIR)
 	mkdir -p $(B1_PATCH_DIR)
 	python3 eco/b1/cones.py --top gtpu_parser --old $(parser_RESULTS)/1_2_yosys.v \
 	  --new $(parser_b1synth_RESULTS)/1_2_yosys.v --work $(B1_PATCH_DIR) --liberty $(B1_LIBERTY) \
-	  --out $(B1_PATCH_DIR)/patch.txt
+	  --out $(B1_PATCH_DIR)/patch.txt.new
+	mv $(B1_PATCH_DIR)/patch.txt.new $@
 
 # B1 of each level on a copy of its B0 database (eco/b1/b1.tcl), finished by the flow's own
 # stages; the top reads the partitions' B1 views
