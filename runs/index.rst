@@ -233,3 +233,12 @@ area is placed standard-cell area in um2.
      - not read
      - pass (both databases, every level)
      - see record
+   * - `b1-attempt-1 <b1-attempt-1.rst>`_
+     - all levels
+     - lane routed to GDS; parser one routing short left; top spares placed only
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - parser 1 short (router)
+     - see record

@@ -84,6 +84,22 @@ The ECO to 1.0 GHz: the partitions meet 1.0 GHz without a change, and the top's 
 round meets setup (+3.1 ps), hold (+8.6 ps) and slew with 19 changed cells against A0
 (0.07%). runs/eco-rounds.rst gives one line per round and level.
 
+## Release 1.1 (open)
+
+Release 1.1 takes IPv4 headers with options off the fast path (reason `IP_OPTIONS`, 12)
+and adds spare cells to every level, by ECO on B0; its database is B1. Landed: the
+specification and interface change, the RTL and bench patches in `eco/b1/` (`make b1-src`
+applies them to a copy, and `rtl/`, `tb/` and every A0 and B0 script stay as 75a7c22 left
+them, which `make ci-release-sources` checks), the bench's options cases (function checks
+pass at every level on the copy, with release 1.0's coverage and mutant figures), B1's
+sign-off configurations, the capture configuration of the flat timing check, and B1's
+steps: the parser patch, the spares and the routing with other wires held. Open: the parser's
+B1 keeps one routing short, the lane's B1 is routed but not yet timed or signed off, the
+top's B1 has not been built, and no level of B1 is signed off (run b1-attempt-1). The
+capture mode misses hold on A0 and B0 by 34.3 ps at SS (scan_en to 27 register-file flops on
+reg_clk and reg_rst_n to its synchronizer), and B1 makes no timing repair at the top. `make
+signoff` now rebuilds A0 and B0 as B1's start and signs off B1 alone; it has not been run.
+
 ## RTL freeze
 
 The RTL was frozen at commit 2d4a16d, on which every level was first taken to GDS
@@ -106,7 +122,7 @@ routed and signed off again.
 | constraints/ | SDC by level and mode |
 | flow/ | ORFS settings and hooks by level, the floorplan check and the CI targets |
 | checks/ | Own checks for targets that the sign-off command does not measure |
-| eco/ | Timing ECO to 1.0 GHz: constraints by level and mode, round scripts, make fragment |
+| eco/ | Timing ECO to 1.0 GHz: constraints by level and mode, round scripts, make fragment; `eco/b1/` release 1.1 (patches, patch, spares and routing steps) |
 | signoff/ | Sign-off configuration (the levels' and their ECO's), locked limits and the pending list |
 | designs/ | Design description of each level for the sign-off command |
 | doc/ | Plan (the specification), interface, design review, models, integration notes |
@@ -115,8 +131,8 @@ routed and signed off again.
 ## Tools
 
 The project needs OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7
-platform, Yosys with read_slang, Verilator 5, Icarus Verilog, OpenSTA, KLayout, rumur
-(Debian package, for `make -C model` only) and the `signoff` command, which is the
+platform, Yosys with read_slang, Verilator 5, Icarus Verilog, OpenSTA, KLayout, patch and rsync,
+rumur (Debian package, for `make -C model` only) and the `signoff` command, which is the
 project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 ## Tests
