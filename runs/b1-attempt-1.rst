@@ -88,7 +88,9 @@ therefore releases the non-clock nets that a violation names and routes again.
        ``clknet_4_1__leaf__13987_``, which is never released
 
 The next attempt moves a patch cell whose pin lies under a clock wire before the rounds.
-The lane's B1 has not been timed after routing or signed off, and the top's B1 was not run.
+On the flow's extraction, the lane's routed B1 meets setup by +63.1 ps and hold by +30.5 ps
+in func at SS (``eco/b1/report.tcl``), with no slew or capacitance violation. Its other
+modes and corners were not timed, it was not signed off, and the top's B1 was not run.
 
 The top's first ECO round
 -------------------------

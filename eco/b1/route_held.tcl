@@ -330,6 +330,18 @@ proc held_windows { route margin } {
   }]
 }
 
+# Every net's wiring in FOLDER/after.def as in FOLDER/before.def, but for the nets that
+# FOLDER/routed_nets.txt lists; fails with the message given.
+proc held_compare { folder message } {
+  set python [expr { [info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3" }]
+  if { [catch { exec $python $::held_folder/held_def.py $folder/before.def $folder/after.def \
+                  --routed $folder/routed_nets.txt } result] } {
+    puts $result
+    error $message
+  }
+  puts $result
+}
+
 proc held_write_lines { file_name lines } {
   set channel [open $file_name w]
   puts $channel [join $lines \n]
@@ -495,12 +507,7 @@ proc route_held { } {
 
   # held wiring unchanged, and the routed nets' wiring as the scratch sessions routed it
   log_cmd write_def $folder/after.def
-  if { [catch { exec $python $::held_folder/held_def.py $folder/before.def $folder/after.def \
-                  --routed $folder/routed_nets.txt } result] } {
-    puts $result
-    error "route_held: held wiring changed ($folder/before.def against after.def)"
-  }
-  puts $result
+  held_compare $folder "route_held: held wiring changed ($folder/before.def against after.def)"
   for { set i 0 } { $i < $count } { incr i } {
     set window $folder/window_$i
     if { [catch { exec $python $::held_folder/held_def.py $window/routed.def $folder/after.def \

@@ -56,7 +56,6 @@ proc route_with_release { } {
   set rounds_folder $::env(OBJECTS_DIR)/route_rounds
   file delete -force $rounds_folder
   file mkdir $rounds_folder
-  set python [expr { [info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3" }]
   set rounds [expr { [info exists ::env(B1_ROUTE_ROUNDS)] ? $::env(B1_ROUTE_ROUNDS) : 4 }]
 
   set routed [dict create]
@@ -118,12 +117,7 @@ proc route_with_release { } {
   held_write_lines $rounds_folder/routed_nets.txt [dict keys $routed]
   held_write_lines $rounds_folder/released_nets.txt $released
   log_cmd write_def $rounds_folder/after.def
-  if { [catch { exec $python $::held_folder/held_def.py $rounds_folder/before.def $rounds_folder/after.def \
-                  --routed $rounds_folder/routed_nets.txt } result] } {
-    puts $result
-    error "route_release: wiring changed outside the routed nets"
-  }
-  puts $result
+  held_compare $rounds_folder "route_release: wiring changed outside the routed nets"
   puts "route_release: [dict size $routed] nets routed in $round rounds, [llength $released] of them held neighbours released"
   return [list [dict keys $routed] $released]
 }
