@@ -5,7 +5,7 @@ The plan was worked through concrete cases before design work began (rows R1 to 
 and the later changes to resets, the register path and miss handling were checked the
 same way (rows S1 to S6), as was the register stage between the central crossing and the
 east strip (rows T1 to T4). So were the register stages that the routed top called for
-after RTL freeze (rows U1 to U6), and the plan of release 1.1 (rows V1 to V5). A serious row would have lost or duplicated packets,
+after RTL freeze (rows U1 to U6), and release 1.1 (rows V1 to V8). A serious row would have lost or duplicated packets,
 hung an interface or missed a limit. Every row is covered by a run of the top testbench
 (``+test=NAME``), a run of the lane testbench, one of the Murphi models (Lane message
 model, Lane pipeline model) or a flow run.
@@ -335,9 +335,11 @@ checked in the same way before any of it was built (rows V1 to V5).
      - Only nets without a wire are routed, in a scratch session in which every held net
        near them is a special net with its shapes as special wires
        (``eco/b1/route_held.tcl``). Their wires are copied back, and a comparison of every
-       other net's shapes before and after must find no change.
-     - The comparison in each level's B1 step; the frozen check's ``nets_rerouted``; flat
-       timing on the B1 hierarchy
+       other net's shapes before and after must find no change. Where a new pin cannot be
+       reached past a held wire, the non-clock neighbour that the router names is released
+       and counted (``eco/b1/route_release.tcl``).
+     - The comparison in each level's B1 step; the counts of routed and released nets in
+       the change record; flat timing on the B1 hierarchy
    * - V3
      - ``make signoff`` would run past a session. The top's chain from the views to its
        second ECO round took 3 hours 54 minutes in signoff-2, and a recording run of the
@@ -364,6 +366,53 @@ checked in the same way before any of it was built (rows V1 to V5).
        count fails on any B0 cell that was resized or moved, and counts as the frozen
        check does.
      - The frozen check of every level's B1 sign-off; ``b1_changes.txt`` of each B1 step
+
+Rows V6 to V8 were found while B1 was built (runs b1-attempt-1 and b1-change), and are
+faults of the steps, not of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V6
+     - The patch connects new cells to B0 nets (the cones' leaves, seven clock leaves, the
+       scan enables and chain links) and sweeps gates off others, but those nets kept
+       their wires, which reach neither the new pins nor only live ones. Only new nets
+       were routed, so the new pins would have stayed open.
+     - serious
+     - Every B0 net whose pins the patch changed loses its wire and is routed with the
+       patch's nets (``b1_unroute_changed`` in ``eco/b1/count.tcl``), and listed.
+     - The open-pin check of ``route_held.tcl`` on every routed net; sign-off's routing and
+       LVS checks of the parser's B1
+   * - V7
+     - A held wire is never checked against a new cell's own metal: a V1 via's M1 over a
+       spare flop, a held M2 wire over a flop's inner M2. Neither shape is the router's to
+       move, so it reports nothing, and sign-off found 5 and then 13 shorts inside spare
+       flops on the lane.
+     - serious
+     - While new cells are legalized, placement blockages cover every held net's M1 wires
+       and V1 vias and every clock net's M2 wires, and cells with M2 metal are legalized
+       again off every held M2 wire (``b1_block_wires``, ``b1_legalize_m2``).
+     - Sign-off's routing and LVS checks of every level's B1
+   * - V8
+     - In the scratch session the router checks its wires against the held special wires
+       for shorts and spacing, but not for the kit's convex corner spacing. The lane's B1
+       routed clean and then failed 15 corner spacings at sign-off. Releasing the held
+       neighbour does not help, since it is then routed just as blindly: on the lane the
+       count went from 15 to 71 in three rounds.
+     - serious
+     - After each clean round, ``held_corner_violations`` (``eco/b1/route_held.tcl``)
+       lists routed rectangles that face another net's convex corner within the corner
+       spacing, and the routed net goes again with the square beyond that corner as an
+       obstruction. Where it cannot keep out, the held net is released.
+     - The corner check found all 15 of sign-off's corner spacings (and 19 more pairs
+       on M2 within its 26 nm margin) on the lane's failed B1; sign-off's routing check
+       of every level's B1
 
 Mutant survivors
 ----------------

@@ -52,7 +52,7 @@ $(eval $(call eco_variant,parser,b1,eco1,$(ROOT)/eco/b1/b1.tcl,$(ROOT)/eco/const
 $(eval $(call eco_variant,top,b1,eco2,$(ROOT)/eco/b1/b1.tcl,$(ROOT)/eco/constraints/gtpu_top.sdc,$(ROOT)/eco/constraints))
 parser-b1: parser-b1-patch
 parser-b1: parser_ORFS_ARGS += B1_PATCH=$(B1_PATCH_DIR)/patch.txt
-top-b1 top-b1-views top-b1-picture top-b1-report: \
+top-b1 top-b1-views top-b1-picture top-b1-report top-b1-spares-picture: \
   top_ORFS_ARGS += PARSER_VIEWS=$(parser_HOME)/views-b1 LANE_VIEWS=$(lane_HOME)/views-b1
 
 # routed timing of each mode at each corner against the 1.0 GHz constraints; fails on any
@@ -130,3 +130,10 @@ $(1)-$(2)-picture:
 endef
 $(foreach level,lane parser,$(foreach variant,eco1 b1,$(eval $(call variant_picture,$(level),$(variant)))))
 $(foreach variant,close1 eco1 eco2 b1,$(eval $(call variant_picture,top,$(variant))))
+
+# the spare clusters of a level's B1 (eco/b1/spares_picture.tcl), 1,800 pixels wide, in its
+# reports folder as 6_spares.png
+.PHONY: $(addsuffix -b1-spares-picture,lane parser top)
+$(addsuffix -b1-spares-picture,lane parser top): %-b1-spares-picture:
+	$($*_ORFS) FLOW_VARIANT=b1 run RUN_SCRIPT=$(ROOT)/eco/b1/spares_picture.tcl RUN_LOG_NAME_STEM=6_9_spares \
+	  OR_ARGS=-gui QT_QPA_PLATFORM=offscreen

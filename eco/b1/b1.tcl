@@ -17,12 +17,14 @@ eco_figures B0
 # counted twice). Only the patch's own cells are sized or buffered: every B0 cell and every
 # net that no new cell touches is dont_touch while the repair runs.
 if { [env_var_exists_and_non_empty B1_PATCH] } {
+  set pins_before [b1_net_pins]
   set patch [b1_patch $::env(B1_PATCH)]
   b1_write_list $::env(REPORTS_DIR)/b1_patch_removed.txt [lmap entry [dict get $patch removed] { join $entry " " }]
   b1_write_list $::env(REPORTS_DIR)/b1_patch_registers.txt \
     [lmap inst [dict get $patch registers] { $inst getName }]
 
   log_cmd remove_fillers
+  set blockages [b1_block_wires]
   set locked [b1_lock_start $start]
   log_cmd detailed_placement
   set held [b1_hold_start $start [dict get $patch new]]
@@ -33,9 +35,18 @@ if { [env_var_exists_and_non_empty B1_PATCH] } {
   log_cmd repair_timing -hold -hold_margin 5 -verbose
   eco_figures "patch repaired, its nets estimated"
   log_cmd detailed_placement
+  b1_unblock $blockages
+  set new_cells {}
+  foreach name [dict keys [eco_instances]] {
+    if { ![dict exists $start $name] } {
+      lappend new_cells [[ord::get_db_block] findInst $name]
+    }
+  }
+  b1_legalize_m2 $new_cells
   log_cmd check_placement
   b1_release $held
   b1_unlock $locked
+  b1_write_list $::env(REPORTS_DIR)/b1_unrouted_nets.txt [b1_unroute_changed $pins_before]
 }
 
 # spare cells in free sites, every other cell locked

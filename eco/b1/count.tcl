@@ -97,3 +97,157 @@ proc b1_count { start file_name } {
   }
   return $counts
 }
+
+# Hard placement blockages over held wires that a new cell cannot stand under, grown by a
+# margin, so that legalization keeps new cells (the patch's and the spares) from those sites:
+# - M1 wires and V1 vias of every net. A cell's pins and its own inner metal are on M1, so a
+#   held wire there shorts to them (the lane's first B1 kept five such shorts inside spare
+#   flops, which only sign-off's tracing found).
+# - M2 wires of clock nets. A new cell's pins under one cannot be reached, and clock nets are
+#   never released (the parser's first B1 kept one M2 short between a patch buffer's output
+#   and a clock leaf after three rounds).
+# Returns the blockages.
+set ::b1_block_margin_um 0.05
+proc b1_block_wires { { all_m2 0 } } {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu $::b1_block_margin_um]
+  set blockages {}
+  set counts [dict create M1 0 V1 0 M2 0]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set clock [release_is_clock $net]
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          if { [[$via getBottomLayer] getName] ne "M1" } {
+            continue
+          }
+          set kind V1
+        } else {
+          set kind [[$shape getTechLayer] getName]
+          if { !($kind eq "M1" || ($kind eq "M2" && ($clock || $all_m2))) } {
+            continue
+          }
+        }
+        dict incr counts $kind
+        lappend blockages [odb::dbBlockage_create $block [expr { [$shape xMin] - $margin }] \
+          [expr { [$shape yMin] - $margin }] [expr { [$shape xMax] + $margin }] [expr { [$shape yMax] + $margin }]]
+      }
+    }
+  }
+  puts "b1: [llength $blockages] placement blockages over held wires: [dict get $counts M1] M1 wires and\
+    [dict get $counts V1] V1 vias of every net, [dict get $counts M2] M2 wires of\
+    [expr { $all_m2 ? {every net} : {clock nets} }]"
+  return $blockages
+}
+
+# A cell with metal of its own on M2 (a flop's inner wiring, SDFHx1's pins) shorts to any held
+# M2 wire above it, and the router never sees that, since neither shape is its to move (the
+# lane's second B1 kept 13 such shorts inside spare flops, found by sign-off's tracing).
+proc b1_has_m2 { master } {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2" } {
+          return 1
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if { [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The new cells with M2 metal legalized again, every other cell locked, off every held M2
+# wire as well. Returns how many moved.
+proc b1_legalize_m2 { insts } {
+  set movable [dict create]
+  foreach inst $insts {
+    if { [b1_has_m2 [$inst getMaster]] } {
+      dict set movable [$inst getName] [$inst getLocation]
+    }
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set blockages [b1_block_wires 1]
+  log_cmd detailed_placement
+  b1_unblock $blockages
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  dict for {name location} $movable {
+    if { [[[ord::get_db_block] findInst $name] getLocation] ne $location } {
+      incr moved
+    }
+  }
+  puts "b1: [dict size $movable] new cells with M2 metal kept off held M2 wires, $moved of them moved"
+  return $moved
+}
+
+proc b1_unblock { blockages } {
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# The pins of every net that has a wire, by net name
+proc b1_net_pins { } {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    lappend names {*}[lmap bterm [$net getBTerms] { list port [$bterm getName] }]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# A B0 net whose pins the patch changed loses its wire, to be routed again with the patch's
+# own nets: a leaf of a cone gains the new cells' inputs, a clock leaf and a scan enable gain
+# a new register, and a swept gate's inputs leave their nets with wires down to a site that
+# is free now. Returns the names of those nets.
+proc b1_unroute_changed { before } {
+  set block [ord::get_db_block]
+  set after [b1_net_pins]
+  set names {}
+  set clocks {}
+  dict for {name pins} $before {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || ([dict exists $after $name] && [dict get $after $name] eq $pins) } {
+      continue
+    }
+    lappend names $name
+    if { [release_is_clock $net] } {
+      lappend clocks $name
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "b1: [llength $names] B0 nets lose their wires, since the patch changed their pins;\
+    [llength $clocks] of them clock nets: [join $clocks {, }]"
+  return $names
+}

@@ -131,6 +131,55 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 $block setDieArea [odb::new_Rect {*}$die]
+
+# Special shapes that run on beyond the die (a supply strap or a long held top net across
+# a window) crashed the global router (FastRouteCore::getEdgeCapacity, on the top's window
+# over the central channel), so every special shape is clipped to the die.
+set clipped 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set a [$box xMin]
+      set b [$box yMin]
+      set c [$box xMax]
+      set d [$box yMax]
+      if { $a >= $die_x_min && $b >= $die_y_min && $c <= $die_x_max && $d <= $die_y_max } {
+        continue
+      }
+      incr clipped
+      if { [$box isVia] || $c <= $die_x_min || $a >= $die_x_max || $d <= $die_y_min || $b >= $die_y_max } {
+        odb::dbSBox_destroy $box
+        continue
+      }
+      set layer [$box getTechLayer]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer [expr { max($a, $die_x_min) }] [expr { max($b, $die_y_min) }] \
+        [expr { min($c, $die_x_max) }] [expr { min($d, $die_y_max) }] NONE
+    }
+  }
+}
+puts "held_scratch: $clipped special shapes clipped to the die"
+
+# Corner keep-outs: the router checks its wires against held ones for shorts and spacing but
+# not for corner spacing, so where a routed wire came too near a held corner in an earlier
+# round, the square beyond that corner is an obstruction (route_release.tcl).
+set keepouts 0
+if { [file exists [file dirname $window]/keepouts.txt] } {
+  foreach line [read_lines [file dirname $window]/keepouts.txt] {
+    if { [string trim $line] eq "" } {
+      continue
+    }
+    lassign $line layer_name a b c d
+    if { $c >= $x_min - $halo && $a <= $x_max + $halo && $d >= $y_min - $halo && $b <= $y_max + $halo } {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $a $b $c $d
+      incr keepouts
+    }
+  }
+}
+puts "held_scratch: $keepouts corner keep-outs"
 source_env_var_if_exists FASTROUTE_TCL
 # The global router counts a track as taken wherever a held shape lies in its cell, and in
 # the top's channels it saw no horizontal room at all (GRT-0116), so overflow is allowed and

@@ -418,6 +418,8 @@ proc route_held { } {
     return {}
   }
   held_write_lines $folder/routed_nets.txt $names
+  # corner keep-outs of earlier rounds (route_release.tcl), as obstructions in every session
+  held_write_lines $folder/keepouts.txt [lmap entry $::held_keepouts { lindex $entry 0 }]
   # The sessions read their script as they go, so they run copies that an edit cannot reach.
   file copy $::held_folder/held_scratch.tcl $::held_folder/route_held.tcl $folder
   log_cmd write_def $folder/before.def
@@ -544,4 +546,138 @@ proc route_held { } {
   }
   puts "route_held: [llength $route] nets routed in [expr { [clock seconds] - $start }] s, no violation, none open, $antenna_nets with antenna violations, held wiring unchanged"
   return $names
+}
+
+# Corner spacing between the routed nets and the held wires
+#
+# In a scratch session the held wires are special, and the router checks its own wires
+# against them for shorts and spacing but not for the kit's convex corner spacing (the
+# lane's second B1 passed the router clean and then failed 15 corner spacings at sign-off,
+# each between a routed and a held wire). A pair of rectangles, one of a routed net and one
+# of another net's wire or via on the same layer, that lie diagonally apart by no more than
+# the layer's corner spacing in both x and y is listed as {routed other layer x y}
+# (microns), where both facing corners are convex corners of their nets' metal on that
+# layer, followed by a keep-out square beyond the other's corner. Sign-off also counted pairs exactly 20 nm apart on M3, and one 26 nm apart in x on
+# M2, hence "no more than" and M2's 26 nm.
+# Keep-outs {{layer x_min y_min x_max y_max} held_net} in dbu that the scratch sessions turn
+# into obstructions, each on the diagonal beyond a held net's corner that a routed wire came
+# too near
+set ::held_keepouts {}
+set ::held_corner_spacing_um {M2 0.026 M3 0.02 M4 0.04 M5 0.04 M6 0.04 M7 0.04}
+set ::held_corner_bin 2000
+
+proc held_net_rects { net } {
+  set rects {}
+  foreach shape [held_wire_shapes [$net getWire]] {
+    if { [llength $shape] == 5 } {
+      lassign $shape layer x0 y0 x1 y1
+      lappend rects [list [$layer getName] $x0 $y0 $x1 $y1]
+    } else {
+      lassign $shape via x y
+      foreach box [held_via_boxes $via] {
+        lassign $box name x0 y0 x1 y1
+        lappend rects [list $name [expr { $x + $x0 }] [expr { $y + $y0 }] [expr { $x + $x1 }] [expr { $y + $y1 }]]
+      }
+    }
+  }
+  return $rects
+}
+
+# Whether the corner (x, y) that faces the quadrant (sx, sy) is convex in the rectangles
+# of one layer: the metal just outside it, along both edges and on the diagonal, is empty.
+proc held_convex { rects layer x y sx sy } {
+  foreach point [list [list [expr { 2 * $x + $sx }] [expr { 2 * $y - $sy }]] \
+                   [list [expr { 2 * $x - $sx }] [expr { 2 * $y + $sy }]] \
+                   [list [expr { 2 * $x + $sx }] [expr { 2 * $y + $sy }]]] {
+    lassign $point px py
+    foreach rect $rects {
+      lassign $rect name x0 y0 x1 y1
+      if { $name eq $layer && 2 * $x0 < $px && $px < 2 * $x1 && 2 * $y0 < $py && $py < 2 * $y1 } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc held_corner_violations { routed_names } {
+  set block [ord::get_db_block]
+  set bin $::held_corner_bin
+  set spacing [dict create]
+  dict for {layer value} $::held_corner_spacing_um {
+    dict set spacing $layer [ord::microns_to_dbu $value]
+  }
+  # the routed nets' rectangles by net, and by layer and bin
+  set own [dict create]
+  array set bins {}
+  foreach name $routed_names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set rects [held_net_rects $net]
+    dict set own $name $rects
+    foreach rect $rects {
+      lassign $rect layer x0 y0 x1 y1
+      if { ![dict exists $spacing $layer] } {
+        continue
+      }
+      set s [dict get $spacing $layer]
+      for { set bx [expr { ($x0 - $s) / $bin }] } { $bx <= ($x1 + $s) / $bin } { incr bx } {
+        for { set by [expr { ($y0 - $s) / $bin }] } { $by <= ($y1 + $s) / $bin } { incr by } {
+          lappend bins($layer,$bx,$by) [list $name $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  set found [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set other_name [$net getName]
+    set other_rects [held_net_rects $net]
+    foreach rect $other_rects {
+      lassign $rect layer x0 y0 x1 y1
+      if { ![dict exists $spacing $layer] } {
+        continue
+      }
+      set s [dict get $spacing $layer]
+      set candidates {}
+      for { set bx [expr { $x0 / $bin }] } { $bx <= $x1 / $bin } { incr bx } {
+        for { set by [expr { $y0 / $bin }] } { $by <= $y1 / $bin } { incr by } {
+          if { [info exists bins($layer,$bx,$by)] } {
+            lappend candidates {*}$bins($layer,$bx,$by)
+          }
+        }
+      }
+      foreach candidate [lsort -unique $candidates] {
+        lassign $candidate name a0 b0 a1 b1
+        if { $name eq $other_name } {
+          continue
+        }
+        set dx [expr { max($a0 - $x1, $x0 - $a1) }]
+        set dy [expr { max($b0 - $y1, $y0 - $b1) }]
+        if { !($dx > 0 && $dy > 0 && $dx <= $s && $dy <= $s) } {
+          continue
+        }
+        # the routed rectangle's corner that faces the other, and the other's facing it
+        set sx [expr { $a0 >= $x1 ? -1 : 1 }]
+        set sy [expr { $b0 >= $y1 ? -1 : 1 }]
+        set ax [expr { $sx < 0 ? $a0 : $a1 }]
+        set ay [expr { $sy < 0 ? $b0 : $b1 }]
+        set ox [expr { $sx < 0 ? $x1 : $x0 }]
+        set oy [expr { $sy < 0 ? $y1 : $y0 }]
+        if { [held_convex [dict get $own $name] $layer $ax $ay $sx $sy] &&
+             [held_convex $other_rects $layer $ox $oy [expr { -$sx }] [expr { -$sy }]] } {
+          # the keep-out: the square of the corner spacing beyond the other's corner
+          set kx [expr { $ox - $sx * $s }]
+          set ky [expr { $oy - $sy * $s }]
+          dict set found [list $name $other_name $layer [ord::dbu_to_microns $ox] [ord::dbu_to_microns $oy] \
+            [list $layer [expr { min($ox, $kx) }] [expr { min($oy, $ky) }] [expr { max($ox, $kx) }] [expr { max($oy, $ky) }]]] 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
 }

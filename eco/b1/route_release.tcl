@@ -22,16 +22,36 @@ proc release_is_clock { net } {
 }
 
 # held nets that the violations of one window name
+# A violation against a corner keep-out means that the routed net cannot keep out of it, so
+# the held net whose corner it guards is named instead, and the keep-out goes.
 proc release_neighbours { block report routed } {
   set names {}
   set channel [open $report]
+  set obstruction 0
   while { [gets $channel line] >= 0 } {
     if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      set obstruction [string match "*obstruction:*" $sources]
       foreach source [split [string trim $sources]] {
         if { [regexp {^net:(.+)$} $source -> name] && ![dict exists $routed $name] } {
           lappend names $name
         }
       }
+    } elseif { $obstruction && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x0 y0 x1 y1 layer] } {
+      set box [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
+      set kept {}
+      foreach entry $::held_keepouts {
+        lassign $entry keepout held
+        lassign $keepout name a b c d
+        if { $name eq $layer && $a <= [lindex $box 2] && [lindex $box 0] <= $c && $b <= [lindex $box 3] && [lindex $box 1] <= $d } {
+          puts "route_release: a routed net cannot keep out of the corner keep-out of $held, which goes"
+          lappend names $held
+        } else {
+          lappend kept $entry
+        }
+      }
+      set ::held_keepouts $kept
+      set obstruction 0
     }
   }
   close $channel
@@ -56,7 +76,7 @@ proc route_with_release { } {
   set rounds_folder $::env(OBJECTS_DIR)/route_rounds
   file delete -force $rounds_folder
   file mkdir $rounds_folder
-  set rounds [expr { [info exists ::env(B1_ROUTE_ROUNDS)] ? $::env(B1_ROUTE_ROUNDS) : 4 }]
+  set rounds [expr { [info exists ::env(B1_ROUTE_ROUNDS)] ? $::env(B1_ROUTE_ROUNDS) : 6 }]
 
   set routed [dict create]
   set released {}
@@ -65,12 +85,54 @@ proc route_with_release { } {
     # Violations against held wires stand after the first passes, so the first round stops
     # early and hands them to the next, which has the neighbours free.
     set ::env(HELD_END_ITERATION) [expr { $round == 1 ? 3 : 10 }]
-    if { ![catch { route_held } names] } {
+    # The global router of a scratch session can crash on one window's geometry (a
+    # segmentation fault in FastRouteCore::getEdgeCapacity on the top's third round), so a
+    # round whose session crashed runs again once with windows 3 um wider.
+    set failed [catch { route_held } names]
+    if { $failed && [regexp {scratch sessions failed} $names] } {
+      puts "route_release: a scratch session of round $round crashed ($names); the round runs again with wider windows"
+      file delete -force $rounds_folder/round_${round}_crashed
+      file rename $folder $rounds_folder/round_${round}_crashed
+      set margin [expr { [info exists ::env(HELD_MARGIN_UM)] ? $::env(HELD_MARGIN_UM) : 5 }]
+      set ::env(HELD_MARGIN_UM) [expr { $margin + 3 }]
+      set failed [catch { route_held } names]
+      set ::env(HELD_MARGIN_UM) $margin
+    }
+    if { !$failed } {
       foreach name $names {
         dict set routed $name 1
       }
       file rename $folder $rounds_folder/round_$round
-      break
+      # the router's clean result, checked for corner spacing against held wires
+      set corners [held_corner_violations [dict keys $routed]]
+      held_write_lines $rounds_folder/round_$round/corners.txt $corners
+      if { [llength $corners] == 0 } {
+        break
+      }
+      puts "route_release: [llength $corners] corner spacings against held wires after round $round"
+      foreach corner [lrange $corners 0 9] {
+        puts "route_release:   $corner"
+      }
+      if { $round == $rounds } {
+        error "route_release: corner spacings left after $rounds rounds"
+      }
+      # The routed net goes again with the square beyond the other's corner kept out. The
+      # other net stays as it is: released, it would be routed just as blindly against its
+      # own neighbours (on the lane, releasing them took the count from 15 to 71 in three
+      # rounds).
+      set again {}
+      foreach corner $corners {
+        lassign $corner name other layer x y keepout
+        lappend again [$block findNet $name]
+        lappend ::held_keepouts [list $keepout $other]
+      }
+      foreach net [lsort -unique $again] {
+        if { [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "route_release: round $round left corner spacings; [llength [lsort -unique $again]] nets go again, [llength $::held_keepouts] corner keep-outs"
+      continue
     }
     set message $names
     if { ![regexp {routing violations left} $message] } {
@@ -92,7 +154,9 @@ proc route_with_release { } {
         lappend again [$block findNet $name]
       }
       set neighbours [release_neighbours $block $window/drc.rpt $routed]
-      if { [llength $neighbours] == 0 } {
+      # The first round stops early, so a window whose violations name no releasable net
+      # (a spacing to a supply strap, say) goes again as it is, with the full passes.
+      if { [llength $neighbours] == 0 && $round > 1 } {
         error "route_release: $count violations in [file tail $window] name no held net that can be released"
       }
       foreach net $neighbours {

@@ -411,7 +411,11 @@ proc spares_insert { level list_file } {
       lappend spares [list $inst $x $y]
     }
   }
+  # no spare under a held wire that it would short or block (b1_block_wires, count.tcl)
+  set blockages [b1_block_wires]
   log_cmd detailed_placement
+  b1_unblock $blockages
+  b1_legalize_m2 [lmap entry $spares { lindex $entry 0 }]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
