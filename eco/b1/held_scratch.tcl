@@ -155,9 +155,10 @@ foreach net [$block getNets] {
         continue
       }
       set layer [$box getTechLayer]
+      set type [$box getWireShapeType]
       odb::dbSBox_destroy $box
       odb::dbSBox_create $swire $layer [expr { max($a, $die_x_min) }] [expr { max($b, $die_y_min) }] \
-        [expr { min($c, $die_x_max) }] [expr { min($d, $die_y_max) }] NONE
+        [expr { min($c, $die_x_max) }] [expr { min($d, $die_y_max) }] $type
     }
   }
 }

@@ -557,13 +557,16 @@ proc route_held { } {
 # of another net's wire or via on the same layer, that lie diagonally apart by no more than
 # the layer's corner spacing in both x and y is listed as {routed other layer x y}
 # (microns), where both facing corners are convex corners of their nets' metal on that
-# layer, followed by a keep-out square beyond the other's corner. Sign-off also counted pairs exactly 20 nm apart on M3, and one 26 nm apart in x on
-# M2, hence "no more than" and M2's 26 nm.
+# layer, followed by a keep-out square beyond the other's corner. Sign-off also counted
+# pairs exactly 20 nm apart on M3, hence "no more than". It counted one pair on M2 26 nm
+# apart in x too, which this check does not: with a margin of 26 nm on M2 it listed 19
+# pairs that sign-off did not count, and their keep-outs released more nets than they
+# mended.
 # Keep-outs {{layer x_min y_min x_max y_max} held_net} in dbu that the scratch sessions turn
 # into obstructions, each on the diagonal beyond a held net's corner that a routed wire came
 # too near
 set ::held_keepouts {}
-set ::held_corner_spacing_um {M2 0.026 M3 0.02 M4 0.04 M5 0.04 M6 0.04 M7 0.04}
+set ::held_corner_spacing_um {M2 0.02 M3 0.02 M4 0.04 M5 0.04 M6 0.04 M7 0.04}
 set ::held_corner_bin 2000
 
 proc held_net_rects { net } {
