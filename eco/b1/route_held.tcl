@@ -558,15 +558,17 @@ proc route_held { } {
 # the layer's corner spacing in both x and y is listed as {routed other layer x y}
 # (microns), where both facing corners are convex corners of their nets' metal on that
 # layer, followed by a keep-out square beyond the other's corner. Sign-off also counted
-# pairs exactly 20 nm apart on M3, hence "no more than". It counted one pair on M2 26 nm
-# apart in x too, which this check does not: with a margin of 26 nm on M2 it listed 19
-# pairs that sign-off did not count, and their keep-outs released more nets than they
-# mended.
+# pairs exactly 20 nm apart on M3, hence "no more than". On M2 it counted pairs 18 nm
+# apart in y and 26 nm in x beside a lone via pad (below), and those are listed too.
+# A margin of 26 nm both ways listed 19 pairs that sign-off did not count, and their
+# keep-outs released more nets than they mended.
 # Keep-outs {{layer x_min y_min x_max y_max} held_net} in dbu that the scratch sessions turn
 # into obstructions, each on the diagonal beyond a held net's corner that a routed wire came
 # too near
 set ::held_keepouts {}
 set ::held_corner_spacing_um {M2 0.02 M3 0.02 M4 0.04 M5 0.04 M6 0.04 M7 0.04}
+set ::held_m2_track_nm 18
+set ::held_m2_end_nm 26
 set ::held_corner_bin 2000
 
 proc held_net_rects { net } {
@@ -598,6 +600,21 @@ proc held_convex { rects layer x y sx sy } {
       if { $name eq $layer && 2 * $x0 < $px && $px < 2 * $x1 && 2 * $y0 < $py && $py < 2 * $y1 } {
         return 0
       }
+    }
+  }
+  return 1
+}
+
+# Whether a rectangle is all its net's metal there: no other rectangle of the same layer
+# touches it.
+proc held_alone { rects layer x0 y0 x1 y1 } {
+  foreach rect $rects {
+    lassign $rect name a b c d
+    if { $name ne $layer || ($a == $x0 && $b == $y0 && $c == $x1 && $d == $y1) } {
+      continue
+    }
+    if { $a <= $x1 && $x0 <= $c && $b <= $y1 && $y0 <= $d } {
+      return 0
     }
   }
   return 1
@@ -661,7 +678,17 @@ proc held_corner_violations { routed_names } {
         }
         set dx [expr { max($a0 - $x1, $x0 - $a1) }]
         set dy [expr { max($b0 - $y1, $y0 - $b1) }]
-        if { !($dx > 0 && $dy > 0 && $dx <= $s && $dy <= $s) } {
+        # On M2, whose wires run in x, sign-off also counts a pair on neighbouring tracks
+        # (18 nm apart in y) whose ends are up to 26 nm apart in x, where one of them is a
+        # via's pad with no other metal of its net on M2 (on the lane it counted the one
+        # such pair and none of 16 where both pads end wires).
+        set near [expr { $dx > 0 && $dy > 0 && $dx <= $s && $dy <= $s }]
+        set ends [expr { $layer eq "M2" && $dx > 0 && $dy > 0 && $dy <= $::held_m2_track_nm && $dx <= $::held_m2_end_nm }]
+        if { $ends && !$near } {
+          set ends [expr { [held_alone [dict get $own $name] $layer $a0 $b0 $a1 $b1] ||
+                           [held_alone $other_rects $layer $x0 $y0 $x1 $y1] }]
+        }
+        if { !$near && !$ends } {
           continue
         }
         # the routed rectangle's corner that faces the other, and the other's facing it
@@ -674,7 +701,7 @@ proc held_corner_violations { routed_names } {
         if { [held_convex [dict get $own $name] $layer $ax $ay $sx $sy] &&
              [held_convex $other_rects $layer $ox $oy [expr { -$sx }] [expr { -$sy }]] } {
           # the keep-out: the square of the corner spacing beyond the other's corner
-          set kx [expr { $ox - $sx * $s }]
+          set kx [expr { $ox - $sx * ($ends ? $::held_m2_end_nm : $s) }]
           set ky [expr { $oy - $sy * $s }]
           dict set found [list $name $other_name $layer [ord::dbu_to_microns $ox] [ord::dbu_to_microns $oy] \
             [list $layer [expr { min($ox, $kx) }] [expr { min($oy, $ky) }] [expr { max($ox, $kx) }] [expr { max($oy, $ky) }]]] 1

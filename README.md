@@ -87,18 +87,34 @@ round meets setup (+3.1 ps), hold (+8.6 ps) and slew with 19 changed cells again
 ## Release 1.1 (open)
 
 Release 1.1 takes IPv4 headers with options off the fast path (reason `IP_OPTIONS`, 12)
-and adds spare cells to every level, by ECO on B0; its database is B1. Landed: the
-specification and interface change, the RTL and bench patches in `eco/b1/` (`make b1-src`
-applies them to a copy, and `rtl/`, `tb/` and every A0 and B0 script stay as 75a7c22 left
-them, which `make ci-release-sources` checks), the bench's options cases (function checks
-pass at every level on the copy, with release 1.0's coverage and mutant figures), B1's
-sign-off configurations, the capture configuration of the flat timing check, and B1's
-steps: the parser patch, the spares and the routing with other wires held. Open: the parser's
-B1 keeps one routing short, the lane's B1 is routed but not yet timed or signed off, the
-top's B1 has not been built, and no level of B1 is signed off (run b1-attempt-1). The
-capture mode misses hold on A0 and B0 by 34.3 ps at SS (scan_en to 27 register-file flops on
-reg_clk and reg_rst_n to its synchronizer), and B1 makes no timing repair at the top. `make
-signoff` now rebuilds A0 and B0 as B1's start and signs off B1 alone; it has not been run.
+and adds spare cells to every level, by ECO on B0; its database is B1. No level of B1 is
+signed off, and release 1.1 is not declared.
+
+Landed: the specification and interface change, the RTL and bench patches in `eco/b1/`
+(`make b1-src` applies them to a copy, and `rtl/`, `tb/` and every A0 and B0 script stay as
+75a7c22 left them, which `make ci-release-sources` checks), the bench's options cases
+(function checks pass at every level on the copy, with release 1.0's coverage and mutant
+figures), B1's sign-off configurations, the capture configuration of the flat timing
+check, and B1's steps: the parser patch, the spares (about 1% of each level, with their
+list in `build/gtpu_LEVEL/reports/asap7/gtpu_LEVEL/b1/spares.txt`), and routing with
+every other wire held (runs b1-attempt-1 and b1-attempt-2, review rows V1 to V8).
+
+Open (run b1-attempt-2):
+- Routing with held wires does not yet pass sign-off. The router checks its wires against
+  held special wires for shorts and spacing but not for the kit's corner spacing, so the
+  steps check that themselves and route again with keep-outs. The top stopped after six
+  rounds with 6 corner spacings left, all on two released neighbours; the parser's patch
+  left 830 pairs within the check's margin after its second round and was stopped.
+- The lane's B1, built with the mended steps (28 nets routed, 6 held neighbours
+  released, 242 cells added, no B0 cell resized or moved), passed every check of its
+  sign-off run that ended, LVS and timing included (setup +63.4 ps at SS, hold +8.8 ps at
+  FF), but for one corner spacing on M2 that the steps' own check did not list. The check
+  was widened and the lane built again; see the record for where that stands.
+- No sign-off run of B1 has ended at any level, and neither the own checks on B1 nor
+  `make signoff` for B1 (which rebuilds A0 and B0 as B1's start) has run.
+- The capture mode misses hold on A0 and B0 by 34.3 ps at SS (scan_en to 27 register-file
+  flops on reg_clk and reg_rst_n to its synchronizer), and B1 makes no timing repair at
+  the top (signoff/pending).
 
 ## RTL freeze
 
