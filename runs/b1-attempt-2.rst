@@ -73,7 +73,7 @@ Routing with the mended steps
      - Nets routed
      - Held neighbours released
      - Result
-   * - gtpu_lane
+   * - gtpu_lane (first build)
      - 28 (22 tie nets)
      - 6 (``_00486_``, ``_00997_``, ``_02945_``, ``_04864_``, ``handle_value[9]``,
        ``net3080``)
@@ -142,7 +142,23 @@ list. The check now lists such pairs beside a lone via pad too; on that layout i
 this one and one more, against 16 pairs of the same spacing between pads that end
 wires, which sign-off does not count. The run was stopped before its DRC and gate-level
 checks ended, and its figures were not kept in ``runs/signoff.csv``. The lane was then
-built again with the check as committed.
+built again with the check as committed (commit 171d4de): 29 nets routed in five rounds, 7
+held neighbours released (``_16285_`` beside the six above), 242 cells added, none removed,
+resized or moved. Routed timing is as before at every corner (func +63.4 ps setup at SS,
++8.8 ps hold at FF; shift +15.2 ps hold at FF; no slew or capacitance violation). Its
+recording run (``signoff run signoff/gtpu_lane_b1.toml --record -j 12``, 13 minutes) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS gtpu_lane_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +63.4 ps, hold +8.8 ps, 69.04 mW and 128,454 um of wire, whose figures are now
+B1's rows for the lane in ``runs/signoff.csv``. Its DRC ran on 36 of the die's 176
+windows, as the command draws them. The lane's release run of B1 has not been made.
+
+.. image:: img/b1-attempt-2-lane-spares.png
+
+*The lane's 22 spare clusters (``make lane-b1-spares-picture``), 1,200 pixels wide.*
 
 At the parser's scale, routing against held special wires cannot see enough of the kit's
 rules: 830 pairs after one clean round. The next attempt routes the parser's patch, whose

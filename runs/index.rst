@@ -244,11 +244,11 @@ area is placed standard-cell area in um2.
      - see record
    * - `b1-attempt-2 <b1-attempt-2.rst>`_
      - all levels
-     - lane routed to GDS, one M2 corner spacing at sign-off; top stopped with 6 corner
-       spacings after six rounds; parser stopped after its second round
-     - lane +63.4 (routed, flow extraction)
+     - lane SIGNOFF PASS (recording run); top stopped with 6 corner spacings after six
+       rounds; parser stopped after its second round
+     - lane +63.4
      - 0
      - lane +8.8
      - not read
-     - lane 1 corner spacing (sign-off); top 6 (own check)
-     - see record
+     - lane pass (36 of 176 windows); top 6 corner spacings (own check)
+     - lane 3,222.44

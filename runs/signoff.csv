@@ -16,6 +16,23 @@ gtpu_lane,setup_slack_ns,0.105333
 gtpu_lane,synth_cells,18669
 gtpu_lane,timed_endpoints,20854
 gtpu_lane,wire_length_um,128125
+gtpu_lane_b1,bench_cycles_per_packet,2
+gtpu_lane_b1,bench_lane_cycles_per_descriptor,1
+gtpu_lane_b1,bench_lane_cycles_per_descriptor_with_read,1
+gtpu_lane_b1,bench_workload_end_ns,4059
+gtpu_lane_b1,bench_workload_start_ns,1656
+gtpu_lane_b1,cell_area_um2,3222.44
+gtpu_lane_b1,core_area_um2,14381.7
+gtpu_lane_b1,die_area_um2,15459.5
+gtpu_lane_b1,excepted_endpoints,0
+gtpu_lane_b1,exceptions,2
+gtpu_lane_b1,hold_slack_ns,0.008784
+gtpu_lane_b1,period_ns,1
+gtpu_lane_b1,power_mw,69.0446
+gtpu_lane_b1,setup_slack_ns,0.063395
+gtpu_lane_b1,synth_cells,18669
+gtpu_lane_b1,timed_endpoints,20854
+gtpu_lane_b1,wire_length_um,128454
 gtpu_lane_eco,bench_cycles_per_packet,2
 gtpu_lane_eco,bench_lane_cycles_per_descriptor,1
 gtpu_lane_eco,bench_lane_cycles_per_descriptor_with_read,1

@@ -105,12 +105,11 @@ Open (run b1-attempt-2):
   steps check that themselves and route again with keep-outs. The top stopped after six
   rounds with 6 corner spacings left, all on two released neighbours; the parser's patch
   left 830 pairs within the check's margin after its second round and was stopped.
-- The lane's B1, built with the mended steps (28 nets routed, 6 held neighbours
-  released, 242 cells added, no B0 cell resized or moved), passed every check of its
-  sign-off run that ended, LVS and timing included (setup +63.4 ps at SS, hold +8.8 ps at
-  FF), but for one corner spacing on M2 that the steps' own check did not list. The check
-  was widened and the lane built again; see the record for where that stands.
-- No sign-off run of B1 has ended at any level, and neither the own checks on B1 nor
+- The lane's B1 (29 nets routed, 7 held neighbours released, 242 cells added, no B0 cell
+  resized or moved) gave SIGNOFF PASS in a recording run (setup +63.4 ps at SS, hold
+  +8.8 ps at FF, 69.04 mW), whose rows are in runs/signoff.csv. Its release run has not
+  been made, and routing it released held neighbours, where the issue asks for none.
+- No sign-off of the parser's or the top's B1 has run, and neither the own checks on B1 nor
   `make signoff` for B1 (which rebuilds A0 and B0 as B1's start) has run.
 - The capture mode misses hold on A0 and B0 by 34.3 ps at SS (scan_en to 27 register-file
   flops on reg_clk and reg_rst_n to its synchronizer), and B1 makes no timing repair at
