@@ -118,32 +118,28 @@ proc b1_block_wires { { all_m2 0 } } {
       continue
     }
     set clock [release_is_clock $net]
-    set paths [odb::dbWirePathItr]
-    $paths begin [$net getWire]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    while { [$paths getNextPath $path] } {
-      while { [$paths getNextShape $path_shape] } {
-        set shape [$path_shape cget -shape]
-        if { [$shape isVia] } {
-          set via [$shape getTechVia]
-          if { $via eq "NULL" } {
-            set via [$shape getVia]
-          }
-          if { [[$via getBottomLayer] getName] ne "M1" } {
-            continue
-          }
-          set kind V1
-        } else {
-          set kind [[$shape getTechLayer] getName]
-          if { !($kind eq "M1" || ($kind eq "M2" && ($clock || $all_m2))) } {
-            continue
-          }
+    foreach shape [held_wire_shapes [$net getWire]] {
+      if { [llength $shape] == 3 } {
+        lassign $shape via x y
+        if { [[$via getBottomLayer] getName] ne "M1" } {
+          continue
         }
-        dict incr counts $kind
-        lappend blockages [odb::dbBlockage_create $block [expr { [$shape xMin] - $margin }] \
-          [expr { [$shape yMin] - $margin }] [expr { [$shape xMax] + $margin }] [expr { [$shape yMax] + $margin }]]
+        set kind V1
+        set box [$via getBBox]
+        set rect [list [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] \
+          [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }]]
+      } else {
+        lassign $shape layer x0 y0 x1 y1
+        set kind [$layer getName]
+        if { !($kind eq "M1" || ($kind eq "M2" && ($clock || $all_m2))) } {
+          continue
+        }
+        set rect [list $x0 $y0 $x1 $y1]
       }
+      dict incr counts $kind
+      lassign $rect x0 y0 x1 y1
+      lappend blockages [odb::dbBlockage_create $block [expr { $x0 - $margin }] [expr { $y0 - $margin }] \
+        [expr { $x1 + $margin }] [expr { $y1 + $margin }]]
     }
   }
   puts "b1: [llength $blockages] placement blockages over held wires: [dict get $counts M1] M1 wires and\
