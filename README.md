@@ -78,7 +78,9 @@ testbench, the merge unit testbench, and every level routed to GDS. On the route
 hierarchy the own checks pass: flat timing in both modes at SS and FF, flat skew 84.7 ps
 at SS and 68.8 ps at FF, flat insertion 550.5 ps, partition clock pins 269.8 to 296.7 ps,
 the twelve scan chains, idle power 12.3% of full load, gating, SLVT, utilization and
-channels, and the four-state check (signoff-1, signoff-2). signoff/pending is empty.
+channels, and the four-state check (signoff-1, signoff-2). signoff/pending held no row
+at release 1.0; it now holds one, the capture-mode hold miss that release 1.1's capture
+configuration of the flat timing check found on A0 and B0 (below).
 
 The ECO to 1.0 GHz: the partitions meet 1.0 GHz without a change, and the top's second
 round meets setup (+3.1 ps), hold (+8.6 ps) and slew with 19 changed cells against A0
