@@ -413,6 +413,22 @@ faults of the steps, not of the plan.
      - The corner check found all 15 of sign-off's corner spacings (and 19 more pairs
        on M2 within its 26 nm margin) on the lane's failed B1; sign-off's routing check
        of every level's B1
+   * - V9
+     - The parser's patch copied each changed register's whole fan-in cone from the new
+       netlist down to registers and ports: 415 cells for 85 changed and 7 added
+       registers, with 330 leaves. Synthesis maps the two netlists' logic differently, so
+       only the new record gating needed new gates, and every leaf and swept gate changed
+       a B0 net, which then had to be routed again (889 nets in b1-attempt-2).
+     - serious
+     - ``eco/b1/cones.py`` simulates both netlists on the same random patterns and proves
+       each candidate with equiv_simple. A cone stops at a net that carries a B0 net's
+       function where the database still has that net at its driver. Where a changed
+       register's new gate has the function of its B0 gate, and that gate drives the
+       register alone with its inputs on their nets, the B0 gate stays and only the
+       inputs that differ are rewired. On the parser's B0 database the patch is then 151
+       cells, 47 rewired inputs of B0 gates and 127 swept gates, and 162 B0 nets change
+       pins, against 415 cells, 211 swept gates and 376 nets (run b1-attempt-3).
+     - Sign-off's equivalence check of the parser's B1 against the new RTL
 
 Mutant survivors
 ----------------
@@ -449,3 +465,35 @@ idle run's case of a packet waiting behind a lane stalled by egress back-pressur
        picked up on the first edge is not replaced on the second, since the lane input,
        ``enabled`` and ``held_count`` are then reset, and ``s2_valid`` is cleared on the
        same edge. The token causes only SRAM reads that no output uses.
+
+The lane's mutant check in the B1 configuration leaves two of its 30 drawn mutants alive
+(28 caught, run with the bench of the patched copy). Mutant 23 changes no lane output. Mutant
+10 does, but only in the phase of the aging tick, which the specification leaves free, so a
+test that killed it would fail designs that meet the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no legal input shows it
+   * - ``gtpu_lane``, ``tick_cycle[6]`` inverted in ``tick_cycle == '1``
+     - The tick then comes when ``tick_cycle`` is 959 rather than 1,023. The counter is
+       untouched, so the tick still comes every 1,024 lane cycles and only its phase moves
+       by 64 cycles. Aged releases leave up to 64 cycles earlier or about one tick later,
+       and the hold time read back in a context word can be one tick higher. The
+       Ammonite-GTPU interface (Sequence rules) leaves the phase of the tick count free,
+       and the lane's clock stops while it is idle, so the phase also depends on each
+       lane's idle history. The testbench checks an aged release only against the earliest cycle that
+       the timeout allows, and masks the hold time in context reads.
+   * - ``gtpu_lane_pipeline``, ``s1_token[2]`` stuck at 0 in ``s1_token == TOKEN_SWEEP``
+       of ``context_read[0]``
+     - A sweep of way 1 then also reads the way 0 context word of its set. That changes
+       only the read data held in the register file, and ``read_high`` loads as before.
+       Every token that uses the way 0 word at L2 reads it in its own L1 cycle (packet,
+       install, remove, context read, sweep of way 0), and the way 1 sweep takes
+       ``merged1``. A counter read carries the stale word from L2 to L4, but it writes no
+       context, its session is not valid, and it makes no release-queue entry, so neither
+       the context write data nor the queue data that the word reaches is written. The
+       record traces of the 12 top-bench runs, maintenance included, are the same with and
+       without the mutant.

@@ -30,19 +30,24 @@ parser-b1-synth: b1-src
 	  $(parser_b1synth_RESULTS)/1_2_yosys.v
 
 # The patch list: the registers whose next state differs between the base's netlist and the
-# new one, by a proof of each register input, and the new netlist's cones behind them
+# new one, by a proof of each register input, and the new netlist's cones behind them, down
+# to the nets that B0 already has
 B1_PATCH_DIR = $(parser_HOME)/b1-patch
+B1_BASE_ODB = $(parser_HOME)/results/asap7/gtpu_parser/eco1/6_final.odb
 B1_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
 .PHONY: parser-b1-patch
 parser-b1-patch: parser-b1-synth
 	$(MAKE) --no-print-directory $(B1_PATCH_DIR)/patch.txt
-$(B1_PATCH_DIR)/patch.txt: $(parser_RESULTS)/1_2_yosys.v $(parser_b1synth_RESULTS)/1_2_yosys.v eco/b1/cones.py
+$(B1_PATCH_DIR)/patch.txt: $(parser_RESULTS)/1_2_yosys.v $(parser_b1synth_RESULTS)/1_2_yosys.v $(B1_BASE_ODB) \
+  eco/b1/cones.py eco/b1/base_nets.tcl
 	rm -rf $(B1_PATCH_DIR)
 	mkdir -p $(B1_PATCH_DIR)
+	B1_BASE_ODB=$(B1_BASE_ODB) B1_BASE_NETS=$(B1_PATCH_DIR)/base_nets.txt \
+	  $(OPENROAD) -no_init -no_splash -exit eco/b1/base_nets.tcl > $(B1_PATCH_DIR)/base_nets.log
 	python3 eco/b1/cones.py --top gtpu_parser --old $(parser_RESULTS)/1_2_yosys.v \
 	  --new $(parser_b1synth_RESULTS)/1_2_yosys.v --work $(B1_PATCH_DIR) --liberty $(B1_LIBERTY) \
-	  --out $(B1_PATCH_DIR)/patch.txt.new
+	  --base-nets $(B1_PATCH_DIR)/base_nets.txt --out $(B1_PATCH_DIR)/patch.txt.new
 	mv $(B1_PATCH_DIR)/patch.txt.new $@
 
 # B1 of each level on a copy of its B0 database (eco/b1/b1.tcl), finished by the flow's own

@@ -2,7 +2,8 @@
 #
 # The list names the new netlist's cells in the fan-in cones of the changed and added
 # registers, the register inputs they drive, and the leaves where the cones stop (register
-# outputs and ports, which the database has under the same names). The cones are copied
+# outputs, ports and base nets of the same function, which the database has under the same
+# names). The cones are copied
 # into the block with names of their own, the changed registers' inputs move over to them,
 # and the gates that no longer drive anything are swept.
 
@@ -223,6 +224,7 @@ proc b1_patch { patch_file } {
   set ::b1_roots [dict create]
   set registers {}
   set connects {}
+  set rewires {}
   set cells {}
   set nets [dict create]
   set channel [open $patch_file]
@@ -231,6 +233,7 @@ proc b1_patch { patch_file } {
     switch [lindex $fields 0] {
       register { lappend registers [lrange $fields 1 end] }
       connect { lappend connects [lrange $fields 1 end] }
+      rewire { lappend rewires [lrange $fields 1 end] }
       cell { lappend cells [lrange $fields 1 end] }
       leaf {
         lassign $fields - net kind name pin
@@ -238,6 +241,12 @@ proc b1_patch { patch_file } {
           dict set nets $net [b1_net_of [b1_find_inst $name] $pin]
         } elseif { $kind eq "port" } {
           dict set nets $net [b1_port_net $name]
+        } elseif { $kind eq "net" } {
+          set base [$block findNet $name]
+          if { $base eq "NULL" } {
+            error "patch: no net $name in the database"
+          }
+          dict set nets $net $base
         } else {
           error "patch: unknown leaf in $patch_file: $line"
         }
@@ -290,6 +299,21 @@ proc b1_patch { patch_file } {
     }
     b1_connect $inst $pin [dict get $nets $net]
   }
+
+  # inputs of kept base gates
+  foreach entry $rewires {
+    lassign $entry name pin net
+    if { ![dict exists $nets $net] } {
+      error "patch: input $name/$pin from $net, which no cone drives"
+    }
+    set inst [b1_find_inst $name]
+    set iterm [$inst findITerm $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      error "patch: kept gate $name has no connected pin $pin"
+    }
+    lappend old_nets [$iterm getNet]
+    b1_connect $inst $pin [dict get $nets $net]
+  }
   set removed [b1_sweep $old_nets]
 
   b1_initial_places $new_insts
@@ -297,7 +321,7 @@ proc b1_patch { patch_file } {
     b1_hang_register {*}$entry
   }
   puts "patch: [llength $registers] registers added, [llength $connects] register inputs moved,\
-    [llength $cells] cells copied, [llength $removed] cells swept"
+    [llength $rewires] inputs of kept gates rewired, [llength $cells] cells copied, [llength $removed] cells swept"
   dict create new $new_insts removed $removed registers [lmap entry $new_registers { lindex $entry 0 }]
 }
 
