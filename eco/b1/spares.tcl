@@ -30,6 +30,11 @@ set ::spares_logic_share 0.25
 set ::spares_keepout_um 5.0
 # how far a cluster reaches from its grid point once legalised
 set ::spares_reach_um 4.0
+# Clusters that take another bin of their grid cell, at least this far from the first. At
+# the top, the tie nets of x2y3 and x2y4, east of the parser, could be routed only by
+# releasing held neighbours, whose corners six rounds did not mend (run b1-attempt-2).
+set ::spares_move {gtpu_top {x2y3 x2y4}}
+set ::spares_move_um 5.0
 
 proc spares_is_fill { inst } {
   expr { [[$inst getMaster] getType] eq "CORE_SPACER" }
@@ -163,7 +168,7 @@ proc spares_keepouts { block level } {
 # column and row counts are chosen so that the number of clusters it gets comes nearest the
 # target. A grid cell's cluster goes to its valid bin nearest the cell's centre, which at a
 # partition is mostly the centre itself.
-proc spares_grid { block keepouts target cluster_area } {
+proc spares_grid { block level keepouts target cluster_area } {
   set bin [ord::microns_to_dbu $::spares_bin_um]
   set core [$block getCoreArea]
   set core_x [$core xMin]
@@ -273,6 +278,50 @@ proc spares_grid { block keepouts target cluster_area } {
   puts [format "spares: grid of %d x %d cells, %.2f x %.2f um from %.2f %.2f um, %d of them over logic" \
     $across $down [ord::dbu_to_microns [expr { round($width / $across) }]] [ord::dbu_to_microns [expr { round($height / $down) }]] \
     {*}[lmap value $grid { ord::dbu_to_microns $value }] [llength $points]]
+
+  # clusters moved off their first bin
+  set pitch_x [expr { $width / $across }]
+  set pitch_y [expr { $height / $down }]
+  set away [ord::microns_to_dbu $::spares_move_um]
+  foreach label [expr { [dict exists $::spares_move $level] ? [dict get $::spares_move $level] : {} }] {
+    set index [lsearch -exact -index 0 $points $label]
+    if { $index < 0 || ![regexp {^x(\d+)y(\d+)$} $label -> i j] } {
+      error "spares: no cluster $label to move in $level"
+    }
+    lassign [lindex $points $index] - first_x first_y
+    set centre_x [expr { [lindex $grid 0] + ($i + 0.5) * $pitch_x }]
+    set centre_y [expr { [lindex $grid 1] + ($j + 0.5) * $pitch_y }]
+    set others [lreplace $points $index $index]
+    set choice {}
+    foreach point [lsort -real -index 0 [lmap point $valid {
+        lassign $point x y
+        if { $i != min($across - 1, int(($x - [lindex $grid 0]) / $pitch_x)) ||
+             $j != min($down - 1, int(($y - [lindex $grid 1]) / $pitch_y)) ||
+             hypot($x - $first_x, $y - $first_y) < $away } {
+          continue
+        }
+        list [expr { hypot($x - $centre_x, $y - $centre_y) }] $x $y
+      }]] {
+      lassign $point distance x y
+      set clear 1
+      foreach other $others {
+        if { hypot($x - [lindex $other 1], $y - [lindex $other 2]) < min($pitch_x, $pitch_y) / 2 } {
+          set clear 0
+        }
+      }
+      if { $clear } {
+        set choice [list $label $x $y]
+        break
+      }
+    }
+    if { $choice eq "" } {
+      error "spares: cluster $label of $level has no other bin in its grid cell"
+    }
+    puts [format "spares: cluster %s moved from %.2f %.2f to %.2f %.2f um" $label \
+      [ord::dbu_to_microns [expr { round($first_x) }]] [ord::dbu_to_microns [expr { round($first_y) }]] \
+      [ord::dbu_to_microns [expr { round([lindex $choice 1]) }]] [ord::dbu_to_microns [expr { round([lindex $choice 2]) }]]]
+    set points [lreplace $points $index $index $choice]
+  }
   return [lsort -dictionary -index 0 $points]
 }
 
@@ -394,7 +443,7 @@ proc spares_insert { level list_file } {
     incr cluster_area [expr { [$master getWidth] * [$master getHeight] }]
   }
   set keepouts [spares_keepouts $block $level]
-  set points [spares_grid $block $keepouts $target $cluster_area]
+  set points [spares_grid $block $level $keepouts $target $cluster_area]
 
   # every existing cell locked while the spares are legalised
   set locked {}
