@@ -475,9 +475,11 @@ proc route_held { } {
   held_run_sessions $folder $areas
   puts "route_held: scratch sessions done after [expr { [clock seconds] - $start }] s"
 
-  # Violations stop the procedure before any wire is copied, so that the caller can move
-  # the cells concerned and route again.
+  # Nets that a violation names keep no wire and go again; the others' wires are copied.
+  # With all of a window's nets sent round again, the parser's patch (one window of 116
+  # nets) kept about 30 violations after each of four rounds.
   set violations 0
+  set named [dict create]
   for { set i 0 } { $i < $count } { incr i } {
     set window $folder/window_$i
     set channel [open $window/violations.txt]
@@ -486,24 +488,43 @@ proc route_held { } {
     if { $found > 0 } {
       puts "route_held: $found violations in window_$i, in $window/drc.rpt"
       incr violations $found
+      set channel [open $window/drc.rpt]
+      while { [gets $channel line] >= 0 } {
+        if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+          foreach source [split [string trim $sources]] {
+            if { [regexp {^net:(.+)$} $source -> name] } {
+              dict set named $name 1
+            }
+          }
+        }
+      }
+      close $channel
     }
-  }
-  if { $violations > 0 } {
-    error "route_held: $violations routing violations left"
   }
 
   # routed wires into the loaded block
+  set copied 0
   for { set i 0 } { $i < $count } { incr i } {
     set scratch_db [odb::dbDatabase_create]
     odb::read_db $scratch_db $folder/window_$i/routed.odb
     set scratch [[$scratch_db getChip] getBlock]
     foreach net [lindex $windows $i 4] {
+      if { [dict exists $named [$net getName]] } {
+        continue
+      }
       set source [$scratch findNet [$net getName]]
       if { $source ne "NULL" && [$source getWire] ne "NULL" } {
         held_splice $source $net
+        incr copied
       }
     }
     odb::dbDatabase_destroy $scratch_db
+  }
+  if { $violations > 0 } {
+    log_cmd write_def $folder/after.def
+    held_compare $folder "route_held: held wiring changed ($folder/before.def against after.def)"
+    held_write_lines $folder/named_nets.txt [dict keys $named]
+    error "route_held: $violations routing violations left; wires of $copied nets that no violation names copied"
   }
   puts "route_held: wires copied after [expr { [clock seconds] - $start }] s"
 

@@ -76,7 +76,7 @@ proc route_with_release { } {
   set rounds_folder $::env(OBJECTS_DIR)/route_rounds
   file delete -force $rounds_folder
   file mkdir $rounds_folder
-  set rounds [expr { [info exists ::env(B1_ROUTE_ROUNDS)] ? $::env(B1_ROUTE_ROUNDS) : 6 }]
+  set rounds [expr { [info exists ::env(B1_ROUTE_ROUNDS)] ? $::env(B1_ROUTE_ROUNDS) : 8 }]
 
   set routed [dict create]
   set released {}
@@ -143,7 +143,11 @@ proc route_with_release { } {
       dict set routed $name 1
     }
 
-    # the failed windows' nets and their neighbours lose their wires and go again
+    # the routed nets that a violation names and their held neighbours go again
+    set named [dict create]
+    foreach name [split [string trim [exec cat $rounds_folder/round_$round/named_nets.txt]] \n] {
+      dict set named $name 1
+    }
     set again {}
     foreach window [glob -nocomplain $rounds_folder/round_$round/window_*] {
       set count [string trim [exec cat $window/violations.txt]]
@@ -151,7 +155,9 @@ proc route_with_release { } {
         continue
       }
       foreach name [split [string trim [exec cat $window/nets.txt]] \n] {
-        lappend again [$block findNet $name]
+        if { [dict exists $named $name] } {
+          lappend again [$block findNet $name]
+        }
       }
       set neighbours [release_neighbours $block $window/drc.rpt $routed]
       # The first round stops early, so a window whose violations name no releasable net
