@@ -71,6 +71,7 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--routed", help="file of the nets that may change, one a line")
     parser.add_argument("--only", help="file of the nets whose statements must match, one a line")
+    parser.add_argument("--unrouted", help="file of the nets to route that may still have no wiring")
     parser.add_argument("--show", type=int, default=20, help="differences listed")
     arguments = parser.parse_args()
 
@@ -95,7 +96,8 @@ def main():
 
     nets = before["NETS"].keys() & after["NETS"].keys()
     held = [name for name in nets if name not in routed and is_wired(before["NETS"][name])]
-    unrouted = sorted(name for name in routed & nets if not is_wired(after["NETS"][name]))
+    allowed = read_names(arguments.unrouted) if arguments.unrouted else set()
+    unrouted = sorted(name for name in (routed & nets) - allowed if not is_wired(after["NETS"][name]))
     missing = sorted(routed - nets)
     for name in unrouted:
         faults.append(f"NETS {name}: to be routed, and has no wiring")

@@ -332,10 +332,11 @@ proc held_windows { route margin } {
 
 # Every net's wiring in FOLDER/after.def as in FOLDER/before.def, but for the nets that
 # FOLDER/routed_nets.txt lists; fails with the message given.
-proc held_compare { folder message } {
+proc held_compare { folder message { unrouted "" } } {
   set python [expr { [info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3" }]
+  set extra [expr { $unrouted eq "" ? {} : [list --unrouted $unrouted] }]
   if { [catch { exec $python $::held_folder/held_def.py $folder/before.def $folder/after.def \
-                  --routed $folder/routed_nets.txt } result] } {
+                  --routed $folder/routed_nets.txt {*}$extra } result] } {
     puts $result
     error $message
   }
@@ -522,8 +523,9 @@ proc route_held { } {
   }
   if { $violations > 0 } {
     log_cmd write_def $folder/after.def
-    held_compare $folder "route_held: held wiring changed ($folder/before.def against after.def)"
     held_write_lines $folder/named_nets.txt [dict keys $named]
+    held_compare $folder "route_held: held wiring changed ($folder/before.def against after.def)" \
+      $folder/named_nets.txt
     error "route_held: $violations routing violations left; wires of $copied nets that no violation names copied"
   }
   puts "route_held: wires copied after [expr { [clock seconds] - $start }] s"
