@@ -216,15 +216,58 @@ their views are typical only.
    * - SDC
      - Constraints for ``func`` and ``shift``
 
-``make handoff`` collects these views of every level, the partitions included, under
-``build/handoff/A0`` and ``build/handoff/B0``, with the SPEF of each corner taken from the
-sign-off extraction of that level and database. It fails where a level's views or its
-sign-off extraction are missing.
+``make handoff-A0`` and ``make handoff-B0`` collect these views of every level, the
+partitions included, under ``build/handoff/A0`` and ``build/handoff/B0``, with the SPEF of
+each corner taken from the sign-off extraction of that level and database. ``make
+handoff`` does the same for release 1.1's B1 under ``build/handoff/B1``, and adds each
+level's list of spare cells. Each target fails where a level's views or its sign-off
+extraction are missing.
+
+Spare cells
+-----------
+
+B1 adds spare cells to every level for a later metal-only change, about 1% of each
+level's standard cells, in clusters on a regular grid over the area where that level's
+logic sits. At the top they stay off the clock trunk, its spine and the crossing of the
+mid channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cell
+     - In each cluster
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     - 1 each
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1, in the middle of the cluster
+
+Every input of a cluster, the flop's clock pin included, is tied low by the cluster's tie
+cell, and every output is open. The spares are dont_touch and on no scan chain, so a
+change must first take the inputs it uses off the tie net. The parser has 200 spares in 20
+clusters, each lane 220 in 22 and the top 220 in 22 (run b1-attempt-3). Each level's B1
+step lists every spare (instance, cell, location in um, level) in
+``build/gtpu_LEVEL/reports/asap7/gtpu_LEVEL/b1/spares.txt``, and ``make handoff`` copies
+the list beside that level's views as ``gtpu_LEVEL_spares.txt``.
 
 What was run
 ------------
 
 Every level of both databases was rebuilt from a clean checkout of 75a7c22 by one ``make
 signoff`` (run signoff-2) and signed off there in release runs. The own checks passed on
-both databases, and ``make handoff`` built the views above. Timing of the chip around the
-block, the chip's power grid above M7 and any silicon were not run.
+both databases, and the hand-off views of A0 and B0 were built. Timing of the chip around
+the block, the chip's power grid above M7 and any silicon were not run.
+
+Release 1.1's B1 is not signed off at every level yet. In run b1-attempt-3 the lane's B1,
+built with the routing steps of a061153, gave SIGNOFF PASS in a release run, and the top's
+B1 was routed. The parser's B1, the
+sign-off of the parser and the top, the own checks on B1 and ``make handoff`` for B1 have
+not run to an end.

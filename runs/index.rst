@@ -252,3 +252,13 @@ area is placed standard-cell area in um2.
      - not read
      - lane pass (36 of 176 windows); top 6 corner spacings (own check)
      - lane 3,222.44
+   * - `b1-attempt-3 <b1-attempt-3.rst>`_
+     - all levels
+     - lane SIGNOFF PASS (release run); top routed (23 nets, 1 held neighbour released);
+       parser routing in progress when recorded
+     - lane +63.4
+     - 0
+     - lane +8.8
+     - not read
+     - lane pass (36 of 176 windows)
+     - lane 3,222.4

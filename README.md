@@ -89,8 +89,8 @@ round meets setup (+3.1 ps), hold (+8.6 ps) and slew with 19 changed cells again
 ## Release 1.1 (open)
 
 Release 1.1 takes IPv4 headers with options off the fast path (reason `IP_OPTIONS`, 12)
-and adds spare cells to every level, by ECO on B0; its database is B1. No level of B1 is
-signed off, and release 1.1 is not declared.
+and adds spare cells to every level, by ECO on B0; its database is B1. Of B1 only the
+lane is signed off, and release 1.1 is not declared.
 
 Landed: the specification and interface change, the RTL and bench patches in `eco/b1/`
 (`make b1-src` applies them to a copy, and `rtl/`, `tb/` and every A0 and B0 script stay as
@@ -99,20 +99,27 @@ Landed: the specification and interface change, the RTL and bench patches in `ec
 figures), B1's sign-off configurations, the capture configuration of the flat timing
 check, and B1's steps: the parser patch, the spares (about 1% of each level, with their
 list in `build/gtpu_LEVEL/reports/asap7/gtpu_LEVEL/b1/spares.txt`), and routing with
-every other wire held (runs b1-attempt-1 and b1-attempt-2, review rows V1 to V8).
+every other wire held (runs b1-attempt-1 to b1-attempt-3, review rows V1 to V9).
 
-Open (run b1-attempt-2):
-- Routing with held wires does not yet pass sign-off. The router checks its wires against
-  held special wires for shorts and spacing but not for the kit's corner spacing, so the
-  steps check that themselves and route again with keep-outs. The top stopped after six
-  rounds with 6 corner spacings left, all on two released neighbours; the parser's patch
-  left 830 pairs within the check's margin after its second round and was stopped.
+Open (run b1-attempt-3):
 - The lane's B1 (29 nets routed, 7 held neighbours released, 242 cells added, no B0 cell
-  resized or moved) gave SIGNOFF PASS in a recording run (setup +63.4 ps at SS, hold
-  +8.8 ps at FF, 69.04 mW), whose rows are in runs/signoff.csv. Its release run has not
-  been made, and routing it released held neighbours, where the issue asks for none.
-- No sign-off of the parser's or the top's B1 has run, and neither the own checks on B1 nor
-  `make signoff` for B1 (which rebuilds A0 and B0 as B1's start) has run.
+  resized or moved) gives SIGNOFF PASS in a release run at 1.0 GHz: setup +63.4 ps at SS,
+  hold +8.8 ps at FF, 69.05 mW. That layout came from the routing steps of a061153. The
+  steps as committed now keep the clean nets of a round with violations, and route the
+  lane differently (8 held neighbours released by its third round), so the lane must be
+  built and signed off again. Its routing released held neighbours, where B1 is meant to
+  change no wire but its own.
+- The top's B1 is routed: 22 tie nets and one released neighbour in three rounds, 242
+  cells added, none removed, resized or moved. It was built with the parser's base
+  abstract, and its GDS, timing report and sign-off with the parser's B1 views have not
+  run.
+- The parser's patch is now 151 cells, 47 rewired inputs of B0 gates and 127 swept gates
+  (review row V9). Its routing was still going when the run was recorded. The router does
+  not check the kit's corner spacing against held special wires, so the steps check it
+  themselves and route again with keep-outs, which took 167 corner spacings into a third
+  round.
+- Not run on B1: the sign-off of the parser and the top, the own checks, `make signoff`
+  and `make handoff`.
 - The capture mode misses hold on A0 and B0 by 34.3 ps at SS (scan_en to 27 register-file
   flops on reg_clk and reg_rst_n to its synchronizer), and B1 makes no timing repair at
   the top (signoff/pending).
