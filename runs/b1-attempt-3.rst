@@ -180,7 +180,11 @@ rounds, with the two runs before for comparison:
        released in all
    * - 4
      - 115 nets, 10 router violations, 41 neighbours released in all; stopped in round 5
-     - 38 nets, still routing when this record was written
+     - 38 nets in two windows (2,821 um2), 13 router violations, 10 nets go again, 48
+       neighbours released in all
+   * - 5
+     -
+     - 10 nets in two windows (1,356 um2), stopped when the session had to land
 
 Its spares are 200 in 20 clusters (0.93% of 21,412 standard cells), at most 19.36 um from
 their grid points. At the

@@ -255,7 +255,7 @@ area is placed standard-cell area in um2.
    * - `b1-attempt-3 <b1-attempt-3.rst>`_
      - all levels
      - lane SIGNOFF PASS (release run); top routed (23 nets, 1 held neighbour released);
-       parser routing in progress when recorded
+       parser stopped in its fifth routing round (10 nets left)
      - lane +63.4
      - 0
      - lane +8.8

@@ -114,10 +114,10 @@ Open (run b1-attempt-3):
   abstract, and its GDS, timing report and sign-off with the parser's B1 views have not
   run.
 - The parser's patch is now 151 cells, 47 rewired inputs of B0 gates and 127 swept gates
-  (review row V9). Its routing was still going when the run was recorded. The router does
+  (review row V9). Its routing was stopped in its fifth round, with 10 nets left to
+  route and 48 held neighbours released. The router does
   not check the kit's corner spacing against held special wires, so the steps check it
-  themselves and route again with keep-outs, which took 167 corner spacings into a third
-  round.
+  themselves and route again with keep-outs (167 after its second round).
 - Not run on B1: the sign-off of the parser and the top, the own checks, `make signoff`
   and `make handoff`.
 - The capture mode misses hold on A0 and B0 by 34.3 ps at SS (scan_en to 27 register-file
