@@ -590,7 +590,6 @@ def main():
     lines = []
     patch_cells = set()
     leaves = set()
-    made = set()
     rewires = []
     for name, pin, net in inputs:
         cell, pins = new.instances[name]

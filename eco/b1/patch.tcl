@@ -1,11 +1,11 @@
 # Functional patch of a routed database from a patch list (eco/b1/cones.py)
 #
 # The list names the new netlist's cells in the fan-in cones of the changed and added
-# registers, the register inputs they drive, and the leaves where the cones stop (register
-# outputs, ports and base nets of the same function, which the database has under the same
-# names). The cones are copied
-# into the block with names of their own, the changed registers' inputs move over to them,
-# and the gates that no longer drive anything are swept.
+# registers, the register inputs they drive, the inputs of kept base gates that they drive
+# instead, and the leaves where the cones stop (register outputs, ports and base nets of the
+# same function, which the database has under the same names). The cones are copied into
+# the block with names of their own, the changed registers' inputs and the kept gates'
+# inputs move over to them, and the gates that no longer drive anything are swept.
 
 proc b1_db_name { name } {
   string map {[ \\[ ] \\]} $name
