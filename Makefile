@@ -123,7 +123,6 @@ endef
 
 include $(filter-out %/config.mk,$(sort $(wildcard flow/*/*.mk)))
 include eco/eco.mk
-include eco/b1/b1.mk
 -include checks/checks.mk
 
 # lane through global placement, with its floorplan check; fails on unconstrained endpoints,
@@ -141,10 +140,10 @@ CI_TARGETS += ci-lane-place
 .PHONY: ci
 ci: $(CI_TARGETS)
 
-# Both databases of every level from a clean checkout: A0 (the routed bases, the top's closure
-# round) and B0 (the ECO rounds at 1.0 GHz), each level's sign-off command on each (a release
-# run where runs/signoff.csv has the level's figures, else a run that records them and then
-# a release run), the project's own checks on each, and the hand-off. It takes hours and
+# The B0 database of every level from a clean checkout (A0, the routed bases and the top's
+# closure round, and on it the ECO rounds at 1.0 GHz), each level's sign-off command on B0 (a
+# release run where runs/signoff.csv has the level's figures, else a run that records them and
+# then a release run), the project's own checks on B0, and the hand-off. It takes hours and
 # runs outside CI; flow/common/signoff_all.sh says which steps run side by side.
 .PHONY: signoff
 signoff:
@@ -152,10 +151,9 @@ signoff:
 
 # Hand-off under build/handoff/DATABASE: every level's GDS, abstract LEF, Liberty at slow,
 # typical and fast, Verilog netlist and SDC of each mode, with the SPEF of each corner from that
-# level's sign-off extraction, and for B1 the level's list of spare cells. `make handoff` gives
-# release 1.1's B1 database; handoff-A0 (the base at 0.96 GHz) and handoff-B0 (the timing ECO at
-# 1.0 GHz) need the sign-offs of release 1.0. A level whose views or sign-off extraction are
-# missing fails the target.
+# level's sign-off extraction. `make handoff` gives the B0 database (the timing ECO at 1.0 GHz);
+# handoff-A0 gives the base at 0.96 GHz, and needs the A0 sign-offs. A level whose views or
+# sign-off extraction are missing fails the target.
 HANDOFF_LEVELS := lane parser top
 # the flow variant of each level in each database: the top's A0 is its closure round
 A0_VARIANT_lane := base
@@ -164,9 +162,6 @@ A0_VARIANT_top := close1
 B0_VARIANT_lane := eco1
 B0_VARIANT_parser := eco1
 B0_VARIANT_top := eco2
-B1_VARIANT_lane := b1
-B1_VARIANT_parser := b1
-B1_VARIANT_top := b1
 # views target and folder of level $(1) at variant $(2)
 views_target = $(if $(filter base,$(2)),$(1)-views,$(1)-$(2)-views)
 views_folder = build/gtpu_$(1)/$(if $(filter base,$(2)),views,views-$(2))
@@ -180,25 +175,21 @@ for corner in SS TT FF; do \
   spef=$(call signoff_folder,$(2),$(1))/parasitics/$$corner.spef; \
   if [ ! -f $$spef ]; then echo "handoff: $$spef missing (sign-off of gtpu_$(2))"; exit 1; fi; \
   cp $$spef $$out/gtpu_$(2)_$$corner.spef; \
-done; \
-$(if $(filter B1,$(1)),cp build/gtpu_$(2)/reports/asap7/gtpu_$(2)/b1/spares.txt $$out/gtpu_$(2)_spares.txt;)
+done;
 endef
-.PHONY: handoff handoff-A0 handoff-B0 handoff-B1
-handoff: handoff-B1
+.PHONY: handoff handoff-A0 handoff-B0
+handoff: handoff-B0
 handoff-A0: $(foreach l,$(HANDOFF_LEVELS),$(call views_target,$(l),$(A0_VARIANT_$(l))))
 	rm -rf build/handoff/A0
 	$(foreach l,$(HANDOFF_LEVELS),$(call handoff_level,A0,$(l)))
+# handoff-B0-copy takes views that are already built (make signoff builds them beside the
+# sign-offs)
+.PHONY: handoff-B0-copy
 handoff-B0: $(foreach l,$(HANDOFF_LEVELS),$(call views_target,$(l),$(B0_VARIANT_$(l))))
+	$(MAKE) --no-print-directory handoff-B0-copy
+handoff-B0-copy:
 	rm -rf build/handoff/B0
 	$(foreach l,$(HANDOFF_LEVELS),$(call handoff_level,B0,$(l)))
-# handoff-B1-copy takes views that are already built (make signoff builds them beside the
-# sign-offs)
-.PHONY: handoff-B1-copy
-handoff-B1: $(foreach l,$(HANDOFF_LEVELS),$(call views_target,$(l),$(B1_VARIANT_$(l))))
-	$(MAKE) --no-print-directory handoff-B1-copy
-handoff-B1-copy:
-	rm -rf build/handoff/B1
-	$(foreach l,$(HANDOFF_LEVELS),$(call handoff_level,B1,$(l)))
 
 .PHONY: help
 help:
@@ -208,5 +199,5 @@ help:
 	@echo "                   LEVEL-views (LEVEL-gds LEVEL-lef LEVEL-liberty LEVEL-netlist LEVEL-spef LEVEL-sdc)"
 	@echo "                   LEVEL-clean"
 	@echo "ci: $(CI_TARGETS)"
-	@echo "signoff: both databases of every level, the sign-off command and the own checks on each"
-	@echo "handoff: views of every level for the base (A0) and the ECO (B0) in build/handoff"
+	@echo "signoff: B0 of every level from a clean checkout, the sign-off command and the own checks on it"
+	@echo "handoff: views of every level for the ECO (B0) in build/handoff (handoff-A0 for the base)"

@@ -74,3 +74,17 @@ $(eval $(call eco_round,top,2,eco1))
 # base, with the base flow's constraints, as the flow variant close1 (make top-close1).
 # It mends the last violations of the base, which then stands as the A0 database.
 $(eval $(call eco_variant,top,close1,base,$(ROOT)/eco/top/close1.tcl,$(ROOT)/flow/top/gtpu_top_flow.sdc,$(ROOT)/constraints))
+
+# The top's ECO rounds read the partitions' B0 views.
+top-eco1 top-eco2 top-eco1-views top-eco2-views top-eco1-report top-eco2-report top-eco1-picture \
+  top-eco2-picture: top_ORFS_ARGS += PARSER_VIEWS=$(parser_HOME)/views-eco1 LANE_VIEWS=$(lane_HOME)/views-eco1
+
+# a small picture of a routed ECO variant, in its reports folder, with the supply nets left out
+define variant_picture
+.PHONY: $(1)-$(2)-picture
+$(1)-$(2)-picture:
+	$$($(1)_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(ROOT)/flow/common/picture_final.tcl RUN_LOG_NAME_STEM=6_9_picture \
+	  OR_ARGS=-gui QT_QPA_PLATFORM=offscreen
+endef
+$(foreach level,lane parser,$(eval $(call variant_picture,$(level),eco1)))
+$(foreach variant,close1 eco1 eco2,$(eval $(call variant_picture,top,$(variant))))

@@ -7,6 +7,7 @@ package gtpu_pkg;
   localparam int MAX_HANDLES = REORDER_SLOTS - 1;
   localparam int LANE_FIFO_DEPTH = 8;
   localparam int TICK_CYCLES = 1024;
+  localparam int HOLD_TIME_BITS = 13;
 
   // parser to top descriptor
   typedef struct packed {
@@ -111,11 +112,11 @@ package gtpu_pkg;
     REASON_FRAMING       = 4'd11
   } reason_t;
 
-  // session context word, one per session
+  // session context word, one per session. The hold time and the tick count are one bit
+  // wider than TIMEOUT, so that a due session stays due for at least 4,097 ticks.
   typedef struct packed {
-    logic                     spare;
     logic [15:0]              count;
-    logic [11:0]              hold_time;
+    logic [HOLD_TIME_BITS-1:0] hold_time;
     logic [5:0]               qfi;
     logic [3:0]               qos;
     logic                     started;

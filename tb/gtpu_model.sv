@@ -1173,7 +1173,6 @@ package gtpu_model_pkg;
       expected.held = st.held;
       expected.expected = st.expected;
       mask = '1;
-      mask.spare = 1'b0;
       mask.hold_time = '0;
       if (!st.started)
         mask.expected = '0;

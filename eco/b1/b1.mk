@@ -1,4 +1,6 @@
 # Release 1.1 (B1): the IPv4 options change and the spare cells, by ECO on the B0 database
+# The Makefile no longer includes this fragment: these steps rest on the RTL and databases of
+# release 1.0 and run at commit b9ddf2e (README, Release 1.1).
 
 B1_SRC := build/b1/src
 

@@ -1,12 +1,11 @@
 #!/usr/bin/env bash
-# make signoff: release 1.1's B1 database of every level from a clean checkout, the sign-off
-# command on each level, the project's own checks on the B1 hierarchy, and the hand-off.
+# make signoff: the B0 database of every level from a clean checkout, the sign-off command on
+# each level, the project's own checks on the B0 hierarchy, and the hand-off.
 #
-# B1 rests on B0, which rests on A0, so both are rebuilt first:
+# B0 rests on A0, which is rebuilt first:
 #   A0 (0.96 GHz): the partitions' routed bases and the top's closure round (close1)
 #   B0 (1.0 GHz):  the ECO rounds, lane and parser round 1, the top's rounds 1 and 2
-#   B1 (1.0 GHz):  the parser's IPv4 options patch and every level's spare cells
-# A0 and B0 were signed off with release 1.0 (run signoff-2) and are not judged again here.
+# A0 is the start that B0's [frozen] tables compare with; it is built here and not judged.
 #
 # The sign-off command compares a release's figures with runs/signoff.csv, and records them
 # only in a run that is not a release. So each configuration whose name has rows in
@@ -16,15 +15,15 @@
 #
 # Steps that do not need each other's results run side by side:
 #   1  lane and parser to their A0 views, which the top's base reads
-#   2  the top to its routed base, its closure round and its ECO rounds, then its B1 once the
-#      partitions' B1 views are there, its timing report, its sign-off and, beside that, the
-#      own checks and the hand-off; beside the top, each partition's ECO round, its B1, its
-#      timing report, its B1 views and its sign-off
+#   2  the top to its routed base and its closure round, then its ECO rounds once the
+#      partitions' B0 views are there, its sign-off and, beside that, the own checks and the
+#      hand-off; beside the top, each partition's ECO round, its B0 views and its sign-off
 #   3  the release runs of the configurations that were recorded in this run
 # A step whose input failed is not started; every other step runs. Each step's output is in
 # build/signoff-all/STEP.log and its verdict in build/signoff-all/steps.txt. The script fails
 # at the end if any step failed. SIGNOFF_JOBS_LEVEL (3) and SIGNOFF_JOBS_TOP (6) are the
 # cores that each sign-off run of a partition and of the top uses.
+
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -77,7 +76,6 @@ wait_for() {
 }
 
 # phase 1
-step b1-src $make --no-print-directory b1-src || exit 1
 step lane-views $make --no-print-directory lane-views &
 step parser-views $make --no-print-directory parser-views &
 wait
@@ -88,25 +86,24 @@ parser_views=$root/build/gtpu_parser/views
 (
   if step top-finish $make --no-print-directory top-finish \
       top_ORFS_ARGS="LANE_VIEWS=$lane_views PARSER_VIEWS=$parser_views" &&
-    step top-close1 $make --no-print-directory top-close1 &&
-    step top-eco1 $make --no-print-directory top-eco1 &&
-    step top-eco2 $make --no-print-directory top-eco2; then
-    wait_for "$log/done-lane-b1-views" "$log/done-parser-b1-views"
-    if grep -q " pass lane-b1-views\$" "$log/steps.txt" && grep -q " pass parser-b1-views\$" "$log/steps.txt" &&
-      step top-b1 $make --no-print-directory top-b1 &&
-      step top-b1-report $make --no-print-directory top-b1-report; then
+    step top-close1 $make --no-print-directory top-close1; then
+    wait_for "$log/done-lane-eco1-views" "$log/done-parser-eco1-views"
+    if grep -q " pass lane-eco1-views\$" "$log/steps.txt" && grep -q " pass parser-eco1-views\$" "$log/steps.txt" &&
+      step top-eco1 $make --no-print-directory top-eco1 &&
+      step top-eco2 $make --no-print-directory top-eco2 &&
+      step top-eco2-report $make --no-print-directory top-eco2-report; then
       (
-        wait_for "$log/done-signoff-lane-b1" "$log/done-signoff-parser-b1"
-        signoff_step signoff-top-b1 signoff/gtpu_top_b1.toml build/signoff-top-b1 "$jobs_top"
-        touch "$log/done-signoff-top-b1"
+        wait_for "$log/done-signoff-lane-eco1" "$log/done-signoff-parser-eco1"
+        signoff_step signoff-top-eco2 signoff/gtpu_top_eco.toml build/signoff-top-eco2 "$jobs_top"
+        touch "$log/done-signoff-top-eco2"
       ) &
-      step checks-b1 $make --no-print-directory checks-b1 &
+      step checks-eco $make --no-print-directory checks-eco &
       # The hand-off's views are built beside the sign-off, and the copy waits for its
       # extraction.
       (
-        step handoff-views $make --no-print-directory top-b1-views &&
-          wait_for "$log/done-signoff-top-b1" &&
-          step handoff $make --no-print-directory handoff-B1-copy
+        step handoff-views $make --no-print-directory top-eco2-views &&
+          wait_for "$log/done-signoff-top-eco2" &&
+          step handoff $make --no-print-directory handoff-B0-copy
       ) &
       wait
     fi
@@ -115,15 +112,14 @@ parser_views=$root/build/gtpu_parser/views
 for level in lane parser; do
   (
     if step "$level-eco1" $make --no-print-directory "$level-eco1" &&
-      step "$level-b1" $make --no-print-directory "$level-b1" &&
-      step "$level-b1-report" $make --no-print-directory "$level-b1-report"; then
-      # the top's B1 takes the partition from these views, whose GDS is the one that the
-      # partition's sign-off judges
-      step "$level-b1-views" $make --no-print-directory "$level-b1-views"
-      touch "$log/done-$level-b1-views"
-      signoff_step "signoff-$level-b1" "signoff/gtpu_${level}_b1.toml" "build/signoff-$level-b1" "$jobs_level"
+      step "$level-eco1-report" $make --no-print-directory "$level-eco1-report"; then
+      # the top's ECO rounds take the partition from these views, whose GDS is the one that
+      # the partition's sign-off judges
+      step "$level-eco1-views" $make --no-print-directory "$level-eco1-views"
+      touch "$log/done-$level-eco1-views"
+      signoff_step "signoff-$level-eco1" "signoff/gtpu_${level}_eco.toml" "build/signoff-$level-eco1" "$jobs_level"
     fi
-    touch "$log/done-$level-b1-views" "$log/done-signoff-$level-b1"
+    touch "$log/done-$level-eco1-views" "$log/done-signoff-$level-eco1"
   ) &
 done
 wait
@@ -143,4 +139,4 @@ if grep -q " FAIL " "$log/steps.txt"; then
   echo "signoff: failed:$(grep " FAIL " "$log/steps.txt" | awk '{printf " %s", $4}')"
   exit 1
 fi
-echo "signoff: every level of B1 and every check passed"
+echo "signoff: every level of B0 and every check passed"

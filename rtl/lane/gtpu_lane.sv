@@ -34,7 +34,7 @@ module gtpu_lane
   logic                           clearing;
   logic [7:0]                     clear_set;
   logic [TICK_BITS-1:0]           tick_cycle;
-  logic [11:0]                    tick;
+  logic [HOLD_TIME_BITS-1:0]      tick;
 
   logic                           candidate_valid;
   logic [1:0]                     candidate_op;

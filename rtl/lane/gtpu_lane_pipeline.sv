@@ -15,7 +15,7 @@ module gtpu_lane_pipeline
   input  logic                           enabled,
   input  logic                           aging_enable,
   input  logic [11:0]                    timeout,
-  input  logic [11:0]                    tick,
+  input  logic [HOLD_TIME_BITS-1:0]      tick,
 
   input  logic                           candidate_valid,
   input  logic [1:0]                     candidate_op,
@@ -82,6 +82,9 @@ module gtpu_lane_pipeline
   logic                 pipeline_empty;
   logic                 admit;
   logic                 sweep;
+  logic                 sweep_wanted;
+  logic                 sweep_turn;
+  logic [1:0]           takes_since_sweep;
   logic [8:0]           sweep_session;
   logic [11:0]          held_count;
 
@@ -219,10 +222,25 @@ module gtpu_lane_pipeline
   assign pipeline_empty = !s1_valid && !s2_valid && !s3_valid && !s4_valid;
   assign candidate_drains = candidate_token == TOKEN_INSTALL || candidate_token == TOKEN_REMOVE;
   assign admit = enabled && queue_room && !drain_ahead;
-  assign take = candidate_valid && admit && (!candidate_drains || pipeline_empty);
+  assign take = candidate_valid && admit && (!candidate_drains || pipeline_empty) && !sweep;
 
-  // Sweep tokens use only slots that no request wants, so a waiting install still drains.
-  assign sweep = !candidate_valid && admit && aging_enable && held_count != '0;
+  // While a packet is held, a sweep token takes every admitted slot that no request wants,
+  // and the slot after every three taken requests. So the sweep gets at least one of every
+  // four admitted tokens when the egress limits the lane and a request always waits. Only
+  // taken requests count towards the turn, so an install that waits for the pipeline to
+  // drain still drains.
+  assign sweep_wanted = aging_enable && held_count != '0;
+  assign sweep_turn = takes_since_sweep == 2'd3;
+  assign sweep = admit && sweep_wanted && (!candidate_valid || sweep_turn);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      takes_since_sweep <= '0;
+    else if (sweep)
+      takes_since_sweep <= '0;
+    else if (take && !sweep_turn)
+      takes_since_sweep <= takes_since_sweep + 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -21,7 +21,7 @@ module gtpu_lane_update
   input  logic [15:0]              seq_next,
   input  context_t                 stage_context,
   input  context_t                 loop_context,
-  input  logic [11:0]              tick,
+  input  logic [HOLD_TIME_BITS-1:0] tick,
   input  logic [11:0]              timeout,
   output context_t                 next_context,
   output logic                     own_valid,
@@ -66,7 +66,7 @@ module gtpu_lane_update
   logic [15-SB:0]    expected_high_next;
   logic [15:0]       run_expected;
   logic [15:0]       sweep_expected;
-  logic [11:0]       held_age;
+  logic [HOLD_TIME_BITS-1:0] held_age;
   logic              aged;
   logic [15:0]       count_next;
 
@@ -141,9 +141,10 @@ module gtpu_lane_update
   assign run_expected = {run_carry ? expected_high_next : expected_high, encode(gap)};
   assign sweep_expected = {last_carry ? expected_high_next : expected_high, encode(after_last)};
 
-  // aging and packet count
+  // aging and packet count. The age counts modulo 2^HOLD_TIME_BITS, twice the range of the
+  // timeout, so a session that is due stays due for 2^HOLD_TIME_BITS - timeout ticks.
   assign held_age = tick - current.hold_time;
-  assign aged = held_age >= timeout;
+  assign aged = held_age >= HOLD_TIME_BITS'(timeout);
   assign count_next = current.count + 1'b1;
 
   always_comb begin

@@ -81,6 +81,7 @@ module gtpu_registers
   logic        teid_write;
   logic        argument_write;
   logic        completing;
+  logic        command_reject;
   logic        write_error;
   logic        address_held_next;
   logic        data_held_next;
@@ -140,8 +141,12 @@ module gtpu_registers
   assign write_mapped = write_now && !write_unaligned;
   assign control_write = write_mapped && write_word == ADDRESS_CONTROL;
   assign timeout_write = write_mapped && write_word == ADDRESS_TIMEOUT;
+  // A CMD write of operation 0 is malformed: it goes to no lane and completes at once with
+  // REJECTED.
   assign command_start = write_mapped && write_word == ADDRESS_CMD
                       && !waiting && write_data[1:0] != 2'd0;
+  assign command_reject = write_mapped && write_word == ADDRESS_CMD
+                       && !waiting && write_data[1:0] == 2'd0;
   assign command = write_data[2:0];
 
   always_comb begin
@@ -150,7 +155,7 @@ module gtpu_registers
       ADDRESS_TIMEOUT,
       ADDRESS_CMD_TEID,
       ADDRESS_CMD_ARG: write_error = write_unaligned;
-      ADDRESS_CMD: write_error = write_unaligned || waiting || write_data[1:0] == 2'd0;
+      ADDRESS_CMD: write_error = write_unaligned || waiting;
       default: write_error = 1'b1;
     endcase
   end
@@ -204,15 +209,17 @@ module gtpu_registers
   always_ff @(posedge reg_clk) begin
     if (reg_rst || command_start) begin
       command_status <= '0;
+    end else if (command_reject) begin
+      command_status <= {1'b1, 11'd0, STATUS_REJECTED};
     end else if (completing) begin
       command_status <= response_pending ? {1'b1, response_status} : {1'b1, 11'd0, STATUS_ABORTED};
     end
   end
 
   always_ff @(posedge reg_clk) begin
-    if (reg_rst || completing) begin
-      result_low <= reg_rst || !response_pending ? 32'd0 : response_low;
-      result_high <= reg_rst || !response_pending ? 32'd0 : response_high;
+    if (reg_rst || command_reject || completing) begin
+      result_low <= reg_rst || command_reject || !response_pending ? 32'd0 : response_low;
+      result_high <= reg_rst || command_reject || !response_pending ? 32'd0 : response_high;
     end
   end
 

@@ -312,7 +312,6 @@ module gtpu_lane_tb;
     word.held = held[session];
     word.expected = expected[session];
     mask = '1;
-    mask.spare = 1'b0;
     mask.hold_time = '0;
     if (!started[session])
       mask.expected = '0;
