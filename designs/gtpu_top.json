@@ -13,7 +13,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=catchup", "+test=reorder", "+test=aging", "+test=exceptions",
                  "+test=maintenance", "+test=core_reset", "+test=reg_reset", "+test=idle", "+test=miss_deadlock",
-                 "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=random +seed=1", "+test=random +seed=2", "+test=reject", "+test=aging_backpressure",
+                 "+test=aging_overdue"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/gtpu_model.sv",

@@ -2769,6 +2769,263 @@ package gtpu_bench_pkg;
     endtask
 
     //------------------------------------------------------------------
+    // run 12: malformed commands
+
+    task automatic test_reject();
+      logic [31:0] teid;
+      logic [31:0] other;
+      logic [31:0] waiting_teid;
+      logic [31:0] status;
+
+      // TEID 0x0000_0401 hashes to lane 0 and set 0
+      teid = 32'h0000_0401;
+      command(teid, 32'd0, 3'd1, status);
+      if (status !== 32'h8000_0000)
+        $error("cycle %0d: install of TEID %h reads CMD_STATUS %h, expected 80000000", cycle, teid, status);
+      sessions.push_back(teid);
+      next_seq[teid] = 16'(gen.word());
+      reg_check(REG_STATUS);
+
+      // operation 0 with nothing outstanding
+      reg_write(REG_CMD, 32'h0000_0000);
+      reg_check(REG_CMD_STATUS);
+      reg_check(REG_RESULT_LO);
+      reg_check(REG_RESULT_HI);
+      reg_check(REG_STATUS);
+
+      // a read leaves results, which the reject then clears
+      for (int i = 0; i < 5; i++)
+        void'(send_next(teid));
+      drain(500);
+      read_context(teid);
+      reg_write(REG_CMD, 32'h0000_0004);
+      reg_check(REG_CMD_STATUS);
+      reg_check(REG_RESULT_LO);
+      reg_check(REG_RESULT_HI);
+      reg_check(REG_STATUS);
+
+      // commands after a reject work as usual, and a reject names no lane or set
+      read_context(teid);
+      other = fresh_teid(2);
+      install(other, 4'd6, 6'd12);
+      reg_write(REG_CMD, 32'h0000_0000);
+      reg_check(REG_CMD_STATUS);
+      remove(other);
+      void'(send_next(teid));
+      drain(500);
+
+      // operation 0 while an install waits behind a stalled lane
+      desc_ready_percent = 0;
+      fill_lane_until_stalled(0);
+      waiting_teid = fresh_teid(0);
+      reg_write(REG_CMD_TEID, waiting_teid);
+      reg_write(REG_CMD_ARG, 32'd3);
+      reg_write(REG_CMD, 32'd1);
+      model.command_stuck = 1'b1;
+      wait_cycles(40);
+      reg_write(REG_CMD, 32'h0000_0000);
+      reg_write(REG_CMD, 32'h0000_0004);
+      reg_check(REG_STATUS);
+      reg_check(REG_CMD_STATUS);
+      desc_ready_percent = 100;
+      wait_command(4000, status);
+      sessions.push_back(waiting_teid);
+      next_seq[waiting_teid] = 16'd1;
+      void'(send_next(waiting_teid));
+      read_context(waiting_teid);
+      final_checks(1);
+    endtask
+
+    //------------------------------------------------------------------
+    // runs 13 and 14: aging against egress back-pressure
+
+    // Waits until a descriptor-stream record of this kind, whose first handle is the given one,
+    // has left, and returns the cycle, or -1 once the deadline has passed.
+    task automatic wait_record(input kind_t kind, input logic [15:0] handle, input longint deadline,
+                               output longint left, output logic [127:0] rec);
+      int scanned;
+      scanned = 0;
+      left = -1;
+      rec = '0;
+      forever begin
+        while (left < 0 && scanned < desc_log_record.size()) begin
+          if (desc_log_record[scanned][127:125] == kind && desc_log_record[scanned][111:96] == handle) begin
+            left = desc_log_cycle[scanned];
+            rec = desc_log_record[scanned];
+          end
+          scanned++;
+        end
+        if (left >= 0 || cycle >= deadline)
+          break;
+        @(sampled);
+      end
+    endtask
+
+    // A request always waits at L0, because each pair of B packets gives three records and the
+    // egress takes a record in half of the cycles. Q is due at most one tick after its hold. A
+    // full sweep then takes at most 2,048 admitted tokens, and with at most 1,536 of them
+    // requests of 1.5 records each it costs about 4,600 cycles at this egress rate, so we allow
+    // eight ticks.
+    localparam int BACKPRESSURE_BOUND = 8 * TICK_CYCLES;
+
+    task automatic test_aging_backpressure();
+      logic [31:0] q;
+      logic [31:0] b[8];
+      logic [15:0] n;
+      logic [15:0] held_first;
+      logic [127:0] rec;
+      longint hold_left;
+      longint release_left;
+      int lane;
+      int blocked;
+      bit stop;
+      lane = 1;
+      cycle_limit = cycle + 60000;
+      reg_write(REG_CONTROL, 32'd1);
+      reg_write(REG_TIMEOUT, 32'd1);
+      q = fresh_teid(lane);
+      install(q);
+      for (int i = 0; i < 8; i++) begin
+        b[i] = fresh_teid(lane);
+        install(b[i]);
+        void'(send_next(b[i]));
+      end
+      n = next_seq[q];
+      void'(send_seq(q, n));
+      drain(500);
+
+      desc_log_record.delete();
+      desc_log_cycle.delete();
+      desc_log_enable = 1'b1;
+      desc_ready_percent = 50;
+      exc_ready_percent = 100;
+      stop = 1'b0;
+      hold_left = -1;
+      release_left = -1;
+      fork
+        // B pairs at the full input rate, m + 1 held and then released by m
+        begin
+          int k;
+          k = 0;
+          while (!stop) begin
+            logic [31:0] teid;
+            logic [15:0] m;
+            wait_source_below(4);
+            teid = b[k % 8];
+            m = next_seq[teid];
+            void'(send_seq(teid, m + 16'd1));
+            void'(send_seq(teid, m));
+            next_seq[teid] = m + 16'd2;
+            k++;
+          end
+        end
+
+        // Q's holds go in once the header port is back-pressured, so no idle slot follows them
+        begin
+          blocked = 0;
+          while (blocked < 100) begin
+            @(sampled);
+            if (hdr_tvalid && !hdr_tready)
+              blocked++;
+          end
+          held_first = send_seq(q, n + 16'd2);
+          void'(send_seq(q, n + 16'd3));
+          next_seq[q] = n + 16'd4;
+          wait_record(KIND_HOLD, held_first, cycle + 4000, hold_left, rec);
+          if (hold_left < 0) begin
+            $error("cycle %0d: no HOLD record for Q's packet %0d", cycle, n + 16'd2);
+          end else begin
+            wait_record(KIND_RELEASE, held_first, hold_left + BACKPRESSURE_BOUND, release_left, rec);
+            if (release_left < 0)
+              $error("cycle %0d: Q's held packets not released by aging within %0d cycles of the hold",
+                     cycle, BACKPRESSURE_BOUND);
+            else if (!rec[112] || rec[115:113] != 3'd2)
+              $error("cycle %0d: Q's release %s is not one aged release of both packets", cycle, record_text(rec));
+            else
+              $display("aging_backpressure: aged release %0d cycles after the hold", release_left - hold_left);
+          end
+          stop = 1'b1;
+        end
+      join
+      desc_log_enable = 1'b0;
+      drain(6000);
+      read_context(q);
+      for (int i = 0; i < 8; i++)
+        read_context(b[i]);
+      final_checks(1);
+    endtask
+
+    // The stall covers tick hold + 4,095, the first tick at which Q is due, so a release after the
+    // stall shows that Q is still due later. After the stall the lane admits about one token per
+    // cycle, and the 80 queued packets and a full sweep of 2,048 tokens fit in three ticks.
+    localparam int OVERDUE_STALL_FROM = 4093;
+    localparam int OVERDUE_STALL_TO = 4097;
+    localparam int OVERDUE_BOUND = 3 * TICK_CYCLES;
+
+    task automatic test_aging_overdue();
+      logic [31:0] q;
+      logic [31:0] b;
+      logic [15:0] n;
+      logic [15:0] held;
+      logic [127:0] rec;
+      longint hold_left;
+      longint release_left;
+      longint rise;
+      int lane;
+      lane = 2;
+      reg_write(REG_CONTROL, 32'd1);
+      reg_write(REG_TIMEOUT, 32'h0000_0FFF);
+      q = fresh_teid(lane);
+      b = fresh_teid(lane);
+      install(q);
+      install(b);
+      void'(send_next(b));
+      n = next_seq[q];
+      void'(send_seq(q, n));
+      drain(500);
+
+      desc_log_record.delete();
+      desc_log_cycle.delete();
+      desc_log_enable = 1'b1;
+      held = send_seq(q, n + 16'd2);
+      next_seq[q] = n + 16'd3;
+      wait_record(KIND_HOLD, held, cycle + 2000, hold_left, rec);
+      if (hold_left < 0) begin
+        $error("cycle %0d: no HOLD record for Q's packet", cycle);
+        hold_left = cycle;
+      end
+      drain(500);
+      cycle_limit = hold_left + longint'(OVERDUE_STALL_TO) * TICK_CYCLES + OVERDUE_BOUND + 30000;
+
+      // egress stalled with the lane's queues full across Q's first due tick
+      while (cycle < hold_left + longint'(OVERDUE_STALL_FROM) * TICK_CYCLES)
+        @(sampled);
+      desc_ready_percent = 0;
+      for (int i = 0; i < 80; i++)
+        void'(send_next(b));
+      while (cycle < hold_left + longint'(OVERDUE_STALL_TO) * TICK_CYCLES)
+        @(sampled);
+      expect_seen(source.size() > 0, "a header port still back-pressured at the end of the stall");
+      rise = cycle;
+      desc_ready_percent = 100;
+
+      wait_record(KIND_RELEASE, held, rise + OVERDUE_BOUND, release_left, rec);
+      if (release_left < 0)
+        $error("cycle %0d: Q's held packet not released by aging within %0d cycles of the stall's end",
+               cycle, OVERDUE_BOUND);
+      else if (!rec[112])
+        $error("cycle %0d: Q's release %s is not aged", cycle, record_text(rec));
+      else
+        $display("aging_overdue: aged release %0d cycles after the hold, %0d after the stall", release_left - hold_left,
+                 release_left - rise);
+      desc_log_enable = 1'b0;
+      drain(2000);
+      read_context(q);
+      read_context(b);
+      final_checks(1);
+    endtask
+
+    //------------------------------------------------------------------
     // run selection
 
     function new(input string name, input int run_seed);
@@ -2877,6 +3134,9 @@ package gtpu_bench_pkg;
         "idle": test_idle();
         "miss_deadlock": test_miss_deadlock();
         "random": test_random();
+        "reject": test_reject();
+        "aging_backpressure": test_aging_backpressure();
+        "aging_overdue": test_aging_overdue();
         default: $error("unknown test %s", test_name);
       endcase
       $display("test %s: %0d packets accepted, %0d descriptor and %0d exception records, %0d cycles", test_name,

@@ -27,6 +27,15 @@ package gtpu_model_pkg;
 
   localparam logic [3:0] NO_EXCEPTION = 4'd0;
 
+  // context word fields, lowest bit of each
+  localparam int CONTEXT_EXPECTED = 0;
+  localparam int CONTEXT_HELD = 16;
+  localparam int CONTEXT_STARTED = 24;
+  localparam int CONTEXT_QOS = 25;
+  localparam int CONTEXT_QFI = 29;
+  localparam int CONTEXT_HOLD_TIME = 35;
+  localparam int CONTEXT_COUNT = 48;
+
   // parser outcome of one packet
   typedef struct packed {
     logic         exception;
@@ -848,6 +857,19 @@ package gtpu_model_pkg;
       session_event_t ev;
       read_t rd;
 
+      // operation 0 goes to no lane and completes at once
+      if (cmd[1:0] == 2'd0) begin
+        command_outstanding = 1'b0;
+        command_stuck = 1'b0;
+        command_read_id = -1;
+        cmd_status = {1'b1, 27'd0, STATUS_REJECTED};
+        cmd_status_mask = '1;
+        result_lo = '0;
+        result_hi = '0;
+        result_known = 1'b1;
+        return;
+      end
+
       command_outstanding = 1'b1;
       command_stuck = 1'b0;
       command_read_id = -1;
@@ -930,9 +952,6 @@ package gtpu_model_pkg;
           reads[next_read] = rd;
           command_read_id = next_read;
           next_read++;
-        end
-        default: begin
-          cmd_status_mask = 32'h8000_0000;
         end
       endcase
     endfunction
@@ -1142,9 +1161,9 @@ package gtpu_model_pkg;
     function string check_read(input int read_id, input logic [31:0] lo, input logic [31:0] hi);
       read_t rd;
       session_t st;
-      context_t expected;
-      context_t seen;
-      context_t mask;
+      logic [63:0] expected;
+      logic [63:0] seen;
+      logic [63:0] mask;
       expected_t outs[$];
       counters_t delta;
       if (!reads.exists(read_id))
@@ -1165,20 +1184,22 @@ package gtpu_model_pkg;
           apply_event(events[rd.key][i], int'(rd.lane), rd.key % SESSIONS, st, outs, delta);
         end
       end
+      // The word is laid out here field by field as software sees it, rather than through the
+      // RTL's context_t, so that a field moved in the package shows as a mismatch.
       expected = '0;
-      expected.count = st.count;
-      expected.qfi = st.qfi;
-      expected.qos = st.qos;
-      expected.started = st.started;
-      expected.held = st.held;
-      expected.expected = st.expected;
+      expected[CONTEXT_COUNT +: 16] = st.count;
+      expected[CONTEXT_QFI +: 6] = st.qfi;
+      expected[CONTEXT_QOS +: 4] = st.qos;
+      expected[CONTEXT_STARTED] = st.started;
+      expected[CONTEXT_HELD +: 8] = st.held;
+      expected[CONTEXT_EXPECTED +: 16] = st.expected;
       mask = '1;
-      mask.hold_time = '0;
+      mask[CONTEXT_HOLD_TIME +: 13] = '0;
       if (!st.started)
-        mask.expected = '0;
+        mask[CONTEXT_EXPECTED +: 16] = '0;
       if (aging_enable && st.held != 8'd0) begin
-        mask.held = '0;
-        mask.expected = '0;
+        mask[CONTEXT_HELD +: 8] = '0;
+        mask[CONTEXT_EXPECTED +: 16] = '0;
       end
       seen = {hi, lo};
       if (((seen ^ expected) & mask) != 0)
