@@ -126,7 +126,7 @@ of one packet every two cycles passes at full rate.
 A beat with ``hdr_tlast`` high where a first beat is expected is the tail of a packet
 that a core reset cut in two. It is accepted and discarded without a record, and the
 next beat starts a packet. A second beat with ``hdr_tlast`` low still ends the packet,
-which then leaves as a framing exception.
+which then fails ``FRAMING`` unless an earlier check fails.
 
 ``hdr_tready`` is low while the core is in reset, while the lanes clear their tables
 after a core reset, while the parser is asleep, and when the block has no room for the
@@ -148,11 +148,12 @@ packet from byte 0.
    * - Reason
      - Condition
    * - ``BAD_IP`` (7)
-     - IPv4: version 4, IHL of at least 5, a correct header checksum, total length at
-       least ``4*IHL + 16`` and at most the packet length, MF clear and fragment offset
-       zero, protocol 17. IPv6: version 6, next header 17, ``40 + payload length`` at
-       most the packet length. Any other version fails. The UDP length must be at
-       least 16 and at most the IP payload length.
+     - IPv4: version 4, IHL of at least 5, a correct header checksum (the
+       ones'-complement sum of the header's 16-bit words is 0xFFFF, RFC 1071), total
+       length at least ``4*IHL + 16`` and at most the packet length, MF clear and
+       fragment offset zero, protocol 17. IPv6: version 6, next header 17,
+       ``40 + payload length`` at most the packet length. Any other version fails. The
+       UDP length must be at least 16 and at most the IP payload length.
    * - ``IP_OPTIONS`` (12)
      - IPv4 header with options (IHL above 5)
    * - ``NOT_GTPU`` (8)
@@ -243,9 +244,37 @@ Sessions
 Each lane holds 512 sessions, two ways of 256 sets. Session number *s* is
 ``{way, set}``. An install writes the way that already holds the TEID, else the first
 free way (way 0 before way 1), and fails with ``SET_FULL`` when both ways hold other
-TEIDs. A session's context holds the expected sequence number, the held-slot bitmap,
-the default QFI and QoS class given at install, the hold time and a 16-bit packet
-count.
+TEIDs. A session's context is one 64-bit word, which a context read returns in
+``RESULT_HI`` and ``RESULT_LO``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Content
+   * - 63:48
+     - count
+     - Packet count, wraps
+   * - 47:35
+     - hold_time
+     - Hold time (see Sequence rules)
+   * - 34:29
+     - qfi
+     - Default QFI given at install
+   * - 28:25
+     - qos
+     - QoS class given at install
+   * - 24
+     - started
+     - A packet with a sequence number has arrived since install
+   * - 23:16
+     - held
+     - Held slots, bit 16 + *k* for slot *k*
+   * - 15:0
+     - expected
+     - Expected sequence number
 
 Sequence rules
 ~~~~~~~~~~~~~~
@@ -278,14 +307,21 @@ on a session expecting *e*, with ``d = (s - e) mod 65536``:
    * - ``d >= 32768`` (behind)
      - ``LATE``
 
-The hold time is the lane's tick count (one tick is 1,024 cycles, the phase of the count
-is free) taken when a packet
-is held while nothing else is, and again whenever a release leaves packets still held.
-When aging is enabled, the lane's sweep visits every session in turn while any packet
-is held in the lane, and releases all held packets of a session, in sequence order and
-in one ``RELEASE`` record with the aged flag set, once ``(tick - hold time) mod 4096``
-is at least ``TIMEOUT``. Expected then moves past the last one released. A sweep and
-an arrival of the same session can come in either order; each order gives a valid
+The hold time is the lane's 13-bit tick count (one tick is 1,024 cycles, the phase of
+the count is free) taken when a packet is held while nothing else is, and again
+whenever a release leaves packets still held. When aging is enabled, the lane's sweep
+visits every session in turn while any packet is held in the lane, and releases all
+held packets of a session, in sequence order and in one ``RELEASE`` record with the
+aged flag set, once ``(tick - hold time) mod 8192`` is at least ``TIMEOUT``. Expected
+then moves past the last one released. A due session stays due for ``8192 - TIMEOUT``
+ticks, at least 4,097 (about 4.2 ms at 1.0 GHz).
+
+The lane admits at most one token per cycle, either a request (a packet or a command)
+or a sweep visit. The sweep gets at least one of every four tokens that the lane
+admits, also when the egress limits the lane and a request always waits. A full sweep
+of 512 sessions therefore takes at most 2,048 admitted tokens, which is about two ticks
+at one token a cycle and longer only while the egress holds the lane back. A sweep and
+an arrival of the same session can come in either order, and each order gives a valid
 record sequence.
 
 Late and duplicate packets are reported and not held: the scheduler drops them.
@@ -400,7 +436,8 @@ Exception records (kind 7) come from the parser:
      - TEID, zero if the GTP-U header was not reached
    * - 63:48
      - seq
-     - Sequence number, zero when not valid
+     - Sequence number, zero when not valid, and free when its bytes lie beyond the
+       packet length
    * - 47:40
      - next_type
      - Next extension type where the walk stopped, else zero
@@ -418,19 +455,23 @@ Streams and order
 ~~~~~~~~~~~~~~~~~
 
 The descriptor stream carries forward, hold, release, drop, late and duplicate records.
-The exception stream carries exception records and miss records. When the exception
-stream has no room for a miss, the miss leaves on the descriptor stream instead and is
-counted in ``MISS_DIVERTED``, so that a full control-plane path never stops a lane.
+The exception stream carries exception records and miss records, and it holds two
+records, the one on ``exc_tdata`` and one behind it. A miss that finds both taken
+leaves on the descriptor stream instead and is counted in ``MISS_DIVERTED``, so that a
+full control-plane path never stops a lane.
 
-Records of one lane leave in the lane's order, and so the records of one session leave
-in the order the lane made them. Records of different lanes, and exception records
-against descriptor records, interleave in an order that is free.
+Records of one lane leave in the lane's order on each stream, and between the two
+streams the order is free. The records of one session all take the descriptor stream,
+so they leave in the order the lane made them. Records of different lanes interleave
+in an order that is free.
 
-From a lane's input, an in-order packet's ``FORWARD`` record is ready at cycle 8 and
-the ``RELEASE`` record for the packets it frees at cycle 9. A lane accepts one request
-per cycle. Without back-pressure, a ready record reaches ``desc_tdata`` or ``exc_tdata``
-two cycles later from lanes 1 and 3 and five cycles later from lanes 0 and 2, whose
-records cross the block to the east edge through a register at the crossing and a queue.
+Counting the cycle in which a request is at a lane's input as cycle 0, an in-order
+packet's ``FORWARD`` record is valid at the lane's output in cycle 8 and the
+``RELEASE`` record for the packets it frees in cycle 9. A lane accepts one request per
+cycle. Without back-pressure, a record that is valid at the lane's output reaches
+``desc_tdata`` or ``exc_tdata`` two cycles later from lanes 1 and 3 and five cycles
+later from lanes 0 and 2, whose records cross the block to the east edge through a
+register at the crossing and a queue.
 
 Registers
 ---------
@@ -484,9 +525,11 @@ a write to an unmapped or read-only address is ignored and answered with SLVERR.
      - ``CMD``
      - WO
      - 
-     - ``[1:0]`` operation (1 install, 2 remove, 3 read), ``[2]`` read counters rather
-       than a context. A write starts the command; while one is outstanding the write is
-       ignored and answered with SLVERR
+     - ``[1:0]`` operation (1 install, 2 remove, 3 read), ``[2]`` counters rather than
+       a context for a read, ignored for install and remove. The strobes are ignored. A
+       write starts the command. A write of operation 0 (whatever bit 2) starts none and
+       is answered with OKAY, and the command completes at once with ``REJECTED``. While
+       a command is outstanding a write is ignored and answered with SLVERR
    * - 0x01C
      - ``CMD_STATUS``
      - RO
@@ -524,15 +567,20 @@ a write to an unmapped or read-only address is ignored and answered with SLVERR.
      - 0
      - Miss records sent on the descriptor stream
 
-``EXCEPTIONS`` counts a record when it is pushed into the exception FIFO and
-``MISS_DIVERTED`` a miss when it is loaded into the descriptor output register. Both
-count beside the register file, so a read shows an event two core cycles after it.
-
 Command status codes are 0 ``INSTALLED``, 1 ``REPLACED`` (the TEID was already
-installed; its held packets were dropped and its context restarted), 2 ``SET_FULL``,
-3 ``NOT_FOUND``, 4 ``REMOVED``, 5 ``READ``, 6 ``ABORTED`` (cut off by a core reset),
-7 ``REJECTED`` (a malformed command, such as operation 0).
-A read of a TEID that is not installed gives ``NOT_FOUND`` with zero results.
+installed, so its held packets were dropped and its context restarted), 2
+``SET_FULL``, 3 ``NOT_FOUND``, 4 ``REMOVED``, 5 ``READ``, 6 ``ABORTED`` (cut off by a
+core reset) and 7 ``REJECTED`` (a ``CMD`` write of operation 0). A context read of a
+TEID that is not installed gives ``NOT_FOUND``. Way is the session's way for
+``INSTALLED``, ``REPLACED``, ``REMOVED`` and a context ``READ``, else 0. Set and lane
+are those that the hash gives for ``CMD_TEID``, except that for a counter read the lane
+is the one in ``CMD_ARG`` and the set is free. ``ABORTED`` and ``REJECTED`` leave way,
+set and lane zero. ``RESULT_LO`` and ``RESULT_HI`` are zero except after ``READ``.
+
+``EXCEPTIONS`` counts a record when it is pushed into the exception FIFO.
+``MISS_DIVERTED`` counts a miss when it enters the descriptor stream's output stage,
+which holds the record on ``desc_tdata`` and one behind it. Both count beside the
+register file, so a read shows an event two core cycles after it.
 
 The counter pairs of a lane are 0 (``FORWARD`` records, ``HOLD`` records), 1 (handles
 released, handles dropped), 2 (``MISS`` records, ``LATE`` records), 3 (``DUPLICATE``
@@ -547,11 +595,15 @@ Software writes ``CMD_TEID`` and ``CMD_ARG`` and then ``CMD``, and polls
 ``CMD_STATUS`` until done is set. Only one command is outstanding at a time. An install
 or remove goes to the lane that the hash picks and waits there until every packet that
 entered the lane before it has passed the session update, and no later packet passes
-until it is done, so it is ordered with the packet stream. A remove of a session that
-holds packets, or an install of a TEID that is already installed, gives one ``DROP``
-record with the held handles on the descriptor stream. A context read is ordered with
-the packets like a descriptor and returns the context word as it stands after every
-earlier packet. Counter reads are ordered the same way.
+until it is done. A remove of a session that holds packets, or an install of a TEID
+that is already installed, gives one ``DROP`` record with the held handles on the
+descriptor stream. A context or counter read passes the lane like a packet.
+
+A command can pass packets still inside the block. A packet whose record has left
+before the ``CMD`` write sees the old session, one taken on the header stream after the
+command completes sees the new one, and for the rest the order is free. In the same way,
+the result of a read includes every packet whose record has left before the ``CMD``
+write and none taken after the command completes.
 
 Configuration in ``CONTROL`` and ``TIMEOUT`` is kept in the core domain: a reg reset
 alone leaves it as programmed, and a core reset restores the reset values.
@@ -589,8 +641,9 @@ sides. Each reset can be asserted alone.
        AXI4-Lite state
    * - Ports closed
      - ``hdr_tready``, ``desc_tvalid`` and ``exc_tvalid`` fall one cycle before the
-       logic behind them is reset. ``axil_*ready`` stay low until every lane has
-       cleared its tables (256 cycles after release)
+       logic behind them is reset. ``hdr_tready`` and ``axil_*ready`` stay low until
+       every lane has cleared its tables, and rise at most 268 ``core_clk`` cycles
+       after ``core_rst_n`` rises
      - ``axil_*ready`` and ``axil_*valid`` are low during the reset, and stay low
        after it until the response of a command cut off by it has arrived and been
        discarded
@@ -624,14 +677,19 @@ Requests that meet
    * - Two packets of one session in consecutive cycles, or up to four apart
      - Each sees the context that the earlier one left; no stall
    * - Install or remove against packets of that TEID
-     - Ordered with the packet stream at the lane input: packets before the command
-       see the old session, packets after it the new one
+     - A command can pass packets still inside the block. A packet whose record has
+       left before the ``CMD`` write sees the old session, one taken after the command
+       completes sees the new one, and for the rest the order is free
    * - Install into a set whose two ways are taken
      - ``SET_FULL``; nothing changes
    * - Context or counter read during traffic
-     - Ordered at the lane input like a packet
+     - The result includes every packet of that session or lane whose record has left
+       before the ``CMD`` write and none taken after the command completes. For the
+       rest the order is free
    * - Aging sweep against an arrival of the same session
      - Either order; records stay in sequence order
+   * - Aging sweep against an install, remove or read of that session
+     - Either order
    * - Held-handle write and read of one session in one cycle
      - Cannot happen: the session update orders them
    * - Core reset during a register command

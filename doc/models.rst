@@ -372,7 +372,8 @@ The other runs replay the rest of what the models found:
        back, then on an idle lane 65530
      - Seven ``HOLD``, then ``FORWARD`` 65530 and one ``RELEASE`` of the seven
        handles in order. Prints ``FIGURE lane_forward_latency`` and ``FIGURE
-       lane_release_latency`` (cycles from ``li_valid`` to ``le_valid``) and fails
+       lane_release_latency`` (cycles from the one with ``li_valid`` high to the one with
+       ``le_valid`` high) and fails
        above 10.
    * - ``backpressure``
      - ``le_ready`` low for 40 cycles and then high two cycles in three, while four
@@ -406,4 +407,4 @@ What the models leave out
 - The core reset and the clear after it. Both models start from a cleared lane.
 - The choice at L0 between the input FIFO and the sweep. The models take any order,
   so they say nothing about starvation of one by the other.
-- Aging switched off, and the 12-bit wrap of the hold-time difference.
+- Aging switched off, and the 13-bit wrap of the hold-time difference.

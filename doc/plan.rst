@@ -128,8 +128,9 @@ control plane allocates the TEIDs it receives, and it picks them through the pub
 hash and gets ``SET_FULL`` when both ways are taken.
 
 The cycles below count from the cycle in which a request is on the lane's ``li_*``
-pins. An in-order packet's ``FORWARD`` record leaves at cycle 8 and the ``RELEASE``
-record for the packets it frees at cycle 9, against the limit of 10.
+pins as cycle 0. An in-order packet's ``FORWARD`` record is on ``le_*`` with
+``le_valid`` high in cycle 8 and the ``RELEASE`` record for the packets it frees in
+cycle 9, against the limit of 10.
 
 .. list-table::
    :header-rows: 1
@@ -195,12 +196,22 @@ leave L4. An install reads both ways and writes the way that holds the TEID, els
 way, or reports ``SET_FULL``. A remove, or an install over a live context, writes one
 ``DROP`` record with the session's held handles and lowers the lane's held count.
 
-The lane counts ticks of 1,024 cycles. While aging is enabled and any packet is held in
-the lane, L0 issues a sweep token in each cycle in which it admits nothing else, and the
-sweep visits the sessions in turn. A sweep token releases a session's held packets in
-sequence order once its hold time is ``TIMEOUT`` ticks old. Since a lane gets at most
-one descriptor every two cycles in steady traffic, a full sweep of 512 sessions takes at
-most about one tick.
+The lane counts ticks of 1,024 cycles in a 13-bit count. While aging is enabled and any
+packet is held in the lane, L0 gives a sweep token in every admitted slot that no
+request wants, and also in the slot after every three taken requests. The sweep visits the
+sessions in turn and gets at least one of every four tokens that the lane admits, also
+when the egress limits the lane and a request always waits. A full sweep of 512
+sessions therefore takes at most 2,048 admitted tokens, about two ticks at one token a
+cycle, and longer only while the egress holds the lane back. Only taken requests count
+towards the sweep's turn, so that an install waiting at L0 for the pipeline to drain is
+not held off by sweep tokens.
+
+A sweep token releases a session's held packets in sequence order once
+``(tick - hold time) mod 8192`` is at least ``TIMEOUT``. The hold time in the context
+word is 13 bits like the tick count, one bit wider than ``TIMEOUT``, so a session that
+is due stays due for ``8192 - TIMEOUT`` ticks, at least 4,097 (about 4.2 ms at
+1.0 GHz). That is far longer than a full sweep while the egress keeps up, so the sweep
+reaches every due session before its age wraps.
 
 One ``RELEASE`` or ``DROP`` record carries up to seven handles in sequence order, so a
 burst of released packets costs one extra record. The scheduler keeps each held packet's
@@ -313,12 +324,14 @@ the east strip that ``pe_valid`` alone loads. Once both halves have landed, the 
 is pushed into the exception FIFO, where its claim has kept a place for it. The FIFO's
 push and pop go back to the claim count in the west through a register at each end, so
 they arrive two cycles late. A late push frees the packet's descriptor place late, and a
-late pop its exception place, so both only overstate the claims. The
-output register of the exception stream takes either the head of that FIFO or a miss from
-the merge, and the two take turns when both are waiting. A miss that finds the register
-full leaves on the descriptor stream instead and ``MISS_DIVERTED`` counts it. A full
-control-plane path then cannot stop a lane. This matters because the install that ends
-a run of misses waits behind them in the same lane.
+late pop its exception place, so both only overstate the claims.
+
+The output stage of each stream is a register with a spare entry behind it. The
+exception stream's stage takes either the head of that FIFO or a miss from the merge,
+and the two take turns when both are waiting. A miss that finds both entries full
+leaves on the descriptor stream instead and ``MISS_DIVERTED`` counts it as it enters
+that stream's stage. A full control-plane path then cannot stop a lane. This matters
+because the install that ends a run of misses waits behind them in the same lane.
 
 Register file
 ~~~~~~~~~~~~~

@@ -674,10 +674,9 @@ module gtpu_lane_tb;
     send(OP_PACKET, packet(teid_s, base), 1'b1);
     drain();
 
-    // the lane takes the request on the edge after request_cycle, and the monitor
-    // reads the cycle of a record one edge after le_valid rises
-    forward_latency = forward_seen_cycle - request_cycle - 1;
-    release_latency = release_seen_cycle - request_cycle - 1;
+    // cycles from the one with the request on li_* to the one with its record on le_*
+    forward_latency = forward_seen_cycle - request_cycle;
+    release_latency = release_seen_cycle - request_cycle;
     if (forward_seen_cycle < 0 || release_seen_cycle < 0)
       fail("burst records not seen");
     $display("FIGURE lane_forward_latency %0d", forward_latency);

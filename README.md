@@ -33,7 +33,7 @@ database at 0.96 GHz, on commit 1546480's RTL with the flow and closure scripts 
 |---|---|---|---|
 | Throughput into the block | 2 cycles per packet | 2.000 | bench `+test=workload` |
 | Lane catch-up | 1 cycle per descriptor | 1.000 | bench `+test=catchup` |
-| Lane input to release, full burst | 10 cycles | 8 (forward record 7) | lane bench `+test=latency` |
+| Lane input to release, full burst | 10 cycles | 9 cycles from the request on `li_*` (forward record 8) | lane bench `+test=latency` |
 | Egress merge share | round robin over four lanes | equal shares in every mix of backlogged lanes | merge unit testbench |
 | Setup WNS at SS after placement, lane | no worse than -52 ps | +183.5 ps | lane-place-1 |
 | Setup WNS at SS after placement, parser | no worse than -52 ps | +255.7 ps | parser-place-1 |
