@@ -10,6 +10,7 @@ package gtpu_bench_pkg;
     string      test_name;
     int         seed;
     longint     cycle;
+    longint     first_cycle;
     longint     cycle_limit;
     event       sampled;
     gtpu_model  model;
@@ -1090,6 +1091,26 @@ package gtpu_bench_pkg;
       drain(2000);
       rate = lane_rate(lane, released, n);
       $display("FIGURE lane_cycles_per_descriptor_with_read %0.3f", rate);
+
+      // again with aging enabled and nothing held, so the sweep must not take a slot
+      reg_write(REG_TIMEOUT, 32'd1);
+      reg_write(REG_CONTROL, 32'd1);
+      desc_ready_percent = 0;
+      fill_until_stalled(first, 16);
+      desc_log_record.delete();
+      desc_log_cycle.delete();
+      released = cycle;
+      desc_ready_percent = 100;
+      drain(2000);
+      rate = lane_rate(lane, released, n);
+      $display("catch-up with aging enabled: %0d records of lane %0d, %0.3f cycles per descriptor", n, lane, rate);
+      if (n < 16)
+        $error("catch-up backlog with aging enabled was only %0d records", n);
+
+      // The plain pass takes exactly one cycle per record, so we allow two idle cycles over the
+      // backlog. A sweep token in every fourth slot would add a third of a cycle per record.
+      if (rate > 1.0 + 2.0 / real'(n))
+        $error("catch-up with aging enabled and nothing held took %0.3f cycles per descriptor", rate);
       desc_log_enable = 1'b0;
       final_checks(0);
       read_counters(lane, 0);
@@ -3028,7 +3049,7 @@ package gtpu_bench_pkg;
     //------------------------------------------------------------------
     // run selection
 
-    function new(input string name, input int run_seed);
+    function new(input string name, input int run_seed, input longint start_cycle = 0);
       hdr_tvalid = 1'b0;
       hdr_tdata = '0;
       hdr_tuser = '0;
@@ -3047,8 +3068,8 @@ package gtpu_bench_pkg;
       core_rst_n = 1'b0;
       reg_rst_n = 1'b0;
       source_taken = 1'b0;
-      first_accept_cycle = 0;
-      last_accept_cycle = 0;
+      first_accept_cycle = start_cycle;
+      last_accept_cycle = start_cycle;
       beats_accepted = 0;
       packets_accepted = 0;
       desc_ready_percent = 100;
@@ -3067,14 +3088,14 @@ package gtpu_bench_pkg;
       check_wake = 1'b0;
       wake_wait = 0;
       worst_wake = 0;
-      core_fall_cycle = 0;
-      core_rise_cycle = -1000;
-      reg_fall_cycle = 0;
-      reg_rise_cycle = -1000;
+      core_fall_cycle = start_cycle;
+      core_rise_cycle = start_cycle - 1000;
+      reg_fall_cycle = start_cycle;
+      reg_rise_cycle = start_cycle - 1000;
       core_model_reset_done = 1'b0;
       reg_model_reset_done = 1'b0;
       phase_previous = 1'b0;
-      phase_checked_from = 1000000;
+      phase_checked_from = start_cycle + 1000000;
       axi_busy = 1'b0;
       axi_edge = 1'b0;
       aw_done = 1'b0;
@@ -3112,12 +3133,13 @@ package gtpu_bench_pkg;
       axil_rresp = '0;
       axil_rvalid = 1'b0;
       reg_clk_phase = 1'b0;
-      cycle = 0;
+      cycle = start_cycle;
+      first_cycle = start_cycle;
       test_name = name;
       seed = run_seed;
       gen = new(seed);
       model = new();
-      cycle_limit = 30000;
+      cycle_limit = start_cycle + 30000;
     endfunction
 
     task automatic run();
@@ -3140,7 +3162,7 @@ package gtpu_bench_pkg;
         default: $error("unknown test %s", test_name);
       endcase
       $display("test %s: %0d packets accepted, %0d descriptor and %0d exception records, %0d cycles", test_name,
-               packets_accepted, desc_records, exc_records, cycle);
+               packets_accepted, desc_records, exc_records, cycle - first_cycle);
       $display("records by kind: forward %0d hold %0d release %0d drop %0d late %0d duplicate %0d miss %0d exception %0d; aged %0d, full bursts %0d",
                kinds_seen[0], kinds_seen[1], kinds_seen[2], kinds_seen[3], kinds_seen[4], kinds_seen[5], kinds_seen[6],
                kinds_seen[7], aged_seen, full_bursts_seen);

@@ -142,9 +142,8 @@ module gtpu_tb;
     end
   end
 
-  initial begin
-    string name;
-    int seed;
+  // every input idle and both resets asserted, as at power-on
+  task automatic hold_inputs();
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     hdr_tdata = '0;
@@ -165,14 +164,35 @@ module gtpu_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    if (!$value$plusargs("test=%s", name))
-      name = "workload";
+  endtask
+
+  // One run can name several tests, separated by commas. Each starts from its own power-on
+  // with a new bench and model. The resets fall before the next rising edge, as they do at
+  // time 0, so every test sees the same reset sequence relative to its start cycle.
+  initial begin
+    string names;
+    string tests[$];
+    int seed;
+    int start;
+    if (!$value$plusargs("test=%s", names))
+      names = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    $display("test %s seed %0d period %0.4f ns", name, seed, period_ns);
-    bench = new(name, seed);
-    bench.trace = $test$plusargs("trace");
-    bench.run();
+
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    foreach (tests[i]) begin
+      hold_inputs();
+      $display("test %s seed %0d period %0.4f ns", tests[i], seed, period_ns);
+      bench = new(tests[i], seed, cycle);
+      bench.trace = $test$plusargs("trace");
+      bench.run();
+    end
     $display("BENCH PASS");
     $finish;
   end

@@ -40,9 +40,9 @@
       "+test=workload",
       "+test=catchup",
       "+test=reorder",
-      "+test=aging",
+      "+test=aging,aging_backpressure,aging_overdue",
       "+test=exceptions",
-      "+test=maintenance",
+      "+test=maintenance,reject",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=idle",

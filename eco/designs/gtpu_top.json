@@ -11,9 +11,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=catchup", "+test=reorder", "+test=aging", "+test=exceptions",
-                 "+test=maintenance", "+test=core_reset", "+test=reg_reset", "+test=idle", "+test=miss_deadlock",
-                 "+test=random +seed=1", "+test=random +seed=2"]
+    "plusargs": ["+test=workload", "+test=catchup", "+test=reorder", "+test=aging,aging_backpressure,aging_overdue",
+                 "+test=exceptions", "+test=maintenance,reject", "+test=core_reset", "+test=reg_reset", "+test=idle",
+                 "+test=miss_deadlock", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/gtpu_model.sv",
