@@ -154,13 +154,25 @@ proc eco_clear_changed_nets { before } {
 proc eco_detailed_route { args } {
   set block [ord::get_db_block]
   for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
-    if { ![catch { detailed_route {*}$args } message] } {
+    # The error itself carries only its code, so the pin is read from the router's log.
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$args } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
       return
     }
-    if { ![regexp {No access point for ([^/ ]+)/(\S+)} $message -> inst_name pin_name] } {
+    if { ![regexp {No access point for ([^/ ]+)/(\S+)} $log -> inst_name pin_name]
+         && ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name] } {
       error $message
     }
+    # the message escapes the brackets of a bus bit, which the database's name does not
     set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst eq "NULL" } {
+      error "eco: DRT-1231 names $inst_name, which is not in the block"
+    }
     set net [[$inst findITerm $pin_name] getNet]
     puts "eco: DRT-1231 at $inst_name/$pin_name, net [$net getName] routed again"
     eco_destroy_wire $net
