@@ -172,9 +172,9 @@ packet from byte 0.
    * - ``FRAMING`` (11)
      - The second beat had ``hdr_tlast`` low
 
-``IP_OPTIONS`` is new in release 1.1. Release 1.0 handled IPv4 headers with IHL 6 to
-15 on the fast path, and its UDP and GTP-U checks went on behind the options. In
-release 1.1 only IPv4 with IHL 5 and IPv6 reach those checks. A header with options
+``IP_OPTIONS`` is new in release 1.1, which is not built at present (README, Release
+1.1). Releases 1.0 and 1.0.1 handle IPv4 headers with IHL 6 to 15 on the fast path, and
+their UDP and GTP-U checks go on behind the options. In release 1.1 only IPv4 with IHL 5 and IPv6 reach those checks. A header with options
 that also fails a ``BAD_IP`` check gives ``BAD_IP``, and one on a UDP port other than
 2152 gives ``IP_OPTIONS``. The UDP length check reads the UDP header behind the options
 for every IHL.

@@ -931,3 +931,9 @@ testbench of release 1.0 stay as they are, so that A0 and B0 can still be rebuil
 new RTL, reference model and testbench are patches that the build applies to a copy,
 and B1 is judged from that copy. Only the parser changes its function, and the lanes
 and the top differ from B0 by their spare cells alone.
+
+These patches and steps rest on release 1.0's RTL and databases, and they run at commit
+b9ddf2e. Release 1.0.1 mends three faults in the lane and the register file by a new run
+of the lane and the top, so its B0 is not the database that B1 was built on. The
+Makefile no longer includes the B1 steps, and B1 stays unbuilt until its patches are
+carried onto release 1.0.1.
