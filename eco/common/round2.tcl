@@ -12,6 +12,12 @@ set start [eco_instances]
 set nets [eco_net_signatures]
 eco_figures before
 
+# a level's own edits ahead of the repair, where its round script defines them
+if { [info procs eco_own_edits] ne "" } {
+  eco_own_edits
+  eco_figures "after the level's own edits"
+}
+
 eco_repair_and_route $start $nets
 
 eco_changes $base
