@@ -38,19 +38,19 @@ gtpu_lane_eco,bench_lane_cycles_per_descriptor,1
 gtpu_lane_eco,bench_lane_cycles_per_descriptor_with_read,1
 gtpu_lane_eco,bench_workload_end_ns,4059
 gtpu_lane_eco,bench_workload_start_ns,1656
-gtpu_lane_eco,cell_area_um2,3198.71
+gtpu_lane_eco,cell_area_um2,3177.89
 gtpu_lane_eco,core_area_um2,14381.7
 gtpu_lane_eco,die_area_um2,15459.5
-gtpu_lane_eco,eco_changed_cells,0
+gtpu_lane_eco,eco_changed_cells,4
 gtpu_lane_eco,excepted_endpoints,0
 gtpu_lane_eco,exceptions,2
-gtpu_lane_eco,hold_slack_ns,0.008761
+gtpu_lane_eco,hold_slack_ns,0.009191
 gtpu_lane_eco,period_ns,1
-gtpu_lane_eco,power_mw,69.0452
-gtpu_lane_eco,setup_slack_ns,0.063633
-gtpu_lane_eco,synth_cells,18669
-gtpu_lane_eco,timed_endpoints,20854
-gtpu_lane_eco,wire_length_um,128125
+gtpu_lane_eco,power_mw,69.0477
+gtpu_lane_eco,setup_slack_ns,0.006676
+gtpu_lane_eco,synth_cells,18707
+gtpu_lane_eco,timed_endpoints,20870
+gtpu_lane_eco,wire_length_um,127428
 gtpu_parser,bench_cycles_per_packet,2
 gtpu_parser,bench_lane_cycles_per_descriptor,1
 gtpu_parser,bench_lane_cycles_per_descriptor_with_read,1
