@@ -1,24 +1,31 @@
-# gtpu_top, timing ECO round 2: the shared round, with one edit of this level's own
+# gtpu_top, timing ECO round 2: the shared round, with edits of this level's own
 
-# The register file's flop axil_rdata[13] takes the scan chain from lockup latch
-# scan_lockup_10_end across the die, and its scan input missed setup by 2.0 ps at SS in
-# func mode (run mend-1), where every buffer on the wire is already the largest SLVT one.
-# Its SLVT twin has about 6 ps less setup time on the same footprint, so it needs no new
-# wire. The round stops if the flop is not there as the LVT cell, since then the netlist is
-# not the one this edit was made for.
+# Two cells go to their SLVT twins ahead of the repair. A twin has the same footprint, so
+# neither needs a new wire. Figures are from run mend-1.
+#  - The register file's flop axil_rdata[13] takes the scan chain from lockup latch
+#    scan_lockup_10_end across the die, and its scan input missed setup by 2.0 ps at SS in
+#    func mode behind the largest SLVT wire buffers. The twin has about 6 ps less setup time.
+#  - place4254 drives lane 1's scan_out[5] toward its port, which flat timing missed by
+#    0.1 ps at SS against the output budget, where the lane's Liberty view meets it.
+# The round stops if a cell is not there as the LVT one, since then the netlist is not the
+# one these edits were made for.
 proc eco_own_edits { } {
   set block [ord::get_db_block]
-  set name {u_registers.axil_rdata\[13\]$_SDFFCE_PP0P_}
-  set inst [$block findInst $name]
-  if { $inst eq "NULL" } {
-    set inst [$block findInst [string map {\\ {}} $name]]
+  set swaps {
+    {u_registers.axil_rdata\[13\]$_SDFFCE_PP0P_} SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL
+    place4254 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
   }
-  if { $inst eq "NULL" || [[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_L" } {
-    error "eco: $name is not an SDFHx1_ASAP7_75t_L in this database"
+  foreach {name from to} $swaps {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if { $inst eq "NULL" || [[$inst getMaster] getName] ne $from } {
+      error "eco: $name is not a $from in this database"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    puts "eco: $name swapped to $to"
   }
-  set twin [[ord::get_db] findMaster SDFHx1_ASAP7_75t_SL]
-  $inst swapMaster $twin
-  puts "eco: $name swapped to SDFHx1_ASAP7_75t_SL"
 }
 
 source $::env(GTPU_ROOT)/eco/common/round2.tcl
