@@ -109,17 +109,17 @@ gtpu_top_eco,bench_lane_cycles_per_descriptor,1
 gtpu_top_eco,bench_lane_cycles_per_descriptor_with_read,1
 gtpu_top_eco,bench_workload_end_ns,4059
 gtpu_top_eco,bench_workload_start_ns,1656
-gtpu_top_eco,cell_area_um2,4153.81
+gtpu_top_eco,cell_area_um2,4120.88
 gtpu_top_eco,core_area_um2,98754.4
 gtpu_top_eco,die_area_um2,99475.8
-gtpu_top_eco,eco_changed_cells,19
+gtpu_top_eco,eco_changed_cells,68
 gtpu_top_eco,excepted_endpoints,358
 gtpu_top_eco,exceptions,6
-gtpu_top_eco,hold_slack_ns,0.008619
+gtpu_top_eco,hold_slack_ns,0.010844
 gtpu_top_eco,max_delays_ns,11
 gtpu_top_eco,period_ns,1
-gtpu_top_eco,power_mw,289.786
-gtpu_top_eco,setup_slack_ns,0.003119
-gtpu_top_eco,synth_cells,12596
-gtpu_top_eco,timed_endpoints,25017
-gtpu_top_eco,wire_length_um,336058
+gtpu_top_eco,power_mw,289.655
+gtpu_top_eco,setup_slack_ns,0.002434
+gtpu_top_eco,synth_cells,12312
+gtpu_top_eco,timed_endpoints,25019
+gtpu_top_eco,wire_length_um,344216
