@@ -466,8 +466,9 @@ idle run's case of a packet waiting behind a lane stalled by egress back-pressur
        ``enabled`` and ``held_count`` are then reset, and ``s2_valid`` is cleared on the
        same edge. The token causes only SRAM reads that no output uses.
 
-The lane's mutant check in the B1 configuration leaves two of its 30 drawn mutants alive
-(28 caught, run with the bench of the patched copy). Mutant 23 changes no lane output. Mutant
+The lane's mutant check leaves two of its 30 drawn mutants alive (28 caught, with the
+bench of release 1.0.1, which adds the tests of the aging mend). Mutant 23 changes no lane
+output. Mutant
 10 does, but only in the phase of the aging tick, which the specification leaves free, so a
 test that killed it would fail designs that meet the specification.
 
@@ -484,8 +485,9 @@ test that killed it would fail designs that meet the specification.
        and the hold time read back in a context word can be one tick higher. The
        Ammonite-GTPU interface (Sequence rules) leaves the phase of the tick count free,
        and the lane's clock stops while it is idle, so the phase also depends on each
-       lane's idle history. The testbench checks an aged release only against the earliest cycle that
-       the timeout allows, and masks the hold time in context reads.
+       lane's idle history. The testbench checks an aged release against the earliest cycle
+       that the timeout allows, and against a bound of whole ticks in its back-pressure and
+       overdue cases, and masks the hold time in context reads.
    * - ``gtpu_lane_pipeline``, ``s1_token[2]`` stuck at 0 in ``s1_token == TOKEN_SWEEP``
        of ``context_read[0]``
      - A sweep of way 1 then also reads the way 0 context word of its set. That changes
