@@ -4,9 +4,9 @@ Ammonite-GTPU integration notes
 Ammonite-GTPU is one GTP-U tunnel termination engine, hardened in ASAP7 as a block of
 440 x 220 um. The chip places four of them, one per 400G port. Header segments enter on
 the west edge, descriptors and exceptions leave on the east edge, and the register bus,
-clock, resets and test ports are on the south edge. Two databases are handed over with
-the same outline, pins, macros, clock tree and power grid: A0, closed at 0.96 GHz, and
-B0, brought to 1.0 GHz by timing ECO. The ports and registers are specified in
+clock, resets and test ports are on the south edge. Release 1.0.1 hands over B0, closed
+at 0.96 GHz as A0 and brought to 1.0 GHz by timing ECO, which keeps A0's outline, pins,
+macros, clock tree and power grid. The ports and registers are specified in
 *Ammonite-GTPU interface*.
 
 Clocks
@@ -101,39 +101,28 @@ its ``core_clk`` pin. The chip must clock the registers that face the block with
 latency, so that their clock arrives when the block's port registers see it (the arrival
 at the block's ``core_clk`` pin plus the latency below). A difference moves time from one
 side of the boundary to the other. The latencies are measured from the block's
-``core_clk`` pin in the sign-off timing run of the A0 database (top-route-4 after its
-closure round), and the clean rebuilds of signoff-1 and signoff-2 gave the same figures.
-The ECO keeps the clock tree (its frozen check holds it); B0's figures come from B0's
-release runs in signoff-1 and signoff-2, which agree.
+``core_clk`` pin in the sign-off timing of B0 (run mend-1, the top's release run).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 20 20 17 17
+   :widths: 16 24 30 30
 
    * - Corner
      - Conditions
-     - ``core_clk`` port registers, ps (A0, sign-off timing)
-     - ``reg_clk`` port registers, ps (A0, sign-off timing)
-     - ``core_clk``, ps (B0)
-     - ``reg_clk``, ps (B0)
+     - ``core_clk`` port registers, ps
+     - ``reg_clk`` port registers, ps
    * - SS
      - 0.63 V, 100 C
-     - 491.8
-     - 490.1
-     - 491.7
-     - 479.0
+     - 484.0
+     - 496.6
    * - TT
      - 0.70 V, 25 C
-     - 385.7
-     - 383.1
-     - 385.5
-     - 372.8
+     - 378.2
+     - 389.1
    * - FF
      - 0.77 V, 0 C
-     - 324.2
-     - 321.2
-     - 324.1
-     - 311.3
+     - 317.1
+     - 327.0
 
 Layers and power
 ----------------
@@ -193,8 +182,8 @@ gated clock branch; they do not invert.
 Views
 -----
 
-Each database, A0 and B0, is handed over with the views below, which the Makefile builds
-from the signed-off layout. Timing that rests on the SRAM macros is an estimate, because
+B0 is handed over with the views below, which the Makefile builds from the signed-off
+layout. Timing that rests on the SRAM macros is an estimate, because
 their views are typical only.
 
 .. list-table::
@@ -216,58 +205,17 @@ their views are typical only.
    * - SDC
      - Constraints for ``func`` and ``shift``
 
-``make handoff-A0`` and ``make handoff-B0`` collect these views of every level, the
-partitions included, under ``build/handoff/A0`` and ``build/handoff/B0``, with the SPEF of
-each corner taken from the sign-off extraction of that level and database. ``make
-handoff`` does the same for release 1.1's B1 under ``build/handoff/B1``, and adds each
-level's list of spare cells. Each target fails where a level's views or its sign-off
-extraction are missing.
-
-Spare cells
------------
-
-B1 adds spare cells to every level for a later metal-only change, about 1% of each
-level's standard cells, in clusters on a regular grid over the area where that level's
-logic sits. At the top they stay off the clock trunk, its spine and the crossing of the
-mid channel.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Cell
-     - In each cluster
-   * - ``INVx1_ASAP7_75t_R``
-     - 2
-   * - ``NAND2x1_ASAP7_75t_R``
-     - 2
-   * - ``NOR2x1_ASAP7_75t_R``
-     - 2
-   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
-     - 1 each
-   * - ``DFFHQNx1_ASAP7_75t_L``
-     - 1
-   * - ``TIELOx1_ASAP7_75t_L``
-     - 1, in the middle of the cluster
-
-Every input of a cluster, the flop's clock pin included, is tied low by the cluster's tie
-cell, and every output is open. The spares are dont_touch and on no scan chain, so a
-change must first take the inputs it uses off the tie net. The parser has 200 spares in 20
-clusters, each lane 220 in 22 and the top 220 in 22 (run b1-attempt-3). Each level's B1
-step lists every spare (instance, cell, location in um, level) in
-``build/gtpu_LEVEL/reports/asap7/gtpu_LEVEL/b1/spares.txt``, and ``make handoff`` copies
-the list beside that level's views as ``gtpu_LEVEL_spares.txt``.
+``make handoff`` collects these views of every level, the partitions included, under
+``build/handoff/B0``, with the SPEF of each corner taken from the sign-off extraction of
+that level. It fails where a level's views or its sign-off extraction are missing.
+``make handoff-A0`` does the same for A0, and needs A0's sign-offs, which release 1.0.1
+does not run.
 
 What was run
 ------------
 
-Every level of both databases was rebuilt from a clean checkout of 75a7c22 by one ``make
-signoff`` (run signoff-2) and signed off there in release runs. The own checks passed on
-both databases, and the hand-off views of A0 and B0 were built. Timing of the chip around
-the block, the chip's power grid above M7 and any silicon were not run.
-
-Release 1.1's B1 is not signed off at every level yet. In run b1-attempt-3 the lane's B1,
-built with the routing steps of a061153, gave SIGNOFF PASS in a release run, and the top's
-B1 was routed. The parser's B1, the
-sign-off of the parser and the top, the own checks on B1 and ``make handoff`` for B1 have
-not run to an end.
+Run mend-1 built every level from committed files on release 1.0.1's RTL: the lane and
+the top from the mended RTL, the parser from its unchanged RTL. Each level's B0 was
+signed off in a release run there, and the own checks ran on the B0 hierarchy. The
+hand-off views of every level's B0 were built. A0 was not signed off, and timing of the
+chip around the block, the chip's power grid above M7 and any silicon were not run.

@@ -262,3 +262,13 @@ area is placed standard-cell area in um2.
      - not read
      - lane pass (36 of 176 windows)
      - lane 3,222.4
+   * - `mend-1 <mend-1.rst>`_
+     - all levels
+     - B0 of release 1.0.1 routed at every level; parser and lane SIGNOFF PASS (release
+       runs); top SIGNOFF PASS (release run)
+     - parser +142.7, lane +6.7, top +2.4
+     - 0
+     - parser +7.9, lane +9.2, top +10.8
+     - not read
+     - parser and lane pass; top pass
+     - lane 3,177.9, top 4,120.9
