@@ -149,10 +149,35 @@ proc eco_clear_changed_nets { before } {
   return $cleared
 }
 
+# An instance by the name that a report gives. Messages escape the brackets of a bus bit,
+# which the database's name does not.
+proc eco_find_inst { name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  return $inst
+}
+
+# Swaps each named cell to a twin of the same footprint, from a list of name, the master it
+# must have and the new master. Anything else means a netlist that the edits were not made
+# for, and the round stops.
+proc eco_swap_masters { swaps } {
+  foreach {name from to} $swaps {
+    set inst [eco_find_inst $name]
+    set master [[ord::get_db] findMaster $to]
+    if { $inst eq "NULL" || [[$inst getMaster] getName] ne $from || $master eq "NULL" } {
+      error "eco: $name is not a $from in this database, or there is no $to"
+    }
+    $inst swapMaster $master
+    puts "eco: $name from $from to $to"
+  }
+}
+
 # The router can stop with DRT-1231 on a pin without an access point, on a net that the
 # round did not touch. That net loses its wires too and the router runs again.
 proc eco_detailed_route { args } {
-  set block [ord::get_db_block]
   for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
     # The error itself carries only its code, so the pin is read from the router's log.
     utl::teeStringBegin
@@ -165,11 +190,7 @@ proc eco_detailed_route { args } {
          && ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name] } {
       error $message
     }
-    # the message escapes the brackets of a bus bit, which the database's name does not
-    set inst [$block findInst $inst_name]
-    if { $inst eq "NULL" } {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
+    set inst [eco_find_inst $inst_name]
     if { $inst eq "NULL" } {
       error "eco: DRT-1231 names $inst_name, which is not in the block"
     }

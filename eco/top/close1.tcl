@@ -7,13 +7,7 @@
 # top-route-4), behind four delay cells that the tree step had estimated at 311.6 ps. The
 # cell beside lane 3's gate goes from LVT to SLVT, on the same footprint and wires.
 proc eco_own_edits { } {
-  set inst [[ord::get_db_block] findInst u_lane3_clock_delay_0]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-  if { $inst == "NULL" || $master == "NULL" } {
-    error "closure round: no u_lane3_clock_delay_0 or no BUFx4_ASAP7_75t_SL"
-  }
-  puts "eco: u_lane3_clock_delay_0 from [[$inst getMaster] getName] to [$master getName]"
-  $inst swapMaster $master
+  eco_swap_masters {u_lane3_clock_delay_0 BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
 }
 
 source $::env(GTPU_ROOT)/eco/common/round1.tcl

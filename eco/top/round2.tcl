@@ -10,21 +10,9 @@
 # The round stops if a cell is not there as the LVT one, since then the netlist is not the
 # one these edits were made for.
 proc eco_own_edits { } {
-  set block [ord::get_db_block]
-  set swaps {
+  eco_swap_masters {
     {u_registers.axil_rdata\[13\]$_SDFFCE_PP0P_} SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL
     place4254 BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL
-  }
-  foreach {name from to} $swaps {
-    set inst [$block findInst $name]
-    if { $inst eq "NULL" } {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if { $inst eq "NULL" || [[$inst getMaster] getName] ne $from } {
-      error "eco: $name is not a $from in this database"
-    }
-    $inst swapMaster [[ord::get_db] findMaster $to]
-    puts "eco: $name swapped to $to"
   }
 }
 
