@@ -1037,6 +1037,23 @@ package gtpu_bench_pkg;
       end
     endtask
 
+    // lane backlog behind a stalled descriptor stream, with the record log cleared
+    task automatic stall_backlog(input int first);
+      desc_ready_percent = 0;
+      fill_until_stalled(first, 16);
+      desc_log_record.delete();
+      desc_log_cycle.delete();
+    endtask
+
+    // release the stream and measure the lane's rate over the records that follow
+    task automatic release_backlog(input int lane, output int n, output real rate);
+      longint released;
+      released = cycle;
+      desc_ready_percent = 100;
+      drain(2000);
+      rate = lane_rate(lane, released, n);
+    endtask
+
     task automatic test_catchup();
       int lane;
       int n;
@@ -1050,25 +1067,16 @@ package gtpu_bench_pkg;
       first = 0;
 
       // plain catch-up
-      desc_ready_percent = 0;
-      fill_until_stalled(first, 16);
-      desc_log_record.delete();
-      desc_log_cycle.delete();
+      stall_backlog(first);
       desc_log_enable = 1'b1;
-      released = cycle;
-      desc_ready_percent = 100;
-      drain(2000);
-      rate = lane_rate(lane, released, n);
+      release_backlog(lane, n, rate);
       $display("catch-up: %0d records of lane %0d", n, lane);
       $display("FIGURE lane_cycles_per_descriptor %0.3f", rate);
       if (n < 16)
         $error("catch-up backlog was only %0d records", n);
 
       // again with a counter read of the same lane queued behind the backlog
-      desc_ready_percent = 0;
-      fill_until_stalled(first, 16);
-      desc_log_record.delete();
-      desc_log_cycle.delete();
+      stall_backlog(first);
       reg_write(REG_CMD_TEID, 32'd0);
       reg_write(REG_CMD_ARG, {17'd0, 2'(lane), 3'd0, 10'd0});
       reg_write(REG_CMD, 32'd7);
@@ -1095,14 +1103,8 @@ package gtpu_bench_pkg;
       // again with aging enabled and nothing held, so the sweep must not take a slot
       reg_write(REG_TIMEOUT, 32'd1);
       reg_write(REG_CONTROL, 32'd1);
-      desc_ready_percent = 0;
-      fill_until_stalled(first, 16);
-      desc_log_record.delete();
-      desc_log_cycle.delete();
-      released = cycle;
-      desc_ready_percent = 100;
-      drain(2000);
-      rate = lane_rate(lane, released, n);
+      stall_backlog(first);
+      release_backlog(lane, n, rate);
       $display("catch-up with aging enabled: %0d records of lane %0d, %0.3f cycles per descriptor", n, lane, rate);
       if (n < 16)
         $error("catch-up backlog with aging enabled was only %0d records", n);
