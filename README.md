@@ -77,7 +77,9 @@ lane and the top were routed again from the new RTL, through A0 and the timing E
 to B0 at 1.0 GHz, and the parser from unchanged RTL (run mend-1). Each level's B0 gives
 SIGNOFF PASS in a release run at 1.0 GHz, the lock check included: gtpu_parser (29
 checks), gtpu_lane (30) and gtpu_top (31). Release 1.0.1's design and flow are those of
-commit f5af701; the commits after it add records and documents. It is not signed off as
+commit f5af701. Later commits add records and documents, and d2f1508 and ece661a share
+code between the ECO rounds' cell swaps and between the catch-up test's passes without
+changing what either does. It is not signed off as
 a whole, because the own flat timing check misses two targets (below), and the hand-off
 was built from it all the same.
 
