@@ -154,7 +154,7 @@ packet from byte 0.
        fragment offset zero, protocol 17. IPv6: version 6, next header 17,
        ``40 + payload length`` at most the packet length. Any other version fails. The
        UDP length must be at least 16 and at most the IP payload length.
-   * - ``IP_OPTIONS`` (12)
+   * - ``IP_OPTIONS`` (12), release 1.1 only, not built
      - IPv4 header with options (IHL above 5)
    * - ``NOT_GTPU`` (8)
      - UDP destination port is not 2152
@@ -172,12 +172,10 @@ packet from byte 0.
    * - ``FRAMING`` (11)
      - The second beat had ``hdr_tlast`` low
 
-``IP_OPTIONS`` is new in release 1.1, which is not built at present (README, Release
-1.1). Releases 1.0 and 1.0.1 handle IPv4 headers with IHL 6 to 15 on the fast path, and
-their UDP and GTP-U checks go on behind the options. In release 1.1 only IPv4 with IHL 5 and IPv6 reach those checks. A header with options
-that also fails a ``BAD_IP`` check gives ``BAD_IP``, and one on a UDP port other than
-2152 gives ``IP_OPTIONS``. The UDP length check reads the UDP header behind the options
-for every IHL.
+Release 1.0.1 makes no ``IP_OPTIONS`` check. It handles IPv4 headers with IHL 6 to 15
+on the fast path, and its UDP and GTP-U checks go on behind the options. The UDP length
+check reads the UDP header behind the options for every IHL. In release 1.1, which is
+not built, a header with options that passes ``BAD_IP`` gives ``IP_OPTIONS``.
 
 The optional GTP-U fields (sequence number, N-PDU number, next extension type) are
 present when any of E, S or PN is set, and a GTP-U length below 4 then fails
@@ -202,7 +200,7 @@ The fault offset in an exception record depends on the reason:
      - ``fault_offset`` and ``next_type``
    * - ``BAD_IP``
      - 0, UDP length faults included; next type 0
-   * - ``IP_OPTIONS``
+   * - ``IP_OPTIONS`` (release 1.1 only, not built)
      - 20, where the options start; next type 0
    * - ``NOT_GTPU``
      - Offset of the UDP header; next type 0
@@ -217,8 +215,8 @@ The fault offset in an exception record depends on the reason:
    * - Message types, ``FRAMING``
      - Payload offset; next type 0
 
-The GTP-U header counts as reached once a packet has passed the ``BAD_IP``,
-``IP_OPTIONS`` and ``NOT_GTPU`` checks, so from ``BAD_GTPU`` on the record carries the
+The GTP-U header counts as reached once a packet has passed the ``BAD_IP`` and
+``NOT_GTPU`` checks (and in release 1.1 ``IP_OPTIONS``), so from ``BAD_GTPU`` on the record carries the
 message type, TEID, GTP-U length, S flag and sequence number. Before that they are zero.
 
 Every packet gives exactly one record. A G-PDU that passes every check becomes a

@@ -66,15 +66,13 @@ as one descriptor on ``pd_*`` or one exception record on ``pe_*``.
        of a packet cut by a core reset and is dropped without a record.
    * - P1
      - Checks the outer IPv4 header (version, IHL, total length, checksum, fragment
-       bits, protocol 17) or IPv6 header (next header 17), computes the UDP offset and
-       flags an IPv4 header with options (IHL above 5).
+       bits, protocol 17) or IPv6 header (next header 17) and computes the UDP offset.
    * - P2
      - Realigns the header once by one of twelve IP header lengths (IHL 5 to 15, or 40
        bytes for IPv6) so that UDP starts at byte 0. It keeps only the 108 bytes that
        later stages can reach, since a payload offset beyond 128 fails.
    * - P3
-     - Checks the UDP length, which completes ``BAD_IP``, and turns a header with
-       options that passed it into ``IP_OPTIONS``. Checks UDP port 2152 and the GTP-U
+     - Checks the UDP length, which completes ``BAD_IP``. Checks UDP port 2152 and the GTP-U
        header (version, PT, message type, length, E, S and PN) and takes the TEID and
        sequence number.
    * - P4 to P7
@@ -93,8 +91,8 @@ P8 uses the same hash module as the top's ``HASH`` register. An exception record
 as two 64-bit halves in consecutive cycles, which keeps up because packets come at most
 every other cycle.
 
-Release 1.0 passed IPv4 headers with options through the fast path, and release 1.1
-makes them exceptions with ``IP_OPTIONS`` (12). P2 still realigns every IHL, because
+Releases 1.0 and 1.0.1 pass IPv4 headers with options through the fast path. Release
+1.1, which is not built, makes them exceptions with ``IP_OPTIONS`` (12). P2 still realigns every IHL, because
 P3's UDP length check reads the UDP header behind the options, and this keeps the
 change small. The options flag travels from P1 to P3 in registers of its own. P3 cannot
 derive it from the aligned word count, since IHL 10 and IPv6 both have ten words of IP
