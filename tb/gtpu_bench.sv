@@ -977,7 +977,8 @@ package gtpu_bench_pkg;
     // run 2: one lane catches up after egress back-pressure
 
     // rate of one lane's records for packets that were inside the block when back-pressure ended
-    function automatic real lane_rate(input int lane, input longint released, output int n);
+    function automatic real lane_rate(input int lane, input longint released, output int n,
+                                      input bit forward_only = 1'b0);
       longint first;
       longint last;
       n = 0;
@@ -990,6 +991,8 @@ package gtpu_bench_pkg;
         r = desc_log_record[i];
         h = int'(r[111:96]);
         if (!model.handle_cycle.exists(h) || model.handle_cycle[h] > released)
+          continue;
+        if (forward_only && r[127:125] != KIND_FORWARD)
           continue;
         record_lane = (r[127:125] == KIND_RELEASE || r[127:125] == KIND_DROP) ? model.handle_lane[h] : int'(r[115:114]);
         if (record_lane != lane)
@@ -1116,6 +1119,91 @@ package gtpu_bench_pkg;
       desc_log_enable = 1'b0;
       final_checks(0);
       read_counters(lane, 0);
+    endtask
+
+    // the log holds a release record that carries this handle
+    function automatic bit log_releases(input logic [15:0] handle);
+      foreach (desc_log_record[i])
+        if (desc_log_record[i][127:125] == KIND_RELEASE)
+          for (int k = 0; k < MAX_HANDLES; k++)
+            if (desc_log_record[i][111 - 16 * k -: 16] == handle)
+              return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // catch-up of a lane in which one session holds a packet throughout, with aging enabled
+    task automatic test_catchup_held();
+      logic [31:0] q;
+      logic [15:0] n;
+      logic [15:0] forwarded;
+      logic [15:0] held;
+      logic [127:0] rec;
+      longint left;
+      longint released;
+      int lane;
+      int records;
+      real rate;
+      lane = 1;
+      for (int i = 0; i < 16; i++)
+        install(fresh_teid(lane));
+      q = fresh_teid(lane);
+      install(q);
+      reg_write(REG_TIMEOUT, 32'h0000_0FFF);
+      reg_write(REG_CONTROL, 32'd1);
+
+      // Q forwards n and holds n + 2
+      desc_log_record.delete();
+      desc_log_cycle.delete();
+      desc_log_enable = 1'b1;
+      n = next_seq[q];
+      forwarded = send_seq(q, n);
+      held = send_seq(q, n + 16'd2);
+      next_seq[q] = n + 16'd3;
+      wait_record(KIND_FORWARD, forwarded, cycle + 2000, left, rec);
+      if (left < 0)
+        $error("cycle %0d: no FORWARD record for Q's packet %0d", cycle, n);
+      wait_record(KIND_HOLD, held, cycle + 2000, left, rec);
+      if (left < 0)
+        $error("cycle %0d: no HOLD record for Q's packet %0d", cycle, n + 16'd2);
+      drain(500);
+      if (log_releases(held))
+        $error("cycle %0d: Q's held packet was released before the backlog", cycle);
+
+      // backlog of B0 to B15 behind a stalled descriptor stream
+      desc_ready_percent = 0;
+      fill_until_stalled(0, 16);
+      wait_cycles(100);
+      desc_log_record.delete();
+      desc_log_cycle.delete();
+
+      released = cycle;
+      desc_ready_percent = 100;
+      drain(2000);
+      if (log_releases(held))
+        $error("cycle %0d: Q's held packet was released during the catch-up", cycle);
+      rate = lane_rate(lane, released, records, 1'b1);
+      $display("catch-up with a packet held: %0d forward records of lane %0d", records, lane);
+      $display("FIGURE lane_cycles_per_descriptor_held %0.3f", rate);
+      if (records < 16)
+        $error("catch-up backlog with a packet held was only %0d records", records);
+
+      // The plain catch-up pass takes exactly one cycle per record, so we allow two idle cycles
+      // over the backlog, as for its pass with aging enabled.
+      if (rate > 1.0 + 2.0 / real'(records))
+        $error("catch-up with a packet held took %0.3f cycles per descriptor", rate);
+
+      // n + 1 frees the held packet
+      void'(send_seq(q, n + 16'd1));
+      wait_record(KIND_RELEASE, held, cycle + 2000, left, rec);
+      if (left < 0)
+        $error("cycle %0d: no RELEASE record for Q's packet %0d after %0d", cycle, n + 16'd2, n + 16'd1);
+      else if (rec[112])
+        $error("cycle %0d: Q's release %s is aged", cycle, record_text(rec));
+      desc_log_enable = 1'b0;
+      final_checks(0);
+      read_context(q);
+      read_counters(lane, 0);
+      read_counters(lane, 3);
     endtask
 
     //------------------------------------------------------------------
@@ -3149,6 +3237,7 @@ package gtpu_bench_pkg;
       case (test_name)
         "workload": test_workload();
         "catchup": test_catchup();
+        "catchup_held": test_catchup_held();
         "reorder": test_reorder();
         "aging": test_aging();
         "exceptions": test_exceptions();

@@ -38,7 +38,7 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=catchup",
+      "+test=catchup,catchup_held",
       "+test=reorder",
       "+test=aging,aging_backpressure,aging_overdue",
       "+test=exceptions",

@@ -34,7 +34,7 @@
     "instance": "dut.u_parser",
     "plusargs": [
       "+test=workload",
-      "+test=catchup",
+      "+test=catchup,catchup_held",
       "+test=reorder",
       "+test=aging,aging_backpressure,aging_overdue",
       "+test=exceptions",

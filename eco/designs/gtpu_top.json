@@ -11,7 +11,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=catchup", "+test=reorder", "+test=aging,aging_backpressure,aging_overdue",
+    "plusargs": ["+test=workload", "+test=catchup,catchup_held", "+test=reorder", "+test=aging,aging_backpressure,aging_overdue",
                  "+test=exceptions", "+test=maintenance,reject", "+test=core_reset", "+test=reg_reset", "+test=idle",
                  "+test=miss_deadlock", "+test=random +seed=1", "+test=random +seed=2"]
   },

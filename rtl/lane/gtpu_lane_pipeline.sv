@@ -85,6 +85,7 @@ module gtpu_lane_pipeline
   logic                 sweep_wanted;
   logic                 sweep_turn;
   logic [1:0]           takes_since_sweep;
+  logic                 room_waited;
   logic [8:0]           sweep_session;
   logic [11:0]          held_count;
 
@@ -224,21 +225,32 @@ module gtpu_lane_pipeline
   assign admit = enabled && queue_room && !drain_ahead;
   assign take = candidate_valid && admit && (!candidate_drains || pipeline_empty) && !sweep;
 
-  // While a packet is held, a sweep token takes every admitted slot that no request wants,
-  // and the slot after every three taken requests. So the sweep gets at least one of every
-  // four admitted tokens when the egress limits the lane and a request always waits. Only
-  // taken requests count towards the turn, so an install that waits for the pipeline to
-  // drain still drains.
+  // While a packet is held, a sweep token takes every admitted slot that no request wants.
+  // Once a request has waited for release-queue room since the last sweep token, the sweep
+  // also takes the slot after three more taken requests. So when the egress limits the lane
+  // and a request always waits, the sweep gets one of every four tokens admitted after each
+  // wait, and a lane that catches up after back-pressure gives the sweep one slot at most.
+  // Only taken requests count towards the turn, so an install that waits for the pipeline
+  // to drain still drains.
   assign sweep_wanted = aging_enable && held_count != '0;
   assign sweep_turn = takes_since_sweep == 2'd3;
   assign sweep = admit && sweep_wanted && (!candidate_valid || sweep_turn);
 
   always_ff @(posedge clk) begin
     if (rst)
+      room_waited <= 1'b0;
+    else if (sweep)
+      room_waited <= 1'b0;
+    else if (candidate_valid && enabled && !queue_room)
+      room_waited <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
       takes_since_sweep <= '0;
     else if (sweep)
       takes_since_sweep <= '0;
-    else if (take && !sweep_turn)
+    else if (take && room_waited && !sweep_turn)
       takes_since_sweep <= takes_since_sweep + 1'b1;
   end
 
