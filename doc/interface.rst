@@ -315,12 +315,14 @@ then moves past the last one released. A due session stays due for ``8192 - TIME
 ticks, at least 4,097 (about 4.2 ms at 1.0 GHz).
 
 The lane admits at most one token per cycle, either a request (a packet or a command)
-or a sweep visit. The sweep gets at least one of every four tokens that the lane
-admits, also when the egress limits the lane and a request always waits. A full sweep
-of 512 sessions therefore takes at most 2,048 admitted tokens, which is about two ticks
-at one token a cycle and longer only while the egress holds the lane back. A sweep and
-an arrival of the same session can come in either order, and each order gives a valid
-record sequence.
+or a sweep visit. The sweep takes every slot that no request wants. Once a request has
+waited for release-queue room since the last sweep visit, the sweep also takes the slot
+after three more admitted requests. So while the egress limits the lane, the sweep gets
+at least one of every four tokens admitted after each wait for room, and a lane that
+catches up after egress back-pressure gives it at most one slot, so it still takes one
+descriptor per cycle. While the egress keeps up, the sweep runs in the slots that the
+requests leave free. A sweep and an arrival of the same session can come in either
+order, and each order gives a valid record sequence.
 
 Late and duplicate packets are reported and not held: the scheduler drops them.
 A G-PDU whose TEID is not installed gives a ``MISS`` record.

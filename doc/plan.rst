@@ -196,13 +196,17 @@ way, or reports ``SET_FULL``. A remove, or an install over a live context, write
 
 The lane counts ticks of 1,024 cycles in a 13-bit count. While aging is enabled and any
 packet is held in the lane, L0 gives a sweep token in every admitted slot that no
-request wants, and also in the slot after every three taken requests. The sweep visits the
-sessions in turn and gets at least one of every four tokens that the lane admits, also
-when the egress limits the lane and a request always waits. A full sweep of 512
-sessions therefore takes at most 2,048 admitted tokens, about two ticks at one token a
-cycle, and longer only while the egress holds the lane back. Only taken requests count
-towards the sweep's turn, so that an install waiting at L0 for the pipeline to drain is
-not held off by sweep tokens.
+request wants. The sweep visits the sessions in turn. Its share while the egress limits
+the lane comes from a turn. A flag is set when a request waits at L0 for release-queue
+room, and from then on taken requests count towards the turn. The slot after the third
+goes to the sweep, which clears the flag and the count. When the egress limits the lane
+and a request always waits, the sweep therefore gets at least one of every four tokens
+admitted after each wait. A lane that catches up after back-pressure loses one slot at
+most, which its release queue hides, so it keeps one descriptor per cycle. Only taken
+requests count towards the turn, so that an install waiting at L0 for the pipeline to
+drain is not held off by sweep tokens. In the bench, a quiet session held at ``TIMEOUT``
+1 behind an egress ready half the time is released 472 to 5,193 cycles after its hold
+(``aging_backpressure``, seeds 1 to 9).
 
 A sweep token releases a session's held packets in sequence order once
 ``(tick - hold time) mod 8192`` is at least ``TIMEOUT``. The hold time in the context
