@@ -151,8 +151,8 @@ signoff:
 
 # Hand-off under build/handoff/DATABASE: every level's GDS, abstract LEF, Liberty at slow,
 # typical and fast, Verilog netlist and SDC of each mode, with the SPEF of each corner from that
-# level's sign-off extraction. `make handoff` gives the B0 database (the timing ECO at 1.0 GHz);
-# handoff-A0 gives the base at 0.96 GHz, and needs the A0 sign-offs. A level whose views or
+# level's sign-off extraction. `make handoff` gives both databases: A0 (the base at 0.96 GHz)
+# and B0 (the timing ECO at 1.0 GHz), each from its own sign-offs. A level whose views or
 # sign-off extraction are missing fails the target.
 HANDOFF_LEVELS := lane parser top
 # the flow variant of each level in each database: the top's A0 is its closure round
@@ -177,19 +177,20 @@ for corner in SS TT FF; do \
   cp $$spef $$out/gtpu_$(2)_$$corner.spef; \
 done;
 endef
-.PHONY: handoff handoff-A0 handoff-B0
-handoff: handoff-B0
-handoff-A0: $(foreach l,$(HANDOFF_LEVELS),$(call views_target,$(l),$(A0_VARIANT_$(l))))
-	rm -rf build/handoff/A0
-	$(foreach l,$(HANDOFF_LEVELS),$(call handoff_level,A0,$(l)))
-# handoff-B0-copy takes views that are already built (make signoff builds them beside the
-# sign-offs)
-.PHONY: handoff-B0-copy
-handoff-B0: $(foreach l,$(HANDOFF_LEVELS),$(call views_target,$(l),$(B0_VARIANT_$(l))))
-	$(MAKE) --no-print-directory handoff-B0-copy
-handoff-B0-copy:
-	rm -rf build/handoff/B0
-	$(foreach l,$(HANDOFF_LEVELS),$(call handoff_level,B0,$(l)))
+# handoff_database: the views targets of database $(1), then a copy of them (DATABASE-copy
+# takes views that are already built, as make signoff builds them beside the sign-offs)
+define handoff_database
+.PHONY: handoff-$(1) handoff-$(1)-copy
+handoff-$(1): $$(foreach l,$$(HANDOFF_LEVELS),$$(call views_target,$$(l),$$($(1)_VARIANT_$$(l))))
+	$$(MAKE) --no-print-directory handoff-$(1)-copy
+handoff-$(1)-copy:
+	rm -rf build/handoff/$(1)
+	$$(foreach l,$$(HANDOFF_LEVELS),$$(call handoff_level,$(1),$$(l)))
+endef
+$(eval $(call handoff_database,A0))
+$(eval $(call handoff_database,B0))
+.PHONY: handoff
+handoff: handoff-A0 handoff-B0
 
 .PHONY: help
 help:
@@ -199,5 +200,5 @@ help:
 	@echo "                   LEVEL-views (LEVEL-gds LEVEL-lef LEVEL-liberty LEVEL-netlist LEVEL-spef LEVEL-sdc)"
 	@echo "                   LEVEL-clean"
 	@echo "ci: $(CI_TARGETS)"
-	@echo "signoff: B0 of every level from a clean checkout, the sign-off command and the own checks on it"
-	@echo "handoff: views of every level for the ECO (B0) in build/handoff (handoff-A0 for the base)"
+	@echo "signoff: A0 and B0 of every level from a clean checkout, the sign-off command and the own checks on each"
+	@echo "handoff: views of every level of both databases in build/handoff (handoff-A0, handoff-B0)"

@@ -8,9 +8,10 @@
 ECO_LEVELS := lane parser top
 
 # eco_variant: level $(1), flow variant $(2), starting from variant $(3), with the round
-# script $(4), the constraints $(5) and the folder $(6) of the constraints by mode. The
-# variant's folders start empty, with copies of the start's routed database and extraction,
-# and of its base list unless the start is the base itself.
+# script $(4), the constraints $(5) and the folder $(6) of the constraints by mode. Where
+# $(7) names a script, it runs first with the constraints $(8), writes eco_first.odb, and
+# the round starts from that. The variant's folders start empty, with copies of the start's
+# routed database and extraction, and of its base list unless the start is the base itself.
 define eco_variant
 $(1)_$(2)_RESULTS = $$($(1)_HOME)/results/asap7/gtpu_$(1)/$(2)
 $(1)_$(2)_ORFS = $$($(1)_ORFS) FLOW_VARIANT=$(2)
@@ -22,8 +23,11 @@ $(1)-$(2): $$($(1)_HOME)/results/asap7/gtpu_$(1)/$(3)/6_final.odb
 	cp $$(<D)/6_final.odb $$($(1)_$(2)_RESULTS)/eco_start.odb
 	cp $$(<D)/6_final.spef $$($(1)_$(2)_RESULTS)/eco_start.spef
 	$(if $(filter base,$(3)),,cp $$(<D)/eco_base_instances.txt $$($(1)_$(2)_RESULTS)/)
+	$(if $(7),$$($(1)_$(2)_ORFS) run RUN_SCRIPT=$(7) RUN_LOG_NAME_STEM=5_eco_first \
+	  ECO_SDC=$(8) ECO_FIRST=$$($(1)_$(2)_RESULTS)/eco_first.odb \
+	  ECO_BASE_INSTANCES=$$($(1)_$(2)_RESULTS)/eco_base_instances.txt)
 	$$($(1)_$(2)_ORFS) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=5_eco \
-	  ECO_SDC=$(5) \
+	  ECO_SDC=$(5) $(if $(7),ECO_START=eco_first.odb) \
 	  ECO_BASE_INSTANCES=$$($(1)_$(2)_RESULTS)/eco_base_instances.txt
 	$$($(1)_$(2)_ORFS) do-finish do-gds
 
@@ -70,10 +74,11 @@ $(eval $(call eco_round,top,1,close1))
 # the top's round 2, on round 1's routed result
 $(eval $(call eco_round,top,2,eco1))
 
-# Closure round of a level at its base period: the shared round 1 on a copy of the routed
-# base, with the base flow's constraints, as the flow variant close1 (make top-close1).
-# It mends the last violations of the base, which then stands as the A0 database.
-$(eval $(call eco_variant,top,close1,base,$(ROOT)/eco/top/close1.tcl,$(ROOT)/flow/top/gtpu_top_flow.sdc,$(ROOT)/constraints))
+# Closure round of a level at its base period, on a copy of the routed base, as the flow
+# variant close1 (make top-close1): hold in scan capture first, with the capture constraints
+# of the flat timing check, then the shared round with the base flow's constraints. It mends
+# the last violations of the base, which then stands as the A0 database.
+$(eval $(call eco_variant,top,close1,base,$(ROOT)/eco/top/close1.tcl,$(ROOT)/flow/top/gtpu_top_flow.sdc,$(ROOT)/constraints,$(ROOT)/eco/top/capture.tcl,$(ROOT)/checks/gtpu_top_capture.sdc))
 
 # The top's ECO rounds read the partitions' B0 views.
 top-eco1 top-eco2 top-eco1-views top-eco2-views top-eco1-report top-eco2-report top-eco1-picture \

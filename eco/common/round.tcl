@@ -1,24 +1,31 @@
 # Timing ECO rounds: loading, bookkeeping and rerouting shared by the round scripts
 #
 # A round reads RESULTS_DIR/eco_start.odb and eco_start.spef (copies of the routed database
-# that the round starts from) and writes RESULTS_DIR/5_route.odb and .sdc for the flow's
+# that the round starts from), or the database and extraction that a first step of the same
+# variant wrote (ECO_START), and writes RESULTS_DIR/5_route.odb and .sdc for the flow's
 # finishing stages. ECO_BASE_INSTANCES holds the base's instances, written by round 1 and
 # copied forward, so that every round counts its changes against the base.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
+# A round reads eco_start.odb and .spef, or the database and extraction that a step ahead
+# of it in the same variant wrote (ECO_START).
+proc eco_start_name { } {
+  expr { [info exists ::env(ECO_START)] ? $::env(ECO_START) : "eco_start.odb" }
+}
+
 # routed database, ECO constraints and extraction at every corner
 proc eco_load { } {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  log_cmd read_db $::env(RESULTS_DIR)/eco_start.odb
+  log_cmd read_db $::env(RESULTS_DIR)/[eco_start_name]
   # port budgets count from the registers' mean clock arrival, as in sign-off
   set ::clock_tree_built 1
   log_cmd read_sdc $::env(ECO_SDC)
   source $::env(LAYER_PARASITICS_FILE)
   set_propagated_clock [all_clocks]
   foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname [eco_start_name]].spef
   }
   source $::env(FASTROUTE_TCL)
   set_dont_use $::env(DONT_USE_CELLS)
@@ -98,8 +105,8 @@ proc eco_net_signatures { } {
   return $table
 }
 
-# Cells that the repair left as they were are LOCKED while the placer legalizes, so only
-# new and resized cells move. The list is returned to set them PLACED again after.
+# Cells that the round left as they were are LOCKED while the placer legalizes, so only
+# new, resized and moved cells move. The list is returned to set them PLACED again after.
 proc eco_lock_unchanged { start } {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -107,7 +114,7 @@ proc eco_lock_unchanged { start } {
     if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $start $name] } {
       continue
     }
-    if { [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName] } {
+    if { [dict get $start $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -131,22 +138,29 @@ proc eco_destroy_wire { net } {
   return 0
 }
 
-# New nets and nets whose pins changed or moved lose their wires; the rest keep them.
+# New nets and nets whose pins changed or moved lose their wires; the rest keep them. A
+# repair that only swaps a cell's Vt keeps its nets' signatures, but the resizer drops their
+# wires (lane eco1: _22196_ left its two nets open, and with no changed net counted the
+# router did not run), so nets of two or more pins without wires are routed as well.
 proc eco_clear_changed_nets { before } {
   set cleared 0
+  set unwired 0
   foreach net [[ord::get_db_block] getNets] {
     if { [$net isSpecial] } {
       continue
     }
     set name [$net getName]
     if { [dict exists $before $name] && [dict get $before $name] == [net_signature $net] } {
+      if { [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 } {
+        incr unwired
+      }
       continue
     }
     eco_destroy_wire $net
     incr cleared
   }
-  puts "eco: $cleared nets with new, changed or moved pins to route"
-  return $cleared
+  puts "eco: $cleared nets with new, changed or moved pins to route, and $unwired other nets without wires"
+  return [expr { $cleared + $unwired }]
 }
 
 # An instance by the name that a report gives. Messages escape the brackets of a bus bit,
@@ -242,8 +256,7 @@ proc eco_changes { base } {
 }
 
 # Repair and routing of a round, from the instances and net signatures taken at its start:
-# repair on the extraction, legalization with unchanged cells locked, routing of what
-# changed, fill and supply connections.
+# repair on the extraction, then the changes legalized and routed (eco_route_changes).
 proc eco_repair_and_route { start nets } {
   # Repair on the extraction, sizing before buffering. Setup keeps 10 ps for what the
   # estimate of a changed net misses against its extraction. Hold is repaired only where it
@@ -255,7 +268,13 @@ proc eco_repair_and_route { start nets } {
   log_cmd repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
   log_cmd repair_timing -hold -hold_margin 0 -verbose
   eco_figures "after repair, changed nets estimated"
+  eco_route_changes $start $nets
+}
 
+# Legalization with unchanged cells locked, routing of what changed, fill and supply
+# connections, after a repair that removed the fillers and started incremental global
+# routing.
+proc eco_route_changes { start nets } {
   # only new and resized cells move
   set locked [eco_lock_unchanged $start]
   log_cmd detailed_placement

@@ -1,11 +1,9 @@
 #!/usr/bin/env bash
-# make signoff: the B0 database of every level from a clean checkout, the sign-off command on
-# each level, the project's own checks on the B0 hierarchy, and the hand-off.
+# make signoff: both databases of every level from a clean checkout, the sign-off command on
+# each, the project's own checks on each, and the hand-off of both.
 #
-# B0 rests on A0, which is rebuilt first:
 #   A0 (0.96 GHz): the partitions' routed bases and the top's closure round (close1)
-#   B0 (1.0 GHz):  the ECO rounds, lane and parser round 1, the top's rounds 1 and 2
-# A0 is the start that B0's [frozen] tables compare with; it is built here and not judged.
+#   B0 (1.0 GHz):  the ECO rounds on A0, lane and parser round 1, the top's rounds 1 and 2
 #
 # The sign-off command compares a release's figures with runs/signoff.csv, and records them
 # only in a run that is not a release. So each configuration whose name has rows in
@@ -15,10 +13,13 @@
 #
 # Steps that do not need each other's results run side by side:
 #   1  lane and parser to their A0 views, which the top's base reads
-#   2  the top to its routed base and its closure round, then its ECO rounds once the
-#      partitions' B0 views are there, its sign-off and, beside that, the own checks and the
-#      hand-off; beside the top, each partition's ECO round, its B0 views and its sign-off
-#   3  the release runs of the configurations that were recorded in this run
+#   2  the top to its routed base and its closure round; then the own checks on A0, the
+#      top's A0 sign-off (once the partitions' are done) and its hand-off views, and the
+#      top's ECO rounds once the partitions' B0 views are there, its B0 sign-off and, beside
+#      that, the own checks on B0 and its hand-off views. Beside the top, each partition's
+#      A0 sign-off, and its ECO round, B0 views and B0 sign-off
+#   3  the hand-off of both databases, and the release runs of the configurations that were
+#      recorded in this run
 # A step whose input failed is not started; every other step runs. Each step's output is in
 # build/signoff-all/STEP.log and its verdict in build/signoff-all/steps.txt. The script fails
 # at the end if any step failed. SIGNOFF_JOBS_LEVEL (3) and SIGNOFF_JOBS_TOP (6) are the
@@ -87,6 +88,13 @@ parser_views=$root/build/gtpu_parser/views
   if step top-finish $make --no-print-directory top-finish \
       top_ORFS_ARGS="LANE_VIEWS=$lane_views PARSER_VIEWS=$parser_views" &&
     step top-close1 $make --no-print-directory top-close1; then
+    step checks $make --no-print-directory checks &
+    (
+      wait_for "$log/done-signoff-lane" "$log/done-signoff-parser"
+      signoff_step signoff-top signoff/gtpu_top.toml build/signoff-top "$jobs_top"
+      touch "$log/done-signoff-top"
+    ) &
+    step handoff-views-a0 $make --no-print-directory top-close1-views &
     wait_for "$log/done-lane-eco1-views" "$log/done-parser-eco1-views"
     if grep -q " pass lane-eco1-views\$" "$log/steps.txt" && grep -q " pass parser-eco1-views\$" "$log/steps.txt" &&
       step top-eco1 $make --no-print-directory top-eco1 &&
@@ -98,18 +106,17 @@ parser_views=$root/build/gtpu_parser/views
         touch "$log/done-signoff-top-eco2"
       ) &
       step checks-eco $make --no-print-directory checks-eco &
-      # The hand-off's views are built beside the sign-off, and the copy waits for its
-      # extraction.
-      (
-        step handoff-views $make --no-print-directory top-eco2-views &&
-          wait_for "$log/done-signoff-top-eco2" &&
-          step handoff $make --no-print-directory handoff-B0-copy
-      ) &
-      wait
+      step handoff-views-b0 $make --no-print-directory top-eco2-views &
     fi
+    wait
   fi
+  touch "$log/done-signoff-top" "$log/done-signoff-top-eco2"
 ) &
 for level in lane parser; do
+  (
+    signoff_step "signoff-$level" "signoff/gtpu_$level.toml" "build/signoff-$level" "$jobs_level"
+    touch "$log/done-signoff-$level"
+  ) &
   (
     if step "$level-eco1" $make --no-print-directory "$level-eco1" &&
       step "$level-eco1-report" $make --no-print-directory "$level-eco1-report"; then
@@ -124,7 +131,14 @@ for level in lane parser; do
 done
 wait
 
-# phase 3: a release run of each configuration recorded above, whose record run passed
+# phase 3: the hand-off of both databases from the views built above and the sign-offs'
+# extraction, and a release run of each configuration recorded above, whose record run passed
+if grep -q " pass handoff-views-a0\$" "$log/steps.txt" && grep -q " pass signoff-top\$" "$log/steps.txt"; then
+  step handoff-a0 $make --no-print-directory handoff-A0-copy &
+fi
+if grep -q " pass handoff-views-b0\$" "$log/steps.txt" && grep -q " pass signoff-top-eco2\$" "$log/steps.txt"; then
+  step handoff-b0 $make --no-print-directory handoff-B0-copy &
+fi
 for recorded in "$log"/recorded-*; do
   [[ -e $recorded ]] || continue
   name=${recorded#"$log"/recorded-}
@@ -139,4 +153,4 @@ if grep -q " FAIL " "$log/steps.txt"; then
   echo "signoff: failed:$(grep " FAIL " "$log/steps.txt" | awk '{printf " %s", $4}')"
   exit 1
 fi
-echo "signoff: every level of B0 and every check passed"
+echo "signoff: every level of both databases and every check passed"
