@@ -9,11 +9,13 @@
 # has half a cycle for the whole wire: chain 10's end link (scan_lockup_10_end to the
 # register file's axil_rdata[30], 521 um through four wire buffers) missed setup by 27 ps at
 # SS on the routed base, and by 48 ps at 1.0 GHz, where the repair finds no move. Such a
-# latch takes the net that its branch's clock gate drives instead, which comes about 110 ps
-# earlier and is still behind the same gate, so the branch that the chain leaves, arriving
-# later, keeps hold at the latch. Only latches whose link misses setup are changed.
-# Moving the latch beside its flop with the buffers on its D side was tried first: the
-# router took the rerouted net over lane 1 on M6 and left 21 shorts.
+# latch takes the net that the first buffer below its branch's clock gate drives, which
+# comes about 75 ps earlier and is still behind the same gate, so the branch that the chain
+# leaves, arriving later, keeps hold at the latch. Only latches whose link misses setup are
+# changed. Two other ways were tried on this base: the gate's own output net, 110 ps
+# earlier, put the latch 20 ps before the earliest register and flat skew rose from 76.2 to
+# 119.8 ps at SS; and the latch beside its flop, with the buffers on its D side, left 21
+# shorts where the router took the rerouted net over lane 1 on M6.
 proc eco_lockup_load { latch } {
   set net [[$latch findITerm Q] getNet]
   while { 1 } {
@@ -35,7 +37,7 @@ proc eco_lockup_load { latch } {
   }
 }
 
-# the net that a clock gate drives above this clock net, through the tree's buffers
+# the net that the first buffer below a clock gate drives, above this clock net
 proc eco_gate_root { net } {
   while { 1 } {
     set driver ""
@@ -48,13 +50,16 @@ proc eco_gate_root { net } {
       error "eco: clock net [$net getName] has no driving cell"
     }
     set master [[$driver getMaster] getName]
-    if { [string match ICG* $master] } {
-      return $net
-    }
     if { ![string match BUF* $master] } {
       error "eco: clock net [$net getName] is driven by $master"
     }
-    set net [[$driver findITerm A] getNet]
+    set above [[$driver findITerm A] getNet]
+    foreach iterm [$above getITerms] {
+      if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        return $net
+      }
+    }
+    set net $above
   }
 }
 
