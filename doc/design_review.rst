@@ -466,11 +466,18 @@ idle run's case of a packet waiting behind a lane stalled by egress back-pressur
        ``enabled`` and ``held_count`` are then reset, and ``s2_valid`` is cleared on the
        same edge. The token causes only SRAM reads that no output uses.
 
-The lane's mutant check leaves two of its 30 drawn mutants alive (28 caught, with the
-bench of release 1.0.1, which adds the tests of the aging mend). Mutant 23 changes no lane
-output. Mutant
-10 does, but only in the phase of the aging tick, which the specification leaves free, so a
-test that killed it would fail designs that meet the specification.
+At the release runs of release 1.0.2 (run mend-2, top bench alone) the lane's mutant check
+leaves three of its 30 drawn mutants alive (27 caught) and two of its 20 control mutants.
+Mutant 24 changes no lane output. Mutant 10 does, but only in the phase of the aging tick,
+which the specification leaves free, so a test that killed it would fail designs that meet
+the specification. Mutant 3 (``is_packet`` stuck at 1 in the ``hold_write`` logic of
+``gtpu_lane_update``) and control mutant 110 (``s5_released != '0`` inverted in
+``held_count``) have no better test and no explanation yet. Control mutant 92
+(``held_count != '0`` stuck at 1 in ``sweep_wanted``) lets the sweep run with nothing
+held. Since the sweep's turn now counts only after a wait for release-queue room, that
+costs a request at most one slot after each wait, which the release queue hides, and a
+sweep with nothing held releases nothing. The catch-up passes, which killed it on release
+1.0.1, now measure 1.000 with it, and we found no input that shows it at the ports.
 
 .. list-table::
    :header-rows: 1

@@ -4,9 +4,9 @@ Ammonite-GTPU integration notes
 Ammonite-GTPU is one GTP-U tunnel termination engine, hardened in ASAP7 as a block of
 440 x 220 um. The chip places four of them, one per 400G port. Header segments enter on
 the west edge, descriptors and exceptions leave on the east edge, and the register bus,
-clock, resets and test ports are on the south edge. Release 1.0.1 hands over B0, closed
-at 0.96 GHz as A0 and brought to 1.0 GHz by timing ECO, which keeps A0's outline, pins,
-macros, clock tree and power grid. The ports and registers are specified in
+clock, resets and test ports are on the south edge. Release 1.0.2 hands over A0, closed
+at 0.96 GHz, and B0, brought from A0 to 1.0 GHz by timing ECO, which keeps A0's outline,
+pins, macros, clock tree and power grid. The ports and registers are specified in
 *Ammonite-GTPU interface*.
 
 Clocks
@@ -101,7 +101,8 @@ its ``core_clk`` pin. The chip must clock the registers that face the block with
 latency, so that their clock arrives when the block's port registers see it (the arrival
 at the block's ``core_clk`` pin plus the latency below). A difference moves time from one
 side of the boundary to the other. The latencies are measured from the block's
-``core_clk`` pin in the sign-off timing of B0 (run mend-1, the top's release run).
+``core_clk`` pin in the sign-off timing of B0 (run mend-2, the top's release run), as the
+mean of the port registers' clock latencies.
 
 .. list-table::
    :header-rows: 1
@@ -113,16 +114,16 @@ side of the boundary to the other. The latencies are measured from the block's
      - ``reg_clk`` port registers, ps
    * - SS
      - 0.63 V, 100 C
-     - 484.0
-     - 496.6
+     - 476.6
+     - 486.4
    * - TT
      - 0.70 V, 25 C
-     - 378.2
-     - 389.1
+     - 370.9
+     - 379.7
    * - FF
      - 0.77 V, 0 C
-     - 317.1
-     - 327.0
+     - 309.8
+     - 317.9
 
 Layers and power
 ----------------
@@ -182,8 +183,8 @@ gated clock branch; they do not invert.
 Views
 -----
 
-B0 is handed over with the views below, which the Makefile builds from the signed-off
-layout. Timing that rests on the SRAM macros is an estimate, because
+A0 and B0 are each handed over with the views below, which the Makefile builds from the
+signed-off layout. Timing that rests on the SRAM macros is an estimate, because
 their views are typical only.
 
 .. list-table::
@@ -206,16 +207,15 @@ their views are typical only.
      - Constraints for ``func`` and ``shift``
 
 ``make handoff`` collects these views of every level, the partitions included, under
-``build/handoff/B0``, with the SPEF of each corner taken from the sign-off extraction of
-that level. It fails where a level's views or its sign-off extraction are missing.
-``make handoff-A0`` does the same for A0, and needs A0's sign-offs, which release 1.0.1
-does not run.
+``build/handoff/A0`` and ``build/handoff/B0``, with the SPEF of each corner taken from the
+sign-off extraction of that level and database. It fails where a level's views or its
+sign-off extraction are missing.
 
 What was run
 ------------
 
-Run mend-1 built every level from committed files on release 1.0.1's RTL: the lane and
-the top from the mended RTL, the parser from its unchanged RTL. Each level's B0 was
-signed off in a release run there, and the own checks ran on the B0 hierarchy. The
-hand-off views of every level's B0 were built. A0 was not signed off, and timing of the
-chip around the block, the chip's power grid above M7 and any silicon were not run.
+Run mend-2 built the lane and the top from committed files on release 1.0.2's RTL, and
+took the parser's databases of run mend-1, whose RTL is unchanged. Every level's A0 and
+B0 were signed off in release runs there, the own checks ran on both hierarchies, and the
+hand-off views of both databases were built. Timing of the chip around the block, the
+chip's power grid above M7 and any silicon were not run.

@@ -172,8 +172,8 @@ packet from byte 0.
    * - ``FRAMING`` (11)
      - The second beat had ``hdr_tlast`` low
 
-Release 1.0.1 makes no ``IP_OPTIONS`` check. It handles IPv4 headers with IHL 6 to 15
-on the fast path, and its UDP and GTP-U checks go on behind the options. The UDP length
+Releases 1.0 to 1.0.2 make no ``IP_OPTIONS`` check. They handle IPv4 headers with IHL 6
+to 15 on the fast path, and their UDP and GTP-U checks go on behind the options. The UDP length
 check reads the UDP header behind the options for every IHL. In release 1.1, which is
 not built, a header with options that passes ``BAD_IP`` gives ``IP_OPTIONS``.
 

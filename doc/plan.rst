@@ -91,7 +91,7 @@ P8 uses the same hash module as the top's ``HASH`` register. An exception record
 as two 64-bit halves in consecutive cycles, which keeps up because packets come at most
 every other cycle.
 
-Releases 1.0 and 1.0.1 pass IPv4 headers with options through the fast path. Release
+Releases 1.0 to 1.0.2 pass IPv4 headers with options through the fast path. Release
 1.1, which is not built, makes them exceptions with ``IP_OPTIONS`` (12). P2 still realigns every IHL, because
 P3's UDP length check reads the UDP header behind the options, and this keeps the
 change small. The options flag travels from P1 to P3 in registers of its own. P3 cannot
@@ -935,7 +935,7 @@ and B1 is judged from that copy. Only the parser changes its function, and the l
 and the top differ from B0 by their spare cells alone.
 
 These patches and steps rest on release 1.0's RTL and databases, and they run at commit
-b9ddf2e. Release 1.0.1 mends three faults in the lane and the register file by a new run
-of the lane and the top, so its B0 is not the database that B1 was built on. The
-Makefile no longer includes the B1 steps, and B1 stays unbuilt until its patches are
-carried onto release 1.0.1.
+b9ddf2e. Releases 1.0.1 and 1.0.2 mend four faults in the lane and the register file by
+new runs of the lane and the top, so their B0 is not the database that B1 was built on.
+The Makefile no longer includes the B1 steps, and B1 stays unbuilt until its patches are
+carried onto release 1.0.2.

@@ -272,3 +272,13 @@ area is placed standard-cell area in um2.
      - not read
      - parser and lane pass; top pass
      - lane 3,177.9, top 4,120.9
+   * - `mend-2 <mend-2.rst>`_
+     - all levels
+     - A0 and B0 of release 1.0.2; lane and top routed again, parser's databases of
+       mend-1; every level SIGNOFF PASS (release runs) on both databases
+     - B0: parser +142.7, lane +32.7, top +11.9; A0: parser +176.8, lane +39.0, top +14.2
+     - 0
+     - B0: parser +7.9, lane +6.5, top +9.0; A0: the same
+     - not read
+     - every level pass, A0 and B0
+     - lane 3,197.4, top 4,155.0 (sign-off cell area)

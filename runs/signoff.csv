@@ -1,21 +1,22 @@
 name,figure,value
 gtpu_lane,bench_cycles_per_packet,2
 gtpu_lane,bench_lane_cycles_per_descriptor,1
+gtpu_lane,bench_lane_cycles_per_descriptor_held,1
 gtpu_lane,bench_lane_cycles_per_descriptor_with_read,1
 gtpu_lane,bench_workload_end_ns,4230
 gtpu_lane,bench_workload_start_ns,1726
-gtpu_lane,cell_area_um2,3198.71
+gtpu_lane,cell_area_um2,3197.38
 gtpu_lane,core_area_um2,14381.7
 gtpu_lane,die_area_um2,15459.5
 gtpu_lane,excepted_endpoints,0
 gtpu_lane,exceptions,2
-gtpu_lane,hold_slack_ns,0.008761
+gtpu_lane,hold_slack_ns,0.006507
 gtpu_lane,period_ns,1.0417
-gtpu_lane,power_mw,67.548
-gtpu_lane,setup_slack_ns,0.105333
-gtpu_lane,synth_cells,18669
-gtpu_lane,timed_endpoints,20854
-gtpu_lane,wire_length_um,128125
+gtpu_lane,power_mw,67.5817
+gtpu_lane,setup_slack_ns,0.039025
+gtpu_lane,synth_cells,18706
+gtpu_lane,timed_endpoints,20878
+gtpu_lane,wire_length_um,128378
 gtpu_lane_b1,bench_cycles_per_packet,2
 gtpu_lane_b1,bench_lane_cycles_per_descriptor,1
 gtpu_lane_b1,bench_lane_cycles_per_descriptor_with_read,1
@@ -35,24 +36,26 @@ gtpu_lane_b1,timed_endpoints,20854
 gtpu_lane_b1,wire_length_um,128454
 gtpu_lane_eco,bench_cycles_per_packet,2
 gtpu_lane_eco,bench_lane_cycles_per_descriptor,1
+gtpu_lane_eco,bench_lane_cycles_per_descriptor_held,1
 gtpu_lane_eco,bench_lane_cycles_per_descriptor_with_read,1
 gtpu_lane_eco,bench_workload_end_ns,4059
 gtpu_lane_eco,bench_workload_start_ns,1656
-gtpu_lane_eco,cell_area_um2,3177.89
+gtpu_lane_eco,cell_area_um2,3197.38
 gtpu_lane_eco,core_area_um2,14381.7
 gtpu_lane_eco,die_area_um2,15459.5
-gtpu_lane_eco,eco_changed_cells,4
+gtpu_lane_eco,eco_changed_cells,1
 gtpu_lane_eco,excepted_endpoints,0
 gtpu_lane_eco,exceptions,2
-gtpu_lane_eco,hold_slack_ns,0.009191
+gtpu_lane_eco,hold_slack_ns,0.006507
 gtpu_lane_eco,period_ns,1
-gtpu_lane_eco,power_mw,69.0477
-gtpu_lane_eco,setup_slack_ns,0.006676
-gtpu_lane_eco,synth_cells,18707
-gtpu_lane_eco,timed_endpoints,20870
-gtpu_lane_eco,wire_length_um,127428
+gtpu_lane_eco,power_mw,69.0804
+gtpu_lane_eco,setup_slack_ns,0.032691
+gtpu_lane_eco,synth_cells,18706
+gtpu_lane_eco,timed_endpoints,20878
+gtpu_lane_eco,wire_length_um,128378
 gtpu_parser,bench_cycles_per_packet,2
 gtpu_parser,bench_lane_cycles_per_descriptor,1
+gtpu_parser,bench_lane_cycles_per_descriptor_held,1
 gtpu_parser,bench_lane_cycles_per_descriptor_with_read,1
 gtpu_parser,bench_workload_end_ns,4230
 gtpu_parser,bench_workload_start_ns,1726
@@ -70,6 +73,7 @@ gtpu_parser,timed_endpoints,20946
 gtpu_parser,wire_length_um,120414
 gtpu_parser_eco,bench_cycles_per_packet,2
 gtpu_parser_eco,bench_lane_cycles_per_descriptor,1
+gtpu_parser_eco,bench_lane_cycles_per_descriptor_held,1
 gtpu_parser_eco,bench_lane_cycles_per_descriptor_with_read,1
 gtpu_parser_eco,bench_workload_end_ns,4059
 gtpu_parser_eco,bench_workload_start_ns,1656
@@ -88,38 +92,40 @@ gtpu_parser_eco,timed_endpoints,20946
 gtpu_parser_eco,wire_length_um,120414
 gtpu_top,bench_cycles_per_packet,2
 gtpu_top,bench_lane_cycles_per_descriptor,1
+gtpu_top,bench_lane_cycles_per_descriptor_held,1
 gtpu_top,bench_lane_cycles_per_descriptor_with_read,1
 gtpu_top,bench_workload_end_ns,4230
 gtpu_top,bench_workload_start_ns,1726
-gtpu_top,cell_area_um2,4153.27
+gtpu_top,cell_area_um2,4154.24
 gtpu_top,core_area_um2,98754.4
 gtpu_top,die_area_um2,99475.8
 gtpu_top,excepted_endpoints,358
 gtpu_top,exceptions,6
-gtpu_top,hold_slack_ns,0.012983
+gtpu_top,hold_slack_ns,0.00895
 gtpu_top,max_delays_ns,11.0417
 gtpu_top,period_ns,1.0417
-gtpu_top,power_mw,283.252
-gtpu_top,setup_slack_ns,0.013781
-gtpu_top,synth_cells,12596
-gtpu_top,timed_endpoints,25017
-gtpu_top,wire_length_um,336031
+gtpu_top,power_mw,283.268
+gtpu_top,setup_slack_ns,0.014153
+gtpu_top,synth_cells,12312
+gtpu_top,timed_endpoints,25019
+gtpu_top,wire_length_um,349185
 gtpu_top_eco,bench_cycles_per_packet,2
 gtpu_top_eco,bench_lane_cycles_per_descriptor,1
+gtpu_top_eco,bench_lane_cycles_per_descriptor_held,1
 gtpu_top_eco,bench_lane_cycles_per_descriptor_with_read,1
 gtpu_top_eco,bench_workload_end_ns,4059
 gtpu_top_eco,bench_workload_start_ns,1656
-gtpu_top_eco,cell_area_um2,4120.88
+gtpu_top_eco,cell_area_um2,4154.95
 gtpu_top_eco,core_area_um2,98754.4
 gtpu_top_eco,die_area_um2,99475.8
-gtpu_top_eco,eco_changed_cells,68
+gtpu_top_eco,eco_changed_cells,22
 gtpu_top_eco,excepted_endpoints,358
 gtpu_top_eco,exceptions,6
-gtpu_top_eco,hold_slack_ns,0.010844
+gtpu_top_eco,hold_slack_ns,0.00895
 gtpu_top_eco,max_delays_ns,11
 gtpu_top_eco,period_ns,1
-gtpu_top_eco,power_mw,289.655
-gtpu_top_eco,setup_slack_ns,0.002434
+gtpu_top_eco,power_mw,289.801
+gtpu_top_eco,setup_slack_ns,0.011912
 gtpu_top_eco,synth_cells,12312
 gtpu_top_eco,timed_endpoints,25019
-gtpu_top_eco,wire_length_um,344216
+gtpu_top_eco,wire_length_um,349216
