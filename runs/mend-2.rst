@@ -223,4 +223,25 @@ and ``make handoff-B0-copy`` then collected both databases' views with their sig
 SPEF under ``build/handoff``. The top's B0 port latencies in the integration notes are the
 means of the port registers' clock latencies in its release run's timing.
 
+The lane's first B0 recording run ended with::
+
+    FAIL  routing      4 of 5 items passed, 252 s
+            fail opens: 2 of 21615 signal nets open: _07103_ (_29523_/A1 on M1 at 30.051 48.721 um does not reach _31476_/A), _07102_ (...)
+    SIGNOFF FAIL gtpu_lane_eco (not signed off): 22 passed; failed: routing, lvs, parasitics; ...
+
+and the top's A0 recording run on the second closure round with::
+
+    FAIL  routing      3 of 10 items passed, 349 s
+            fail shorts: 2 shorts: VSS to _02439_ on V6 at 379.600 179.408 um, VDD to _02439_ on M6 at 407.056 179.984 um
+
+The release runs that sign off release 1.0.2 ended with::
+
+    SIGNOFF PASS gtpu_parser: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gtpu_parser_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gtpu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gtpu_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS gtpu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  drc          3 of 3 items passed, 2190 s
+    SIGNOFF PASS gtpu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 .. image:: img/mend-2-top-b0.png

@@ -275,7 +275,7 @@ proc eco_repair_and_route { start nets } {
 # connections, after a repair that removed the fillers and started incremental global
 # routing.
 proc eco_route_changes { start nets } {
-  # only new and resized cells move
+  # only new, resized and moved cells move
   set locked [eco_lock_unchanged $start]
   log_cmd detailed_placement
   eco_unlock $locked

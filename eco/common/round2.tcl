@@ -2,9 +2,10 @@
 # closure round after its capture step
 #
 # As round 1, on the extraction of the start's routed wires, but it counts its changes
-# against the base's instances that an earlier round or step wrote (ECO_BASE_INSTANCES). Rerouted nets of round 1 can
-# come out slower than the estimate that round 1 repaired them on (eco1-top: 59 slew pins on
-# one net of 61 loads), and the repair's first step, repair_design, then mends them.
+# against the base's instances that an earlier round or step wrote (ECO_BASE_INSTANCES).
+# Rerouted nets of round 1 can come out slower than the estimate that round 1 repaired them
+# on (eco1-top: 59 slew pins on one net of 61 loads), and the repair's first step,
+# repair_design, then mends them.
 source $::env(GTPU_ROOT)/eco/common/round.tcl
 eco_load
 
