@@ -317,12 +317,14 @@ ticks, at least 4,097 (about 4.2 ms at 1.0 GHz).
 The lane admits at most one token per cycle, either a request (a packet or a command)
 or a sweep visit. The sweep takes every slot that no request wants. Once a request has
 waited for release-queue room since the last sweep visit, the sweep also takes the slot
-after three more admitted requests. So while the egress limits the lane, the sweep gets
-at least one of every four tokens admitted after each wait for room, and a lane that
-catches up after egress back-pressure gives it at most one slot, so it still takes one
-descriptor per cycle. While the egress keeps up, the sweep runs in the slots that the
-requests leave free. A sweep and an arrival of the same session can come in either
-order, and each order gives a valid record sequence.
+after three more admitted requests. Each wait for room thus gives the sweep one visit
+within the next four admitted tokens. That is one token in four while every request
+waits, but one visit per burst when the egress comes in bursts, and a full sweep of the
+lane's 512 sessions can then take 512 bursts. A lane that catches up after egress
+back-pressure gives the sweep at most one slot, so it still takes one descriptor per
+cycle. While the egress keeps up, the sweep runs in the slots that the requests leave
+free. A sweep and an arrival of the same session can come in either order, and each
+order gives a valid record sequence.
 
 Late and duplicate packets are reported and not held: the scheduler drops them.
 A G-PDU whose TEID is not installed gives a ``MISS`` record.

@@ -199,21 +199,24 @@ packet is held in the lane, L0 gives a sweep token in every admitted slot that n
 request wants. The sweep visits the sessions in turn. Its share while the egress limits
 the lane comes from a turn. A flag is set when a request waits at L0 for release-queue
 room, and from then on taken requests count towards the turn. The slot after the third
-goes to the sweep, which clears the flag and the count. When the egress limits the lane
-and a request always waits, the sweep therefore gets at least one of every four tokens
-admitted after each wait. A lane that catches up after back-pressure loses one slot at
-most, which its release queue hides, so it keeps one descriptor per cycle. Only taken
-requests count towards the turn, so that an install waiting at L0 for the pipeline to
-drain is not held off by sweep tokens. In the bench, a quiet session held at ``TIMEOUT``
-1 behind an egress ready half the time is released 472 to 5,193 cycles after its hold
-(``aging_backpressure``, seeds 1 to 9).
+goes to the sweep, which clears the flag and the count. Each wait therefore gives the
+sweep one visit within the next four admitted tokens. That is one token in four while
+every request waits, and one visit per burst when the egress comes in bursts. A lane
+that catches up after back-pressure loses one slot at most, which its release queue
+hides, so it keeps one descriptor per cycle. Only taken requests count towards the turn,
+so that an install waiting at L0 for the pipeline to drain is not held off by sweep
+tokens. In the bench, a quiet session held at ``TIMEOUT`` 1 behind an egress ready half
+the time is released 472 to 5,193 cycles after its hold (``aging_backpressure``, seeds 1
+to 9).
 
 A sweep token releases a session's held packets in sequence order once
 ``(tick - hold time) mod 8192`` is at least ``TIMEOUT``. The hold time in the context
 word is 13 bits like the tick count, one bit wider than ``TIMEOUT``, so a session that
 is due stays due for ``8192 - TIMEOUT`` ticks, at least 4,097 (about 4.2 ms at
 1.0 GHz). That is far longer than a full sweep while the egress keeps up, so the sweep
-reaches every due session before its age wraps.
+reaches every due session before its age wraps. With the egress in bursts, a full sweep
+can take 512 bursts. A session whose window passes before the sweep reaches it is due
+again 8,192 ticks after it first became due.
 
 One ``RELEASE`` or ``DROP`` record carries up to seven handles in sequence order, so a
 burst of released packets costs one extra record. The scheduler keeps each held packet's
