@@ -282,3 +282,13 @@ area is placed standard-cell area in um2.
      - not read
      - every level pass, A0 and B0
      - lane 3,197.4, top 4,155.0 (sign-off cell area)
+   * - `signoff-3 <signoff-3.rst>`_
+     - every level
+     - make signoff from a clean checkout of 2fd3ea6 (release 1.0.2), both databases,
+       release runs; figures equal to mend-2's
+     - B0: parser +142.7, lane +32.7, top +11.9; A0: parser +176.8, lane +39.0, top +14.2
+     - 0
+     - B0: parser +7.9, lane +6.5, top +9.0; A0: the same
+     - not read
+     - every level pass, A0 and B0
+     - lane 3,197.4, top 4,155.0 (sign-off cell area)

@@ -84,9 +84,11 @@ now. The lane and the top were routed again from the RTL of b9a7bcf, through A0 
 timing ECO rounds to B0 at 1.0 GHz (run mend-2). The parser's RTL did not change, and its
 databases are those of run mend-1. Every level's A0 and B0 give SIGNOFF PASS in a release
 run, the lock check included (table above), and both databases are handed over (`make
-handoff`, `build/handoff/A0` and `build/handoff/B0`). The own checks pass on both: `make checks-eco` on B0,
-and on A0 the seven targets of `make checks`, run one at a time. Release 1.0.2's design and flow are those of commit
-89972f3.
+handoff`, `build/handoff/A0` and `build/handoff/B0`). The own checks pass on both. Release
+1.0.2's design and flow are those of commit 89972f3. One `make signoff` on a clean clone
+of 2fd3ea6, which changes only documents after 89972f3, rebuilt every level, the parser
+included, and gave SIGNOFF PASS at every level of both databases with the same figures,
+the own checks passing on both (run signoff-3).
 
 The new layout needed four things that release 1.0.1's did not. The top's closure round
 first repairs hold in scan capture, with the flat check's capture constraints, so that
@@ -160,9 +162,9 @@ bases and the top's closure round at 0.96 GHz (A0), and on them the ECO rounds a
 (B0). It runs the sign-off command on each level's A0 and B0 (a release run where
 runs/signoff.csv holds that configuration's figures, else a recording run followed by a
 release run), the own checks on both (`make checks`, `make checks-eco`) and the hand-off of
-both (every level's views under build/handoff/A0 and build/handoff/B0). Its steps were run
-by hand in run mend-2, in the same order, and the command has not been run as one, so its
-time is not measured. Independent steps run side by side; flow/common/signoff_all.sh gives the order, and
-build/signoff-all/steps.txt each step's result. Each level runs at a fixed thread count
+both (every level's views under build/handoff/A0 and build/handoff/B0). It took 183
+minutes on a 15-core machine in run signoff-3. Independent steps run side by side.
+flow/common/signoff_all.sh gives the order, and build/signoff-all/steps.txt each step's
+result. Each level runs at a fixed thread count
 (lane 6, parser 4, top 12, set in its `flow/LEVEL/*.mk`), so that a rebuild repeats the
 recorded run.
