@@ -119,4 +119,4 @@ Not run
 -------
 
 The lock check, since the clone had no lock beside it. The DRC deck ran on 207 of the top's
-1,035 windows, as in every release run. The partitions' final reports were not read.
+1,035 windows, as in mend-2's two top runs. The partitions' final reports were not read.

@@ -165,6 +165,5 @@ release run), the own checks on both (`make checks`, `make checks-eco`) and the 
 both (every level's views under build/handoff/A0 and build/handoff/B0). It took 183
 minutes on a 15-core machine in run signoff-3. Independent steps run side by side.
 flow/common/signoff_all.sh gives the order, and build/signoff-all/steps.txt each step's
-result. Each level runs at a fixed thread count
-(lane 6, parser 4, top 12, set in its `flow/LEVEL/*.mk`), so that a rebuild repeats the
-recorded run.
+result. Each level runs at a fixed thread count (lane 6, parser 4, top 12, set in its
+`flow/LEVEL/*.mk`), so that a rebuild repeats the recorded run.
